@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reading it against the requirements and working concrete cases through
+it. Each finding below held for the plan as it then stood. The table gives the failing case, its severity, the fix that
+the plan and the design now carry, and the test or run that covers it. Bench runs are named by their plusargs, and
+project scripts by their make target.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - rst_n falls 200 ps after a clk_hs edge and clears the mux enables at once, so the root carries a 200 ps runt and
+       then no clock. The synchronous core resets never act and m_axis_tvalid stays high on a frozen beat.
+     - serious
+     - The enable synchronizers clear only when rst_n and presetn are both low. The core clock runs through rst_n alone,
+       and m_axis_tvalid falls within one cycle.
+     - bench test=resets (rst_n alone, tvalid low within one cycle); rate-switch test (pulse widths at the root)
+   * - R2
+     - A switch to clk_ls with PLL B stopped leaves both enables low, and no reset recovers the root. presetn alone during
+       a switch ended it without RESTART.
+     - serious
+     - Rate-switch state machine on pclk with a SWITCH timeout that returns to the old clock and runs RESTART there, with
+       status and irq. presetn alone reloads RATE_SEL from the mux status.
+     - bench test=switch (missing clock, timeout, irq); bench test=resets (presetn alone)
+   * - R3
+     - presetn alone flips a toggle, so the core loads reset values mid-stream. rst_n during a commit makes ack equal req,
+       and PREADY returns OKAY for a write that was never done.
+     - serious
+     - Four-phase level handshakes, held data without reset, waiting accesses ended with PSLVERR on the core reset status,
+       one configuration load after rst_n.
+     - bench test=crossing_resets (each reset at every cycle of a transfer, then read-back)
+   * - R4
+     - An equality compare of the boundary pointer misses when a -1 correction or a lower delay moves the pointer behind
+       the counter. Every later dwell then has the wrong sign.
+     - serious
+     - "Reached or passed" compare in one cycle, pointer computed in hardware, clamped correction, delay changes only
+       through a flushed window, missed-boundary status.
+     - bench test=delays (decreases of 1 and 7 at each phase of an 8-sample dwell); bench test=detector (forced -1
+       after an 8-sample dwell); one-cycle assertion in the sign stage
+   * - R5
+     - The detector placed before fractional alignment sees the overlap at fs/2, where a 0.5 sample step is a 90 degree
+       phase. The error is zero at step 128 and inverted at step 192.
+     - serious
+     - The detector correlates the rounded branch outputs after interpolation and shift. Its pipeline is given cycle by
+       cycle, within the 4-cycle limit.
+     - bench test=detector (2-sample error at steps 0, 64, 128, 192, 255); make pointer-latency
+   * - R6
+     - adc_hi_data = -2048 in a 180 degree dwell gives +2048, which wraps to -2048 in 12 bits.
+     - serious
+     - The sign stage passes a 13-bit value into the multipliers, exact for -2048.
+     - bench test=delays (full scale in both signs)
+   * - R7
+     - With one lane written a cycle, delays 0 to 2 read the word that is being written.
+     - serious
+     - Register path for delays below 8, delays above 248 refused with PSLVERR, the same fixed latency at every legal
+       delay.
+     - bench test=delays (0, 1, 2, 3, 248 and the refused 249 on both bands)
+   * - R8
+     - After RESTART or rst_n the delay lines still hold old words, and the sign stage restarts at 0 degrees while the LO
+       is still at 180.
+     - serious
+     - Flushed window covering the fixed latency, the larger delay path and the analog loop latency, with tvalid low
+       inside it.
+     - rate-switch test; bench test=resets (rst_n inside a 180 degree dwell)
+   * - R9
+     - Port buffer, two mux stages, a clock gate and a trunk take about 276 ps ahead of a 260 to 300 ps tree, against 350 ps.
+     - serious
+     - One AO222 level for both mux functions, 100 ps before the root and 250 ps in the tree, no clock gate on branches
+       that feed port registers.
+     - make clock-check on the routed design (insertion and skew)
+   * - R10
+     - With every macro clocked each cycle, the macros draw about 28 mW against the 21 mW the grid was sized for.
+     - serious
+     - Every macro clock gated to its accesses (delay-line reads once a word), grid sized for the sum, bumps fed over
+       their footprint.
+     - sign-off power and ir on the routed design
+   * - R11
+     - Sized from synthesized area, placement reads about 58% and routing 61 to 65%, so a 56% check fails at once.
+     - minor
+     - 56% defined on the routed design, outline fixed at RTL freeze from the first full pass.
+     - make check-floorplan in CI; utilization script at sign-off
+   * - R12
+     - 512 APB writes with PREADY held take about 18 us, while 1,024 dwells of 8 samples run 8.2 us.
+     - minor
+     - Posted sequence writes through a two-entry queue, a stated minimum mean dwell for reload (24 samples), a status bit
+       for a wrap without swap.
+     - bench test=sequence
+   * - R13
+     - Reloading coefficients only on a changed step leaves power-up contents in the branch registers with tvalid high.
+     - minor
+     - Reload at every configuration update and once after every core reset release.
+     - bench test=resets (first beats after reset against the model)
+   * - R14
+     - A commit after words staged for another entry writes mixed data, and a partial entry commits nothing without error.
+     - minor
+     - Staged words carry their entry address, and a mismatched or incomplete commit ends with PSLVERR.
+     - bench test=apb (interleaved entries)
+   * - R15
+     - A write to the buffer whose swap is pending can land after the wrap, in the running buffer.
+     - minor
+     - Writes refused from the swap request on and checked again in the core.
+     - bench test=sequence (writes around the wrap)
+   * - R16
+     - Counted at the impulse peak, the group delay pushes latency past 18.
+     - minor
+     - Latency is the pipeline latency to the first dependent beat, less the programmed integer delay.
+     - bench test=workload (FIGURE latency_cycles)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Software ends a buffer load with posted writes and requests the swap 20 ns later. The swap reaches the core before
+       the last entries, the core refuses them as writes to a pending buffer, and no PSLVERR can be returned any more.
+     - serious
+     - SWAP waits until every posted write has reached the core. Only writes after the request are refused.
+     - bench test=sequence (SWAP right after posted writes, read-back)
+   * - S2
+     - rst_n and presetn fall together while m_axis_tvalid is high. The mux enables clear, the core clock stops, and the
+       synchronous reset of tvalid and lo_hop never acts, so the capture block takes one frozen beat every cycle.
+     - serious
+     - m_axis_tvalid and lo_hop are registers with asynchronous clear by rst_n, unscanned like the synchronizers.
+     - bench test=resets (both resets mid-traffic)
+   * - S3
+     - A switch timeout returns a single select to the old clock while a stale 1 sits in the new side's first synchronizer
+       stage. Both enables are then high for a while and the root carries runt pulses.
+     - serious
+     - Separate requests for each side. On timeout the new request is dropped, its synchronizer is cleared
+       asynchronously, and only then is the old clock requested.
+     - bench test=switch (clock that starts just before the timeout); rate-switch test
+   * - S4
+     - The high-band delay is raised without a flush just after a boundary. The replayed end of the old dwell gets the new
+       sign, and eight inverted samples leave with tvalid high.
+     - serious
+     - Every configuration update starts a flushed window, raising or lowering a delay alike.
+     - bench test=delays (delay increase just after a boundary)
+   * - S5
+     - A correction that applies only to boundaries whose compare has not begun misses the boundary now being compared,
+       which contradicts the 4-cycle pointer limit.
+     - minor
+     - A correction also moves the pointer of the hop now being compared, four cycles after the window ends. The rule is
+       in the interface specification and the model.
+     - bench test=detector; make pointer-latency
+   * - S6
+     - Case analysis that ties the mux enables removes the clock-gating checks at the AND-OR cell, so an enable that
+       settles after the falling edge cuts the first high phase in every mode without a timing failure.
+     - serious
+     - Each functional mode stops the unused clock at its mux leg, the enables stay free, and both legs carry clock-gating
+       setup and hold checks at both corners.
+     - sign-off timing (gating slack in func_hs and func_ls)
+
+Not reached
+-----------
+
+The reviews did not reach scan_mode entry and exit with live clocks, synchronizer MTBF at the slow corner, scan-shift hold
+across the lockup latches, or the APB read-mux path cell by cell.

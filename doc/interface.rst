@@ -1,0 +1,479 @@
+Cymbal-RCB interface
+====================
+
+This is what the block shows at its ports and registers. Everything that a testbench needs to check the block from outside
+is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
+Times on the APB side count rising edges of pclk.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - clk_hs
+     - in
+     - 1
+     - 
+     - south
+     - converter clock A, 1.0 GHz
+   * - clk_ls
+     - in
+     - 1
+     - 
+     - south
+     - converter clock B, 800 MHz
+   * - pclk
+     - in
+     - 1
+     - 
+     - south
+     - APB clock, 100 MHz
+   * - scan_clk
+     - in
+     - 1
+     - 
+     - south
+     - tester clock, 100 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - presetn
+     - in
+     - 1
+     - async
+     - south
+     - APB reset, active low
+   * - adc_lo_data
+     - in
+     - 12
+     - core
+     - west
+     - low-band sample, two's complement
+   * - adc_hi_data
+     - in
+     - 12
+     - core
+     - west
+     - high-band sample, two's complement
+   * - adc_sync
+     - in
+     - 1
+     - core
+     - west
+     - sync strobe, travels with the low-band sample
+   * - m_axis_tdata
+     - out
+     - 32
+     - core
+     - east
+     - even output sample in 15:0, odd in 31:16
+   * - m_axis_tuser
+     - out
+     - 2
+     - core
+     - east
+     - bit 0 first beat of a high-band dwell, bit 1 sync
+   * - m_axis_tvalid
+     - out
+     - 1
+     - core
+     - east
+     - beat valid (no TREADY)
+   * - lo_hop
+     - out
+     - 1
+     - core
+     - north
+     - one-cycle strobe at each dwell start
+   * - lo_phase
+     - out
+     - 1
+     - core
+     - north
+     - LO phase of the current dwell (1 is 180 degrees)
+   * - paddr
+     - in
+     - 16
+     - pclk
+     - north
+     - APB address (byte address, bits 1:0 ignored)
+   * - psel, penable, pwrite
+     - in
+     - 1
+     - pclk
+     - north
+     - APB control
+   * - pwdata
+     - in
+     - 32
+     - pclk
+     - north
+     - APB write data
+   * - pstrb
+     - in
+     - 4
+     - pclk
+     - north
+     - APB byte strobes
+   * - prdata
+     - out
+     - 32
+     - pclk
+     - north
+     - APB read data
+   * - pready, pslverr
+     - out
+     - 1
+     - pclk
+     - north
+     - APB response
+   * - irq
+     - out
+     - 1
+     - pclk
+     - north
+     - interrupt, active high, level
+   * - scan_mode, scan_en
+     - in
+     - 1
+     - 
+     - south
+     - test mode and shift enable, 0 in functional use
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - south
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - south
+     - chain outputs, 0 in the RTL until the chains are stitched
+
+In functional use scan_mode, scan_en and scan_in are held at 0.
+
+Data path
+---------
+
+Samples are numbered by the core edge at which they stand on the converter ports: sample m of each band is the value of
+adc_lo_data or adc_hi_data at edge m. The block takes one sample of each band at every edge while it runs.
+
+Let D\ :sub:`lo` and D\ :sub:`hi` be the programmed integer delays, TAPS the number of taps (6), and c\ :sub:`b,p`\ [i]
+the coefficient of tap i of band b (lo, hi) and output phase p (0 even, 1 odd), from coefficient table b\ p at the
+programmed step. The output beat with index n is the beat that the capture block takes at edge n + 13. Its fields are
+
+* d\ :sub:`lo`\ [n] = x\ :sub:`lo`\ [n - D\ :sub:`lo`], and d\ :sub:`hi`\ [n] = s[n - D\ :sub:`hi`] x\ :sub:`hi`\ [n - D\ :sub:`hi`],
+  where s[m] is +1 or -1, the sign of the dwell to which the block assigns high-band sample m (see Hop tracking).
+  The product is exact, so -2048 in a 180 degree dwell gives +2048.
+* acc\ :sub:`b,p`\ [n] = sum over i from 0 to TAPS-1 of c\ :sub:`b,p`\ [i] d\ :sub:`b`\ [n - i], exact.
+* r\ :sub:`b,p`\ [n] = sat16((acc\ :sub:`b,p`\ [n] + 1024) >> 11), an arithmetic shift, saturated to -32768..32767.
+* even sample = sat16(r\ :sub:`lo,0` + r\ :sub:`hi,0`), odd sample = sat16(r\ :sub:`lo,1` - r\ :sub:`hi,1`).
+  Negating the odd phase of the high band shifts it back up by half the output rate.
+* m_axis_tuser[0] is 1 when high-band sample n - D\ :sub:`hi` is the first sample of a dwell.
+* m_axis_tuser[1] is adc_sync of sample n - D\ :sub:`lo` (it travels with the low band).
+
+The fixed latency is therefore 13 cycles: a sample taken at edge m first affects the beat taken at edge m + 13 + D of its
+band. The block reports this as FIGURE latency_cycles in the workload. The legal integer delays are 0 to 248 for each band
+and each rate.
+
+Coefficient lanes TAPS to 7 of a table word are reserved and do not affect the output.
+
+m_axis_tvalid
+~~~~~~~~~~~~~
+
+m_axis_tvalid is high on every beat outside a flushed window while the core runs. It is low
+
+* from the first edge after rst_n falls (the register clears asynchronously) until the end of the flushed window after
+  the reset,
+* from the first beat of DRAIN until the end of the flushed window after RESTART,
+* inside the flushed window after each configuration update.
+
+A flushed window starts at the start cycle S, the core cycle in which new shadow values and coefficients take effect
+(after a reset, a restart or an update). The first valid beat after it has the index
+
+    n\ :sub:`first` = S + max(LOOP + corr\ :sup:`+` + D\ :sub:`hi`, D\ :sub:`lo`) + TAPS - 1
+
+with the values in force from S on, where corr\ :sup:`+` is the tracked correction at S if it is positive, else 0. This
+is the first beat whose every tap holds a low-band sample taken at or after S and a high-band sample taken at or after
+S + LOOP + corr\ :sup:`+`, when the LO phase set at S has reached the converter. m_axis_tvalid is low from the beat
+taken at edge S + 1 on. Outside the
+windows no sample is lost or repeated. A testbench can therefore compare every valid beat with the formulas above,
+using the input history and the configuration of the current window.
+
+Hop sequence and LO control
+---------------------------
+
+The sequencer reads dwell descriptors from the running sequence buffer. A descriptor is 16 bits: bit 15 the LO phase,
+bits 11:0 the dwell length in samples (values below 8 are taken as 8), bits 14:12 reserved. A buffer word holds four
+descriptors, the first in bits 15:0. The sequencer plays words 0 to SEQ_LAST of the running buffer, four descriptors a
+word, and then wraps.
+
+While SEQ_EN is 1 the sequencer starts a dwell with descriptor 0 of word 0 at every start cycle S, so a configuration
+update restarts the sequence. A reset or RESTART also makes buffer A the running buffer and clears a pending swap. At each dwell start
+lo_hop is high for exactly one cycle, and lo_phase changes to the new phase in the same cycle. The next dwell starts
+exactly dwell-length cycles later. lo_phase holds between hops. While SEQ_EN is 0, during DRAIN and STOP, and in reset,
+lo_hop is low and lo_phase holds (0 after rst_n). lo_hop clears asynchronously with rst_n.
+
+At the wrap, a pending swap makes the other buffer the running one, clears SWAP_PENDING and sets IRQ_STATUS.SWAP_DONE.
+A wrap with no swap pending repeats the running buffer and sets IRQ_STATUS.WRAP_NO_SWAP.
+
+Hop tracking
+------------
+
+Let e\ :sub:`h` be the edge at which the capture side first sees lo_hop high. The converter's high-band sample at edge
+e\ :sub:`h` + LOOP is the first one taken with the new LO phase, where LOOP is the programmed analog loop latency. The
+block expects that dwell to start at high-band sample
+
+    B = e\ :sub:`h` + LOOP + corr
+
+where corr is the tracked correction. Each hop enters a queue (48 entries) with its timestamp and phase. At every start cycle S the queue is emptied, the
+hop of cycle S (when SEQ_EN is 1) becomes its only entry, and s takes the phase of the last hop before S (+1 after a
+reset or restart). The sign stage
+takes high-band samples in order, at most one boundary each: sample m starts a new dwell when m has reached or passed B
+of the oldest queued hop, that is when (m - B) taken modulo 2\ :sup:`16` as a signed number is 0 or more. The dwell sign
+s becomes -1 for phase 1 and +1 for phase 0, the entry leaves the queue, and m_axis_tuser[0] marks the beat. If m is past
+B (not equal), the boundary was late and IRQ_STATUS.MISSED_BOUNDARY is set, except inside a flushed window. A hop that
+finds the queue full is dropped and sets IRQ_STATUS.QUEUE_OVERFLOW. s is +1 after a reset or restart.
+
+Early-late detector
+~~~~~~~~~~~~~~~~~~~
+
+For each output beat n the detector forms the agreement of the two bands at the crossover, using the rounded branch outputs:
+a\ :sub:`0` is +1 when r\ :sub:`lo,0` and r\ :sub:`hi,0` have the same sign bit, else -1, and a\ :sub:`1` is +1 when
+r\ :sub:`lo,1` and r\ :sub:`hi,1` have different sign bits (the high band is negated on the odd phase), else -1. The beat
+score is a\ :sub:`0` + a\ :sub:`1`.
+
+For a boundary beat n\ :sub:`b` (m_axis_tuser[0] = 1), E is the sum of the scores of beats n\ :sub:`b` - W to n\ :sub:`b` - 1
+and L the sum over beats n\ :sub:`b` to n\ :sub:`b` + W - 1, where W is DET_CFG.WINDOW (1 to 3). A boundary is used only
+when DET_EN is 1 and all 2W beats are valid beats. Its decision is +1 if E > L (the boundary was applied early, so the
+pointer moves later), -1 if E < L, and 0 otherwise.
+
+The loop filter adds each decision to an accumulator. When the accumulator is at +THRESH or above the correction rises
+by one, and when it is at -THRESH or below it falls by one, and the accumulator returns to 0 in both cases. The correction is clamped to
+-CORR_MAX..+CORR_MAX and the accumulator is still cleared at the clamp. Both are 0 after a reset or restart, and keep
+their values across configuration updates.
+
+The correction decided from the window of the boundary at high-band sample m\ :sub:`b` is used for every sample
+m >= m\ :sub:`b` + W + 11, and also for the hop now being compared. In core cycles, the last beat of the late window
+leaves the rounding stage at edge n\ :sub:`b` + W + 10, and the corrected pointer is in force four edges later.
+
+Register map
+------------
+
+Registers are 32 bits. Unused bits read 0 and ignore writes. A write with some pstrb bits low changes only the bytes whose
+strobe is high. Accesses outside the map end with PSLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x52430100
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - 0 SEQ_EN, 1 DET_EN
+   * - 0x008
+     - CFG_HS
+     - RW
+     - 0
+     - 7:0 DELAY_LO, 15:8 DELAY_HI, 23:16 STEP, 29:24 LOOP, for clk_hs
+   * - 0x00C
+     - CFG_LS
+     - RW
+     - 0
+     - the same, for clk_ls
+   * - 0x010
+     - DET_CFG
+     - RW
+     - 0x00000101
+     - 1:0 WINDOW (0 taken as 1), 11:4 THRESH (0 taken as 1), 21:16 CORR_MAX
+   * - 0x014
+     - UPDATE
+     - WO
+     - 
+     - any write loads CTRL, CFG and DET_CFG into the core and reloads the coefficients
+   * - 0x018
+     - RATE
+     - RW
+     - 0
+     - 0 RATE_SEL (0 clk_hs, 1 clk_ls), read only: 1 ACTIVE, 6:4 STATE, 8 CORE_READY
+   * - 0x01C
+     - SWITCH_TIMEOUT
+     - RW
+     - 200
+     - 15:0 pclk cycles allowed in SWITCH
+   * - 0x020
+     - SEQ_CTRL
+     - RW
+     - 0xFF
+     - 7:0 SEQ_LAST; read only: 8 RUNNING (0 buffer A, 1 buffer B), 9 SWAP_PENDING; write only: 16 SWAP
+   * - 0x024
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - 0 SWAP_DONE, 1 SWITCH_DONE, 2 SWITCH_FAIL, 3 MISSED_BOUNDARY, 4 WRAP_NO_SWAP, 5 QUEUE_OVERFLOW, 6 SEQ_WRITE_DROPPED
+   * - 0x028
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - the same bits; irq = OR of IRQ_STATUS and IRQ_ENABLE
+   * - 0x02C
+     - CORE_STATUS
+     - RO
+     - 
+     - 6:0 correction (signed), 8 detector accumulator sign, 13:9 hop queue level (saturates at 31); read from the core
+   * - 0x2000-0x27FF
+     - SEQ_A
+     - RW
+     - 
+     - sequence buffer A, entry e at 0x2000 + 8e, descriptors 0-1 in the low word, 2-3 in the high word
+   * - 0x2800-0x2FFF
+     - SEQ_B
+     - RW
+     - 
+     - sequence buffer B, the same layout
+   * - 0x4000-0x7FFF
+     - COEF
+     - RW
+     - 
+     - table t (0 lo even, 1 lo odd, 2 hi even, 3 hi odd) at 0x4000 + 0x1000 t, entry e at + 16e, lanes 2j and 2j+1 in word j
+
+CFG_HS or CFG_LS written with a DELAY_LO or DELAY_HI above 248 ends with PSLVERR and the register keeps its value.
+IRQ_STATUS bits are set by events and cleared by writing 1. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART.
+RATE.ACTIVE is the clock that the mux has enabled, synchronized to pclk. RATE.CORE_READY is 1 while the core runs with its
+configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART).
+
+Access timing
+-------------
+
+Register accesses complete with PREADY high in the access phase (no wait states). Accesses to core resources wait on the
+core: UPDATE, CORE_STATUS, the coefficient tables and sequence-buffer reads hold PREADY low until the core answers. A
+sequence-buffer write is posted (see below). A SEQ_CTRL write with SWAP set waits until every posted write has reached the
+core.
+
+A core resource is refused at once with PSLVERR while RATE.CORE_READY is 0. An access that is already waiting when the
+core enters reset ends with PSLVERR when the reset status reaches pclk. A refused access changes nothing.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+An entry is written as its words in any order, ending with the last word (word 1 of a sequence entry, word 3 of a
+coefficient entry), which commits it. The block stages the earlier words with the entry's address. A commit ends with
+PSLVERR, and writes nothing, when a staged word of that entry was not written since the last commit of any entry, or was
+written for another entry. Writes to the memory windows need all four strobes, else PSLVERR. A read returns the word from
+the macro and changes no staged word.
+
+A coefficient commit holds PREADY low until the core has written the macro. The new words act on the output at the next
+configuration update.
+
+A sequence commit is posted into a two-entry queue and completes at once when the queue has room, else PREADY stays low
+until it has. A commit to the running buffer while SEQ_EN is 1, or to a buffer whose swap is pending, ends with PSLVERR.
+The core checks again when it writes the entry, and drops a write that has become illegal, setting
+IRQ_STATUS.SEQ_WRITE_DROPPED.
+
+SEQ_CTRL.SWAP requests a swap after every earlier posted write has reached the core. From that moment writes to the
+buffer that will run next end with PSLVERR, until the swap takes place at the wrap. A second SWAP while one is pending
+ends with PSLVERR.
+
+Software can reload a whole buffer (256 entries) before the running one wraps when the mean dwell of the running sequence
+is at least 24 samples at either rate.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - APB access to a coefficient table and a coefficient reload at an update
+     - the reload reads first, the access waits; the reload sees the table as it was before the access
+   * - APB sequence write and the sequencer's read of the same buffer
+     - cannot meet: the running buffer is refused while SEQ_EN is 1
+   * - SWAP and posted sequence writes
+     - every write accepted before the SWAP is in the buffer before the swap can take place
+   * - SWAP and the wrap in the same core cycle
+     - the swap request that reaches the core in or before the cycle of the wrap is taken at that wrap
+   * - sequence write and a swap that became pending before the core wrote it
+     - the write is dropped and SEQ_WRITE_DROPPED is set
+   * - commit and rst_n
+     - a commit waiting on the core ends with PSLVERR; the macro holds either the old or the new entry
+   * - UPDATE and rst_n
+     - the UPDATE ends with PSLVERR; after the reset the core loads the configuration anyway
+   * - UPDATE and a rate switch
+     - refused with PSLVERR while the switch runs; RESTART loads the configuration of the new rate
+   * - presetn and a waiting access
+     - the APB side restarts; the core finishes or drops the transfer, never repeats it
+   * - a configuration update and a boundary at the sign stage
+     - the update starts a flushed window, so a changed delay never gives a beat with a wrong sign
+   * - a correction and the hop now being compared
+     - the correction moves that hop's pointer too
+   * - two hops due at the sign stage in one cycle
+     - one per sample, in order; the second is late and sets MISSED_BOUNDARY
+
+Resets
+------
+
+rst_n resets the core: the core pipeline, the sequencer, the hop queue, the detector and the core side of every crossing.
+presetn resets the APB side: the registers, staging, the posted queue and the rate-switch state machine. A reset of one
+domain alone leaves the other running. The core clock keeps running through rst_n alone and through presetn alone, and
+stops only while both are low.
+
+After rst_n is released the core waits until it has loaded CTRL, CFG of the active rate, DET_CFG and the coefficients from
+the APB side (without software action), and then starts a flushed window. After presetn alone, RATE.RATE_SEL reloads from
+RATE.ACTIVE, so an APB reset never switches the core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason
+   * - rst_n
+     - 4 pclk cycles
+     - the core handshakes must see the reset through two-stage synchronizers in pclk (the slowest side)
+   * - presetn
+     - 4 pclk cycles
+     - the pclk side of the handshakes and the rate-switch state machine
+   * - both together at power-up
+     - 4 pclk cycles
+     - the mux enable synchronizers clear asynchronously
+
+A transfer between the two sides that a reset interrupts is dropped or completed, never repeated, and never delivers
+reset values.
+
+Rate switch
+-----------
+
+Writing RATE.RATE_SEL with a value different from RATE.ACTIVE starts a switch, while the state is RUN. The APB write itself
+completes at once. The state machine on pclk steps through DRAIN (m_axis_tvalid low, lo_hop low, inputs ignored), STOP (the
+old clock is disabled at the mux), SWITCH (the new clock is enabled) and RESTART (the core is reset, with its release
+synchronized to the new clock, and the new rate's configuration and coefficients are loaded), and returns to RUN. It sets
+IRQ_STATUS.SWITCH_DONE.
+
+If the new clock has not been enabled within SWITCH_TIMEOUT pclk cycles, the request for it is withdrawn, its enable
+synchronizer is cleared, the old clock is requested again, and RESTART runs on the old clock. IRQ_STATUS.SWITCH_FAIL is set
+and RATE.RATE_SEL returns to the old value.
+
+At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns).

@@ -1,0 +1,251 @@
+Cymbal-RCB plan
+===============
+
+Cymbal-RCB recombines the two bands of one digitizer channel. The low band is sampled directly, and the high band is
+mixed down by an LO whose phase hops between 0 and 180 degrees on a pseudo-random sequence. The block delays each band,
+removes the known sign of each high-band dwell, interpolates both bands by two through polyphase filters, shifts the high
+band back up and sums. It drives the LO hop sequence and tracks where each hop lands in the sample stream. The chip holds
+four copies, one per channel. What the block shows at its ports and registers is specified in the interface document; this
+document gives the structure that implements it.
+
+The block is implemented flat as one level, ``cymbal_rcb``, in ASAP7 at 1.0 GHz (clk_hs) and 800 MHz (clk_ls) on one
+layout.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - clk_hs
+     - port, south edge
+     - 1.0 ns
+     - the core, when selected
+   * - clk_ls
+     - port, south edge
+     - 1.25 ns
+     - the core, when selected
+   * - pclk
+     - port, south edge
+     - 10 ns
+     - APB registers, staging and the rate-switch state machine
+   * - scan_clk
+     - port, south edge
+     - 10 ns
+     - every scanned register in scan shift
+
+The core clock root is one AND-OR cell (AO222, SLVT) in ``rcb_clock_mux``::
+
+    clk_core = clk_hs & en_hs | clk_ls & en_ls | scan_clk & scan_mode
+
+en_hs and en_ls come from two-stage synchronizers clocked on the falling edge of their own clock. Each side has its own
+request from the pclk side, and the input of each synchronizer is its request gated by the other side's enable, so one
+enable falls before the other rises. Both enables are forced low in scan_mode. Each synchronizer has its own asynchronous
+clear from pclk, used after a switch timeout, and both clear when rst_n and presetn are low together (power-on). pclk has
+its own test mux (``rcb_pclk_mux``) to scan_clk.
+
+No generated clock is created on the mux output. Each mode is made so that one master clock reaches the core registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - settings
+     - core registers clocked by
+   * - func_hs (main)
+     - scan_mode = 0, scan_en = 0, clk_ls stopped at its mux leg
+     - clk_hs
+   * - func_ls
+     - scan_mode = 0, scan_en = 0, clk_hs stopped at its mux leg
+     - clk_ls
+   * - scan_shift
+     - scan_mode = 1, scan_en = 1
+     - scan_clk
+
+The enables stay free in the functional modes, so the timer checks each enable against its own clock at the AO222
+(clock-gating setup and hold) in every mode.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - synchronized to
+     - clears
+   * - rst_n, or RESTART from the rate switch
+     - clk_core (``rcb_reset_sync``)
+     - core control registers, as a synchronous reset
+   * - rst_n
+     - none (asynchronous clear)
+     - m_axis_tvalid and lo_hop output registers
+   * - presetn
+     - pclk (``rcb_reset_sync``)
+     - APB registers, as a synchronous reset
+   * - rst_n and presetn both low
+     - none (asynchronous clear)
+     - the mux enable synchronizers
+
+Datapath registers have no reset. The reset synchronizers, the mux enable synchronizers and the two output registers with
+asynchronous clear are not scanned. In scan_mode the synchronizer outputs are bypassed by the reset ports.
+
+m_axis_tvalid and lo_hop clear asynchronously with rst_n because the core clock stops while both resets are low, and
+a synchronous reset would then never act.
+
+Datapath
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register at the west edge
+     - 1
+   * - delay line: lane write, word read, lane select
+     - 3 + D
+   * - dwell sign stage, with the pointer compare
+     - 1
+   * - tap register
+     - 1
+   * - multiply, 13 x 16 bits, pipelined
+     - 2
+   * - branch adder tree
+     - 2
+   * - round to 16 bits
+     - 1
+   * - high-band shift and band sum, saturating
+     - 1
+   * - output register at the east edge
+     - 1
+   * - fixed latency, against a limit of 18
+     - 13
+
+Delay lines
+~~~~~~~~~~~
+
+Each band has one fakeregfile_64x64 (64 words of four 16-bit lanes, 256 samples). A lane holds the 12-bit sample, the sync
+flag and three reserved bits. One lane is written each cycle through the bit mask, at the write pointer. A word is read
+once, when the read pointer enters it, and the lane select gives the sample D cycles old. The macro's read output holds
+between reads and serves as the lane window, because a word is read at least five cycles after its last lane was
+written, so no separate window register is needed. A
+read never addresses the word being written in the same cycle. Delays below 8 go through a register path beside the macro,
+which has the same three-cycle latency. Delays up to 248 are legal and larger ones are refused at the APB side.
+
+Sign stage and hop queue
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hop enters a 48-entry queue with its timestamp (a 16-bit cycle count) and phase. The pointer of the oldest entry is
+computed in hardware as timestamp + LOOP + D\ :sub:`hi` + the fixed stages ahead of the sign stage + corr, registered, and
+the compare with the sample counter at the sign stage is one cycle: "reached or passed", the sign of a 16-bit modular
+difference. The compare and the sign select are never pipelined, because a dwell can be as short as eight samples and the
+trigger block timestamps against the fixed latency. The queue depth covers the longest loop latency at the shortest dwell:
+(63 + 4 + 248) / 8 = 40 entries in flight.
+
+The sample is passed on as a 13-bit value, so that -(-2048) is exact.
+
+Polyphase branches
+~~~~~~~~~~~~~~~~~~
+
+Each band feeds two branches (even and odd output phase) of TAPS taps. TAPS is a parameter of ``rcb_pkg``, planned at 6
+and allowed from 4 to 8. The four branches have 4 x TAPS multipliers of 13 by 16 bits. At every configuration update, and
+once after the core reset releases, the four coefficient tables are read at the current step. Their words are captured at
+the macro pins and all four branch coefficient registers load on the same sample.
+
+Early-late detector
+~~~~~~~~~~~~~~~~~~~
+
+The detector works on the rounded branch outputs, after the fractional delay and crossover shape are applied, so the
+error is measured where the two bands overlap. Its pipeline, counted from the edge at which the last beat of the late
+window leaves the rounding register (edge n\ :sub:`b` + W + 10 for the boundary beat n\ :sub:`b`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - +0
+     - last beat of the late window leaves the rounding register, score registered (window end)
+   * - +1
+     - E and L complete, decision registered
+   * - +2
+     - loop filter accumulator updated
+   * - +3
+     - correction register updated
+   * - +4
+     - pointer register of the oldest hop recomputed with the new correction (in force)
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size
+     - use
+   * - u_delay_lo, u_delay_hi
+     - fakeregfile_64x64
+     - 8.36 x 28.0 um
+     - one delay line per band
+   * - u_coef_lo0, u_coef_lo1, u_coef_hi0, u_coef_hi1
+     - fakeram_256x128
+     - 16.72 x 84.0 um
+     - coefficient tables, per band and branch
+   * - u_seq_a, u_seq_b
+     - fakeram_256x64
+     - 16.72 x 42.0 um
+     - LO sequence buffers, ping-pong
+
+Every macro runs on the core clock through its own clock gate (``rcb_clock_gate``), opened only for its accesses. The
+project writes its own simulation model of each macro from its Liberty and LEF pins, because the kit's fakeregfile model
+has other ports. All macro timing rests on typical-only views, so it is derated by 10% and is an estimate.
+
+Module structure
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - contents
+   * - cymbal_rcb
+     - all
+     - the top: ports, clocking, resets, the APB side and the core
+   * - rcb_clock_mux, rcb_pclk_mux
+     - 
+     - clock root cells and the enable synchronizers
+   * - rcb_sync, rcb_reset_sync, rcb_clock_gate
+     - 
+     - wrappers around kit cells
+   * - rcb_apb_read, rcb_apb_write, rcb_regs
+     - pclk
+     - split read and write decode, the register file, staging, the posted queue
+   * - rcb_rate_switch
+     - pclk
+     - RUN, DRAIN, STOP, SWITCH, RESTART
+   * - rcb_handshake_src, rcb_handshake_dst
+     - both
+     - four-phase level handshakes with held data
+   * - rcb_core
+     - core
+     - shadow registers, memory access engine, sequencer and the datapath
+   * - rcb_sequencer
+     - core
+     - sequence buffers and hop generation
+   * - rcb_datapath
+     - core
+     - delay lines, sign stage, hop queue, branches, detector, output register
+   * - rcb_delay_line, rcb_sign_stage, rcb_branch, rcb_detector
+     - core
+     - datapath units
+   * - rcb_ram_2p64x64, rcb_ram_256x128, rcb_ram_256x64
+     - core
+     - macro wrappers with their clock gates
