@@ -1,0 +1,3 @@
+-f rtl/files.f
+-f models/files.f
+tests/unit/control/tb_control.sv
