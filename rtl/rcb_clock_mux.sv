@@ -17,6 +17,8 @@ module rcb_clock_mux (
   logic power_on;
   logic clear_hs_n;
   logic clear_ls_n;
+  logic drop_hs_n;
+  logic drop_ls_n;
   logic clk_hs_n;
   logic clk_ls_n;
   logic req_hs_n;
@@ -45,6 +47,20 @@ module rcb_clock_mux (
     .B (clear_ls),
     .C (scan_mode),
     .Y (clear_ls_n)
+  );
+
+  // the enables themselves never clear on the resets: the cleared first stage takes them low
+  // at the next falling edge of their own clock, so both resets together cut no clock phase
+  NOR2x1_ASAP7_75t_R u_drop_hs (
+    .A (clear_hs),
+    .B (scan_mode),
+    .Y (drop_hs_n)
+  );
+
+  NOR2x1_ASAP7_75t_R u_drop_ls (
+    .A (clear_ls),
+    .B (scan_mode),
+    .Y (drop_ls_n)
   );
 
   // clk_hs side
@@ -76,7 +92,7 @@ module rcb_clock_mux (
     .CLK    (clk_hs_n),
     .D      (arm_hs_n),
     .RESETN (1'b1),
-    .SETN   (clear_hs_n),
+    .SETN   (drop_hs_n),
     .QN     (en_hs)
   );
 
@@ -109,7 +125,7 @@ module rcb_clock_mux (
     .CLK    (clk_ls_n),
     .D      (arm_ls_n),
     .RESETN (1'b1),
-    .SETN   (clear_ls_n),
+    .SETN   (drop_ls_n),
     .QN     (en_ls)
   );
 

@@ -83,6 +83,7 @@ module rcb_datapath
   logic [WINDOW_W-1:0]         window_load;
   logic [WINDOW_W-1:0]         hi_reach;
   logic [WINDOW_W-1:0]         corr_reach;
+  logic                        beat_valid_next;
   logic                        armed_q;
   logic                        beat_valid_q;
   logic                        window_open;
@@ -269,10 +270,16 @@ module rcb_datapath
     end
   end
 
-  // output registers at the east edge
+  // output registers at the east edge; tuser carries markers only on valid beats
+  assign beat_valid_next = beat_valid_q & run & ~start & ~rst;
+
   always_ff @(posedge clk) begin
     m_axis_tdata <= {odd_q, even_q};
-    m_axis_tuser <= {sync_q[SYNC_STAGES-1], first_q[FLAG_STAGES-1]};
+    if (beat_valid_next) begin
+      m_axis_tuser <= {sync_q[SYNC_STAGES-1], first_q[FLAG_STAGES-1]};
+    end else begin
+      m_axis_tuser <= 2'b00;
+    end
   end
 
   // the core clock stops while both resets are low, so tvalid clears asynchronously
@@ -280,7 +287,7 @@ module rcb_datapath
     if (!out_clear_n) begin
       m_axis_tvalid <= 1'b0;
     end else begin
-      m_axis_tvalid <= beat_valid_q & run & ~start;
+      m_axis_tvalid <= beat_valid_next;
     end
   end
 

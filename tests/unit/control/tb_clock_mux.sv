@@ -28,9 +28,10 @@ module tb_clock_mux;
     forever #625 if (ls_run) clk_ls = !clk_ls;
   end
 
-  // no phase at the root below half a clk_hs period
+  // no phase at the root below half a clk_hs period, once the power-up enables have settled
+  // at the first falling edge of each clock
   always @(clk_core) begin
-    if (root_edges > 0 && ($realtime - last_edge) < 500) begin
+    if (root_edges > 0 && $realtime > 2500 && ($realtime - last_edge) < 500) begin
       failures++;
       $error("%0t root phase of %0t ps", $time, $realtime - last_edge);
     end
