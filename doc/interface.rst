@@ -170,7 +170,7 @@ Data path
 Samples are numbered by the core edge at which they stand on the converter ports: sample m of each band is the value of
 adc_lo_data or adc_hi_data at edge m. The block takes one sample of each band at every edge while it runs.
 
-Let D\ :sub:`lo` and D\ :sub:`hi` be the programmed integer delays, TAPS the number of taps (6), and c\ :sub:`b,p`\ [i]
+Let D\ :sub:`lo` and D\ :sub:`hi` be the programmed integer delays, TAPS the number of taps (8), and c\ :sub:`b,p`\ [i]
 the coefficient of tap i of band b (lo, hi) and output phase p (0 even, 1 odd), from coefficient table b\ p at the
 programmed step. The output beat with index n is the beat that the capture block takes at edge n + 13. Its fields are
 
@@ -372,7 +372,8 @@ core: UPDATE, CORE_STATUS, the coefficient tables and sequence-buffer reads hold
 sequence-buffer write is posted (see below). A SEQ_CTRL write with SWAP set waits until every posted write has reached the
 core.
 
-A core resource is refused at once with PSLVERR while RATE.CORE_READY is 0. An access that is already waiting when the
+A core resource, including a staged word of a memory window, is refused at once with PSLVERR while RATE.CORE_READY is
+0. An access that is already waiting when the
 core enters reset ends with PSLVERR when the reset status reaches pclk. A refused access changes nothing.
 
 Memory windows
@@ -392,7 +393,8 @@ until it has. A commit to the running buffer while SEQ_EN is 1, or to a buffer w
 The core checks again when it writes the entry, and drops a write that has become illegal, setting
 IRQ_STATUS.SEQ_WRITE_DROPPED.
 
-SEQ_CTRL.SWAP requests a swap after every earlier posted write has reached the core. From that moment writes to the
+SEQ_LAST reaches the core with every configuration load and with each SWAP, so a value written together with SWAP takes
+effect at the swap. SEQ_CTRL.SWAP requests a swap after every earlier posted write has reached the core. From that moment writes to the
 buffer that will run next end with PSLVERR, until the swap takes place at the wrap. A second SWAP while one is pending
 ends with PSLVERR.
 
@@ -472,8 +474,20 @@ old clock is disabled at the mux), SWITCH (the new clock is enabled) and RESTART
 synchronized to the new clock, and the new rate's configuration and coefficients are loaded), and returns to RUN. It sets
 IRQ_STATUS.SWITCH_DONE.
 
+A RATE write in any other state changes nothing and ends without error. SWITCH_DONE is set only for switches that
+software requested.
+
 If the new clock has not been enabled within SWITCH_TIMEOUT pclk cycles, the request for it is withdrawn, its enable
 synchronizer is cleared, the old clock is requested again, and RESTART runs on the old clock. IRQ_STATUS.SWITCH_FAIL is set
 and RATE.RATE_SEL returns to the old value.
 
-At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns).
+If the old clock fails too, the state machine keeps trying the two clocks in turn, each with the same timeout. STOP
+has no timeout, so an old clock that stops in the middle of a switch holds the state machine in STOP until presetn.
+
+After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
+was not parked by a switch, the state is RUN at once. Otherwise the state machine waits in SWITCH for an enable, with the
+same timeout and fallback, and runs RESTART if the core was parked.
+
+At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
+clock has had one falling edge after power-up. Both resets together clear the first synchronizer stage at once, and each
+enable then falls at the next falling edge of its own clock.

@@ -1,7 +1,7 @@
 package rcb_pkg;
 
   // filter size
-  localparam int TAPS = 6;
+  localparam int TAPS = 8;
   localparam int LANES = 8;
 
   // sample and coefficient widths
