@@ -153,7 +153,8 @@ Polyphase branches
 ~~~~~~~~~~~~~~~~~~
 
 Each band feeds two branches (even and odd output phase) of TAPS taps. TAPS is a parameter of ``rcb_pkg``, planned at 6
-and allowed from 4 to 8. The four branches have 4 x TAPS multipliers of 13 by 16 bits. At every configuration update, and
+and allowed from 4 to 8. It is set to 8, the value whose synthesized cell count comes nearest the planned size (run R01).
+The four branches have 4 x TAPS multipliers of 13 by 16 bits. At every configuration update, and
 once after the core reset releases, the four coefficient tables are read at the current step. Their words are captured at
 the macro pins and all four branch coefficient registers load on the same sample.
 
