@@ -1,0 +1,15 @@
+create_clock -name clk_hs -period 1000 [get_ports clk_hs]
+create_clock -name clk_ls -period 1250 [get_ports clk_ls]
+if {$mode ne "scan_shift"} {
+    create_clock -name pclk -period 10000 [get_ports pclk]
+} else {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+}
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_hs clk_ls}]
+set_clock_uncertainty -setup 250 [get_clocks {pclk scan_clk} -quiet]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,18 @@
+set mode func_ls
+set core_clock clk_ls
+set core_period 1250
+set stopped_clock clk_hs
+
+source constraints/clocks.sdc
+source constraints/test.sdc
+source constraints/clock_root.sdc
+source constraints/ports.sdc
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival $core_clock]
+source constraints/converter.sdc
+source constraints/capture.sdc
+source constraints/lo_control.sdc
+source constraints/apb.sdc
+source constraints/resets.sdc
+source constraints/crossings.sdc
+source constraints/derates.sdc
