@@ -1,0 +1,184 @@
+Cymbal-RCB floorplan
+====================
+
+The block is placed flat in one core of 192.996 x 129.060 um (a 3:2 outline) inside a die with a 2.16 um margin. Data
+flows from west to east: the converter pins and delay lines are at the south-west, the coefficient tables stand along
+the north edge with the multiplier branches in their channels and below them, and the band sum and the AXI register
+are at the east edge. The layout scripts are in ``flow/`` and find every object by query. Tool commands are in
+``tools/``.
+
+Outline
+-------
+
+Utilization is measured on the routed design as standard cells (scan, taps, clock and repair buffers included, fill and
+decap excluded) plus macros, over the core. The target is 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells from synthesis (planning figure)
+     - 5,500
+   * - scan flops, 12%
+     - 660
+   * - clock tree, hold buffers at the macro pins, repair, 5%
+     - 310
+   * - macros
+     - 7,491
+   * - total
+     - 13,961
+   * - core at 56%
+     - 24,930
+
+A 3:2 rectangle of 24,930 um2 is 193.4 x 128.9 um. The core is snapped to 3,574 sites of 0.054 um and 478 rows of
+0.27 um, which gives 192.996 x 129.060 um. The outline is fixed at RTL freeze from the first routed pass. Before then
+the placed design is held between 40 and 56%, because the tree, hold repair and routing repair are still to come.
+
+Macros
+------
+
+Every macro has its pins on the west edge in R0. Mirroring about the vertical axis (MY) turns them to the east. No macro
+is rotated. Each keeps a halo of 2 um, free of cells and rows, for pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x, y from the core origin (um)
+     - orientation
+     - pins face
+   * - u_delay_lo
+     - 8.0, 2.0
+     - MY
+     - east, to the sign stage and tap registers
+   * - u_delay_hi
+     - 8.0, 34.0
+     - MY
+     - east
+   * - u_seq_a
+     - 0.0, top
+     - MY
+     - east, to the sequencer
+   * - u_seq_b
+     - 30.0, top
+     - R0
+     - west, to the sequencer
+   * - u_coef_lo0
+     - 62.0, top
+     - MY
+     - east, into the low-band channel
+   * - u_coef_lo1
+     - 100.72, top
+     - R0
+     - west, into the low-band channel
+   * - u_coef_hi0
+     - 130.0, top
+     - MY
+     - east, into the high-band channel
+   * - u_coef_hi1
+     - 168.72, top
+     - R0
+     - west, into the high-band channel
+
+"top" places the macro 0.1 um below the north core edge, since the pins are moved onto the nearest M4 track. The two
+table pairs face each other across channels of 22 um, which hold the coefficient registers and the first multiplier
+stages of their band. The sequence buffers face the sequencer and register file between them, under the APB and LO pins.
+The 8 um strip west of the delay lines holds the input registers.
+
+Pins
+----
+
+Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart and 4 um from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stretch (um)
+     - ports
+   * - west
+     - 4 to 80
+     - adc_lo_data, adc_hi_data, adc_sync
+   * - east
+     - 4 to 60
+     - m_axis_tdata, m_axis_tuser, m_axis_tvalid
+   * - north
+     - 4 to 60
+     - lo_hop, lo_phase and the APB4 port
+   * - south
+     - 20 to 80
+     - rst_n, presetn, scan_mode, scan_en, scan_in, scan_out
+   * - south
+     - 90 to 104
+     - clk_hs, clk_ls, pclk, scan_clk
+
+The clock pins sit at the south centre, next to the mux cluster, so that the trunk to the root is short.
+
+Port drivers and loads
+----------------------
+
+Every input is driven by a kit buffer of drive 8 at most, and every output carries the load of its receiver and wire.
+Wire capacitance is taken as 0.18 fF/um (M2 to M4 of the kit's RC values).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - driver or load
+     - basis
+   * - clk_hs, clk_ls, pclk, scan_clk
+     - BUFx8_ASAP7_75t_R
+     - last stage of the chip's clock distribution
+   * - all other inputs
+     - BUFx4_ASAP7_75t_R
+     - output register of the neighbouring block or the fabric
+   * - m_axis_*, scan_out
+     - 5 fF
+     - capture register of the next block, about 20 um of wire
+   * - lo_hop, lo_phase
+     - 15 fF
+     - about 60 um of wire to the chip edge and its buffer
+   * - prdata, pready, pslverr, irq
+     - 10 fF
+     - about 40 um of wire into the fabric
+
+Power grid and bumps
+--------------------
+
+The standard-cell rails are on M1 and M2. Straps run on M5 (0.12 um, 5.4 um pitch), M6 (0.288 um, 5.4 um) and M7
+(0.544 um, 10.8 um). M8 and M9 (1.6 um, 21.6 um pitch) form the feed mesh and carry no signal. Signals route on M2 to
+M7. The memories' supply pins are M4 bars across each macro, and every macro is strapped in by the M5 straps that cross
+it. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, because the default arrays break
+the cut spacing rules.
+
+The grid is fed from a bump array over the block at a pitch of 43.2 um, VDD and VSS bumps alternating by rows. Each
+bump feeds the M9 strap of its rail beneath it. The static drop is held to 3% per rail, with the macros at 3 mW per
+coefficient table, 2.5 mW per delay line and 2 mW per sequence buffer on top of their Liberty power.
+
+Clock tree budgets
+------------------
+
+The core clock root is one AO222 cell at the south centre. Insertion from either source pin is budgeted at 350 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - source pin to the root cell output (port wire, AO222)
+     - 100
+   * - root to the register clock pins (trunk and tree)
+     - 250
+
+The core skew target is 80 ps. The tree is rooted at the centre of its sinks and uses SLVT buffers on M5 and above.
+No clock gate sits on a branch that feeds a port register.
+
+Scan
+----
+
+After the floorplan every plain flop is replaced by the scan flop of the same size and edge. After the first global
+placement the scan flops are stitched into eight chains by position, core flops first, balanced within one flop. A DLLx1
+lockup latch, clocked by the launching flop's clock, is placed where a chain passes from the core tree to the pclk tree.
+The synchronizer flops, the reset synchronizers, the mux enable flops and the asynchronously cleared output registers
+(m_axis_tvalid and lo_hop) are not scanned, so no chain ends on a synchronizer.
