@@ -13,6 +13,19 @@ FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 NETLIST := $(FLOW)/synth/cymbal_rcb.v
 FLOORPLAN := $(FLOW)/floorplan.odb
 PLACED := $(FLOW)/place.odb
+CTS := $(FLOW)/cts.odb
+ROUTED := $(FLOW)/route.odb
+FINAL_GDS := $(FLOW)/final.gds
+VIEWS := $(FLOW)/views
+CORNERS := slow fast
+TIMING_LIBRARY := flow/timing.tcl
+
+# hard limits in seconds on the long stages
+CTS_LIMIT := 3600
+ROUTE_LIMIT := 7200
+
+# the project's own sign-off scripts, run after the sign-off command
+OWN_CHECKS ?=
 
 export FLOW_DIR := $(FLOW)
 export FLOW_NETLIST := $(NETLIST)
@@ -20,7 +33,8 @@ export FLOW_NETLIST := $(NETLIST)
 # a stage is redone when the content of its inputs changes; the sum file changes only then
 content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: all synth floorplan place reports picture ci-flow equiv early check-floorplan check-floorplan-case ci clean FORCE
+.PHONY: all synth floorplan place reports picture ci-flow equiv early check-floorplan check-floorplan-case ci clean FORCE \
+	cts route eco gds views signoff cts-reports route-reports
 
 all: ci-flow
 
@@ -66,6 +80,81 @@ $(FLOW)/place.png: $(PLACED) flow/picture.tcl
 
 picture: $(FLOW)/place.png
 
+$(FLOW)/cts.sum: FORCE
+	@$(call content_sum,$(PLACED) $(CONSTRAINTS) $(FLOW_LIBRARY) $(TIMING_LIBRARY) flow/cts.tcl tools/tools.mk)
+
+$(CTS): $(FLOW)/cts.sum $(PLACED)
+	timeout $(CTS_LIMIT) $(LAYOUT_CMD) -log $(FLOW)/cts.log flow/cts.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/cts.log | tail -20; exit 1; }
+
+cts: $(CTS)
+
+$(FLOW)/route.sum: FORCE
+	@$(call content_sum,$(CTS) $(CONSTRAINTS) $(FLOW_LIBRARY) $(TIMING_LIBRARY) flow/route.tcl tools/tools.mk)
+
+$(ROUTED): $(FLOW)/route.sum $(CTS)
+	timeout $(ROUTE_LIMIT) $(LAYOUT_CMD) -log $(FLOW)/route.log flow/route.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/route.log | tail -20; exit 1; }
+
+route: $(ROUTED)
+
+# a repair round on the routed block, with margins from ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps)
+$(FLOW)/eco.odb: $(ROUTED) flow/eco.tcl $(TIMING_LIBRARY)
+	timeout $(ROUTE_LIMIT) $(LAYOUT_CMD) -log $(FLOW)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/eco.log | tail -20; exit 1; }
+
+eco: $(FLOW)/eco.odb
+
+$(FLOW)/reports/cts_%.rpt: $(CTS) flow/report.tcl $(TIMING_LIBRARY) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	FLOW_MODE=$* FLOW_STAGE=cts $(LAYOUT_CMD) -log $(FLOW)/reports/cts_$*.log flow/report.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/reports/cts_$*.log | tail -20; exit 1; }
+
+$(FLOW)/reports/route_%.rpt: $(ROUTED) flow/report.tcl $(TIMING_LIBRARY) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	FLOW_MODE=$* FLOW_STAGE=route $(LAYOUT_CMD) -log $(FLOW)/reports/route_$*.log flow/report.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/reports/route_$*.log | tail -20; exit 1; }
+
+cts-reports: $(foreach mode,$(MODES),$(FLOW)/reports/cts_$(mode).rpt)
+
+route-reports: $(foreach mode,$(MODES),$(FLOW)/reports/route_$(mode).rpt)
+
+# final database, DEF, netlists and GDS; the memories have no layout and stay black boxes
+$(FINAL_GDS): $(ROUTED) flow/finish.tcl flow/stream.py
+	$(LAYOUT_CMD) -log $(FLOW)/finish.log flow/finish.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(FLOW)/finish.log | tail -20; exit 1; }
+	$(STREAM_CMD) -rd def_file=$(FLOW)/final.def -rd gds_file=$(FINAL_GDS) -r flow/stream.py > $(FLOW)/stream.log 2>&1 \
+		|| { tail -20 $(FLOW)/stream.log; exit 1; }
+
+$(FLOW)/final.png: $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final $(VIEW_CMD) flow/picture.tcl > $(FLOW)/final_picture.log 2>&1 \
+		|| { tail -20 $(FLOW)/final_picture.log; exit 1; }
+
+gds: $(FINAL_GDS) $(FLOW)/final.png
+
+# hand-off views: one session a corner, so each Liberty file holds its own corner's delays
+$(VIEWS)/cymbal_rcb_%.lib: $(ROUTED) flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	FLOW_CORNERS=$* $(LAYOUT_CMD) -log $(VIEWS)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(VIEWS)/views_$*.log | tail -20; exit 1; }
+
+# abstract, netlist, constraints of every mode and the pin order
+$(VIEWS)/cymbal_rcb.lef: $(ROUTED) flow/views.tcl flow/pin_order.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	$(LAYOUT_CMD) -log $(VIEWS)/views.log flow/views.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(VIEWS)/views.log | tail -20; exit 1; }
+
+views: $(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).lib) $(VIEWS)/cymbal_rcb.lef $(FINAL_GDS)
+
+# from a clean checkout to GDS, then the sign-off command and the project's own checks; every check runs,
+# and the target fails if any of them does
+signoff:
+	$(MAKE) gds views
+	status=0; \
+	signoff run signoff/cymbal_rcb.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
 ci-flow: place reports picture check-floorplan
 
 equiv: $(PLACED)
@@ -96,4 +185,5 @@ ci:
 	$(MAKE) check-floorplan-case
 
 clean:
-	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.sum $(FLOW)/reports $(FLOW)/equiv
+	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.sum $(FLOW)/reports $(FLOW)/equiv \
+		$(FLOW)/*.gds $(FLOW)/final* $(VIEWS)

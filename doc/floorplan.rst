@@ -147,13 +147,29 @@ Power grid and bumps
 --------------------
 
 The standard-cell rails are on M1 and M2. Straps run on M5 (0.12 um, 5.4 um pitch), M6 (0.288 um, 5.4 um) and M7
-(0.544 um, 10.8 um). M8 and M9 (1.6 um, 21.6 um pitch) form the feed mesh and carry no signal. Signals route on M2 to
-M7. The memories' supply pins are M4 bars across each macro, and every macro is strapped in by the M5 straps that cross
+(0.544 um, 10.8 um). M8 and M9 (1.6 um, 21.6 um pitch) form the feed mesh and carry no signal. The VDD and VSS
+straps of a pair stand 1.0 um apart, the kit's spacing for wires this wide. Signals route on M2 to M7. The memories' supply pins are M4 bars across each macro, and every macro is strapped in by the M5 straps that cross
 it. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, because the default arrays break
 the cut spacing rules.
 
 The grid is fed from a bump array over the block at a pitch of 43.2 um, VDD and VSS bumps alternating by rows. Each
-bump feeds the M9 strap of its rail beneath it. The static drop is held to 3% per rail, with the macros at 3 mW per
+bump feeds the M9 strap of its rail beneath it. The VDD straps stand at x = 6.76 + 21.6 k um and the VSS straps at
+x = 4.16 + 21.6 k um, so the feed points are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump rows (y, um)
+     - feed points on M9 (x, um)
+   * - VDD
+     - 22.0 and 108.4
+     - 6.76, 49.96, 93.16, 136.36, 179.56
+   * - VSS
+     - 65.2
+     - 25.76, 68.96, 112.16, 155.36
+
+The last VSS bump of its row (x = 197.4 um) lies past the east edge of the die and feeds nothing. The static drop is held to 3% per rail, with the macros at 3 mW per
 coefficient table, 2.5 mW per delay line and 2 mW per sequence buffer on top of their Liberty power.
 
 Clock tree budgets
@@ -174,6 +190,67 @@ The core clock root is one AO222 cell at the south centre. Insertion from either
 The core skew target is 80 ps. The tree is rooted at the centre of its sinks and uses SLVT buffers on M5 and above.
 No clock gate sits on a branch that feeds a port register.
 
+Clock tree
+----------
+
+Global placement pulls the mux cells towards the middle of the core registers, which would leave the port wire to the
+root unbuffered. Before the tree is built they are moved back beside the clock pins, and each clock port gets a BUFx6f
+(SLVT) at its pin. The trees are then built on the two root outputs (``u_clock_mux/u_root/Y`` and
+``u_pclk_mux/u_root/Y``), so the trunk from the south centre to the middle of the sinks is buffered by the tree itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - buffers
+     - BUFx4, BUFx6f, BUFx8 and BUFx12f (SLVT), BUFx12f at the root
+   * - clock wire estimate
+     - M5 resistance and capacitance
+   * - skew limit given to the tree builder
+     - 40 ps
+   * - slew aim at the clock pins (slow corner)
+     - 40 ps
+   * - sinks per leaf buffer
+     - 24 at most, within 40 um
+
+Each memory is clocked through its own ICG, which drives only the macro clock pin. The ICGx1 of the RTL gives that pin
+close to 300 ps of slew at the slow corner, so the flow swaps it for an ICGx5 (SLVT) before the tree is built. The
+gated branches are balanced against the registers by the tree builder, and the memory clock pins arrive within the
+register spread.
+
+After the tree the constraints of every mode are read again with the tree in place, so that the port budgets count
+from the mean register arrival. Setup and hold are then repaired in all three modes at both corners in one session.
+
+Measured on the routed block (extracted parasitics, slow corner, late arrival, from the source pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - to the root output (ps)
+     - to the registers, mean (ps)
+     - to the registers, min to max (ps)
+     - memories (ps)
+   * - clk_hs (func_hs)
+     - 62
+     - 223
+     - 217 to 229
+     - 225 to 229
+   * - clk_ls (func_ls)
+     - 60
+     - 221
+     - 216 to 227
+     - 223 to 228
+   * - pclk (func_hs)
+     - 62
+     - 187
+     - 183 to 190
+     -
+
+Both source pins stay inside the 350 ps insertion budget, and the core register arrivals spread over 12 ps, against the
+80 ps skew target.
+
 Scan
 ----
 
@@ -182,3 +259,43 @@ placement the scan flops are stitched into eight chains by position, core flops 
 lockup latch, clocked by the launching flop's clock, is placed where a chain passes from the core tree to the pclk tree.
 The synchronizer flops, the reset synchronizers, the mux enable flops and the asynchronously cleared output registers
 (m_axis_tvalid and lo_hop) are not scanned, so no chain ends on a synchronizer.
+
+Routing and fill
+----------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a 0.25 capacity adjustment on every layer, and
+stops the flow on overflow. Setup and hold are repaired again on the global routes, and after detailed routing on
+extracted wires, since the extracted hold slack at the fast corner reads a few ps below the global-route estimate.
+Every gap in the rows is then filled with the kit's filler and decap cells in all three flavours, and the taps stay in
+place.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to ``build/flow/views``. Each Liberty file is written in a session
+that has only its own corner loaded, from a copy of the constraints without ``set_driving_cell``, because the timing
+model would otherwise count the port driver into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``cymbal_rcb.lef``
+     - abstract of the block
+   * - ``cymbal_rcb_slow.lib``, ``cymbal_rcb_fast.lib``
+     - timing model of func_hs at each corner
+   * - ``cymbal_rcb_MODE_CORNER.lib``
+     - timing model of each mode at each corner
+   * - ``cymbal_rcb.v``
+     - routed netlist
+   * - ``cymbal_rcb_slow.spef``, ``cymbal_rcb_fast.spef``
+     - extracted parasitics
+   * - ``cymbal_rcb_MODE.sdc``
+     - constraints of each mode, with the tree in place
+   * - ``cymbal_rcb_pins.txt``
+     - each port with its edge, its position along the edge and its layer
+
+``make gds`` writes ``final.odb``, ``final.def``, ``final.v``, ``final_power.v`` (with supply connections) and
+``final.gds``. The GDS is streamed with the kit's layer map and takes each standard cell from the kit's cell GDS as an
+instance. The memories have no layout and stay black boxes with the pins of their LEF.

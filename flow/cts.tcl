@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/checks.tcl
-source flow/clocks.tcl
+source flow/timing.tcl
 
 read_db $build_dir/place.odb
 read_mode_constraints func_hs
@@ -24,9 +24,20 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     [sta::sta_to_db_inst $gate] swapMaster [[ord::get_db] findMaster $memory_clock_gate]
 }
 
+# a buffer behind every input and ahead of every output. buffer_ports leaves out the clock inputs and the
+# ports that case analysis holds in every mode, which get theirs one by one beside their pins.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs
+foreach {name cell} $port_buffers {
+    set box [[$block findBTerm $name] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $cell \
+        -buffer_name ${name}_port -net_name ${name}_port -location $location
+}
+
 # the placer pulls each root towards the middle of its registers, which leaves the port wire unbuffered.
 # The mux cells go back beside the clock pins, and the tree buffers the trunk instead.
-set block [ord::get_db_block]
 set pin_x {}
 foreach name $clock_pin_names {
     set box [[$block findBTerm $name] getBBox]
@@ -58,12 +69,15 @@ detailed_placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
-check_constraints func_hs
+read_all_modes $modes
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_clock_tree clk_hs pclk
+report_clock_tree func_hs {clk_hs pclk}
+report_clock_tree func_ls clk_ls
+report_clock_tree scan_shift scan_clk
+report_scene_slacks
 
-# repair at both corners
+# repair in every mode at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -72,7 +86,10 @@ improve_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_tree clk_hs pclk
+report_clock_tree func_hs {clk_hs pclk}
+report_clock_tree func_ls clk_ls
+report_clock_tree scan_shift scan_clk
+report_scene_slacks
 check_macros
 global_connect
 check_supplies

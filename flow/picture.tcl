@@ -11,10 +11,23 @@ foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram_256x64} {
 }
 read_def $build_dir/$stage.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -width 1200 [file normalize $build_dir/$stage.png]
+# display controls count only in a save_image call here, since the session has no window
+set options {"Layers/*" false "Instances/*" true "Nets/*" false}
+
+# the routed block shows its signal wires, without the supply grid and the fill
+if {$stage eq "final"} {
+    set options {
+        "Nets/Power" false "Nets/Ground" false
+        "Shape Types/Special Routing/Segments" false "Shape Types/Special Routing/Vias" false
+        "Instances/Physical/Fill cell" false
+    }
+}
+set arguments {}
+foreach {control value} $options {
+    lappend arguments -display_option [list $control $value]
+}
+file delete $build_dir/$stage.png
+save_image -width 1200 {*}$arguments [file normalize $build_dir/$stage.png]
 if {![file exists $build_dir/$stage.png]} {
     error "no picture was written"
 }

@@ -4,9 +4,18 @@ set stage $::env(FLOW_STAGE)
 set report $build_dir/reports/${stage}_$mode.rpt
 
 source flow/checks.tcl
+source flow/timing.tcl
 read_db $build_dir/$stage.odb
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 check_constraints $mode
-estimate_parasitics -placement
+if {$stage in {place cts}} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 set out [open $report w]
 puts $out "$stage $mode"
@@ -37,6 +46,9 @@ sta::with_output_to_variable paths {
     report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
     report_checks -path_delay min -group_path_count 1 -format end
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+    if {$stage ne "place"} {
+        report_clock_tree $mode [lmap clock [all_clocks] { get_name $clock }]
+    }
 }
 set out [open $report a]
 puts $out $paths

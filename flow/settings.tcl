@@ -2,6 +2,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(FLOW_DIR)
 set netlist $::env(FLOW_NETLIST)
 
+# modes, the main one first
+set modes {func_hs func_ls scan_shift}
+
 # floorplan
 set core_width 192.996
 set core_height 129.060
@@ -14,16 +17,28 @@ set macro_halo 2.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set routing_adjustment 0.25
+set route_time_limit 3600
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # clock tree
 set clock_pin_names {clk_hs clk_ls pclk scan_clk}
 set clock_mux_cells {u_clock_mux/* u_pclk_mux/*}
+set port_buffers {
+    clk_hs BUFx6f_ASAP7_75t_SL clk_ls BUFx6f_ASAP7_75t_SL pclk BUFx6f_ASAP7_75t_SL scan_clk BUFx6f_ASAP7_75t_SL
+    scan_en BUFx4_ASAP7_75t_R scan_mode BUFx4_ASAP7_75t_R
+}
 set clock_roots {u_clock_mux/u_root/Y u_pclk_mux/u_root/Y}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 40
-set clock_max_slew 55
-set memory_clock_gate ICGx4_ASAP7_75t_R
+set clock_max_slew 40
+set memory_clock_gate ICGx5_ASAP7_75t_SL
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 

@@ -33,15 +33,22 @@ proc arrival_figures {pins clock scene side} {
 }
 
 # latency from the source pin to the root and to the sinks, at each corner, in ps
-proc report_clock_tree {args} {
-    foreach clock $args {
+proc report_clock_tree {mode clocks} {
+    set current [sta::cmd_mode_name]
+    set timed $current
+    if {[sta::find_mode $mode] ne "NULL"} {
+        set_mode $mode
+        set timed $mode
+    }
+    set scenes [lmap scene [sta::scenes] { expr {[sta::scene_mode_name $scene] eq $timed ? [$scene name] : [continue]} }]
+    foreach clock $clocks {
         lassign [clock_sinks $clock] registers memories
         if {![llength $registers]} {
             puts "clock $clock: no registers"
             continue
         }
-        foreach scene {slow fast} side {max min} {
-            set line [format "clock %-8s %-4s registers %5d" $clock $scene [llength $registers]]
+        foreach scene $scenes side {max min} {
+            set line [format "%-10s clock %-8s %-16s registers %5d" $mode $clock $scene [llength $registers]]
             lassign [arrival_figures $registers $clock $scene $side] low mean high
             append line [format "  latency min %6.1f mean %6.1f max %6.1f  spread %5.1f" $low $mean $high [expr {$high - $low}]]
             if {[llength $memories]} {
@@ -52,9 +59,27 @@ proc report_clock_tree {args} {
         }
         foreach root [get_pins -quiet $::clock_roots] {
             if {$clock ni [lmap found [get_property $root clocks] { get_name $found }]} continue
-            puts [format "clock %-8s root %s at %.1f ps (slow, late)" $clock [get_full_name $root] [clock_arrival $root $clock slow max]]
+            puts [format "%-10s clock %-8s root %s at %.1f ps (%s, late)" $mode $clock [get_full_name $root] \
+                [clock_arrival $root $clock [lindex $scenes 0] max] [lindex $scenes 0]]
         }
-        report_clock_skew -clock $clock -scenes slow
-        report_clock_skew -clock $clock -scenes fast -hold
+        report_clock_skew -clock $clock -scenes [lindex $scenes 0] -digits 1
+        report_clock_skew -clock $clock -scenes [lindex $scenes 1] -hold -digits 1
+    }
+    set_mode $current
+}
+
+# worst and total negative slack of each scene, setup and hold, in ps
+proc report_scene_slacks {} {
+    foreach scene [sta::scenes] {
+        set line [format "%-18s" [$scene name]]
+        foreach delay {max min} label {setup hold} {
+            set worst [lmap path [find_timing_paths -path_delay $delay -scenes [$scene name] -group_path_count 1] { sta::time_sta_ui [$path slack] }]
+            set failing [find_timing_paths -path_delay $delay -scenes [$scene name] -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set total [tcl::mathop::+ 0 {*}[lmap path $failing { sta::time_sta_ui [$path slack] }]]
+            append line [format "  %s worst %8.1f tns %10.1f (%d)" $label \
+                [expr {[llength $worst] ? [tcl::mathfunc::min {*}$worst] : 0}] $total [llength $failing]]
+        }
+        puts $line
     }
 }
