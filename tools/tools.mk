@@ -11,3 +11,13 @@ EQUIV_CMD = tools/equiv
 REF_CMD = gatesyn ref --threads $(THREADS)
 
 export THREADS
+
+# the project's own checks: four threads a job, and a time limit in seconds on each run
+CHECK_THREADS ?= 4
+CHECK_LIMIT ?= 1800
+CHECK_LAYOUT_CMD = laypnr -threads $(CHECK_THREADS) -no_splash -no_init -exit
+SIMULATE = tools/simulate
+SIM_THREADS = $(CHECK_THREADS)
+SIM_LIMIT = $(CHECK_LIMIT)
+
+export SIM_THREADS SIM_LIMIT
