@@ -25,7 +25,7 @@ CTS_LIMIT := 3600
 ROUTE_LIMIT := 7200
 
 # the project's own sign-off scripts, run after the sign-off command
-OWN_CHECKS ?=
+OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck
 
 export FLOW_DIR := $(FLOW)
 export FLOW_NETLIST := $(NETLIST)
@@ -34,7 +34,10 @@ export FLOW_NETLIST := $(NETLIST)
 content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 .PHONY: all synth floorplan place reports picture ci-flow equiv early check-floorplan check-floorplan-case ci clean FORCE \
-	cts route eco gds views signoff cts-reports route-reports
+	cts route eco gds views signoff cts-reports route-reports \
+	clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck \
+	clock-check-case utilization-case slvt-case scan-shift-case pointer-latency-case rate-switch-case xcheck-case \
+	own-check-cases
 
 all: ci-flow
 
@@ -183,6 +186,206 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan-case
+
+# own checks on the routed block as it stands; none of them runs a flow stage
+OWN := build/own
+FINAL_DB := $(FLOW)/final.odb
+FINAL_DEF := $(FLOW)/final.def
+FINAL_NETLIST := $(FLOW)/final.v
+STITCH_LOG := $(FLOW)/place.log
+CELL_MODELS := $(OWN)/cells/cells.f
+MACRO_MODELS := models/fakeregfile_64x64.v models/fakeram_256x128.v models/fakeram_256x64.v
+SEED ?= 1
+
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+# the outline is sized for 56%, and one point either side covers the spread of tree and repair buffers
+# between runs; further off, the outline is due to be resized
+UTILIZATION_RANGE ?= 55.0 57.0
+SLVT_LIMIT ?= 28
+POINTER_LATENCY_LIMIT ?= 4
+
+# $(1) names the input, $(2) the files it must have
+require = for file in $(2); do [ -f $$file ] || { echo "$(1): no $$file"; exit 1; }; done
+
+# a layout script: $(1) log stem, $(2) script, $(3) settings; the report is printed, and the run fails
+# on its exit, on a FAIL line or when a FIGURE line is missing
+define layout_run
+rm -f $(1).rpt; \
+$(3) CHECK_REPORT=$(1).rpt timeout $(CHECK_LIMIT) $(CHECK_LAYOUT_CMD) -log $(1).log $(2) > /dev/null 2>&1 || status=1; \
+if [ -f $(1).rpt ]; then cat $(1).rpt; else echo "$(2) wrote no report"; status=1; fi; \
+grep -q "^FIGURE" $(1).rpt 2>/dev/null || { grep -sE "Error|ERROR" $(1).log | tail -5; status=1; }; \
+! grep -q "^FAIL" $(1).rpt 2>/dev/null || status=1
+endef
+
+# a simulation passes only on exit 0 with its verdict line: $(1) exit, $(2) log, $(3) verdict
+define verdict
+{ grep -E "^$(3)" $(2) || { tail -5 $(2); echo "$(2): no verdict"; }; }; [ $(1) -eq 0 ] && grep -q "^$(3) PASS" $(2)
+endef
+
+$(CELL_MODELS): scripts/cell_models.sh
+	sh scripts/cell_models.sh $(@D)
+
+# gate-level file list: $(1) netlist, $(2) testbench
+netlist_list = printf -- "+define+NETLIST\n-f $(CELL_MODELS)\n%s\n$(1)\n$(2)\n" $(MACRO_MODELS)
+rtl_list = printf -- "-f rtl/files.f\n-f models/files.f\n$(1)\n"
+
+clock-check:
+	@$(call require,clock-check,$(FINAL_DB) $(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).spef))
+	@mkdir -p $(OWN)/clock_check
+	@status=0; \
+	for mode in func_hs func_ls; do \
+		$(call layout_run,$(OWN)/clock_check/$$mode,scripts/clock_check.tcl,CHECK_MODE=$$mode CHECK_DB=$(FINAL_DB) \
+			CHECK_VIEWS=$(VIEWS) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)); \
+	done; \
+	exit $$status
+
+# the skew limit of 10 ps is below the built tree's spread
+clock-check-case:
+	@if $(MAKE) --no-print-directory clock-check CLOCK_SKEW_LIMIT=10 OWN=$(OWN)/cases > $(OWN)/clock_check_case.out 2>&1; then \
+		echo "clock-check passed a skew limit of 10 ps"; exit 1; \
+	else \
+		grep -E "^FAIL" $(OWN)/clock_check_case.out; \
+	fi
+
+utilization slvt:
+	@$(call require,$@,$(FINAL_DB))
+	@mkdir -p $(OWN)/layout
+	@status=0; \
+	$(call layout_run,$(OWN)/layout/$@,scripts/layout_figures.tcl,CHECK_LAYOUT=$(FINAL_DB) LAYOUT_CHECKS=$@ \
+		UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SLVT_LIMIT=$(SLVT_LIMIT)); \
+	exit $$status
+
+# each case edits the routed DEF: decap turned into buffers of the same width, or every logic cell made SLVT
+utilization-case slvt-case:
+	@$(call require,$@,$(FINAL_DEF))
+	@mkdir -p $(OWN)/cases
+	@check=$(@:-case=); \
+	case $$check in utilization) edit=tests/cases/utilization_decap_as_buffers.sed;; *) edit=tests/cases/slvt_flavour_swap.sed;; esac; \
+	def=$(OWN)/cases/$$check.def; \
+	sed -f $$edit $(FINAL_DEF) > $$def; \
+	if cmp -s $(FINAL_DEF) $$def; then echo "$@: $$edit changed nothing"; exit 1; fi; \
+	status=0; \
+	{ $(call layout_run,$(OWN)/cases/$$check,scripts/layout_figures.tcl,CHECK_LAYOUT=$$def LAYOUT_CHECKS=$$check \
+		UTILIZATION_RANGE="$(UTILIZATION_RANGE)" SLVT_LIMIT=$(SLVT_LIMIT)); } > $(OWN)/cases/$$check.out; \
+	if [ $$status -eq 0 ]; then echo "$$check passed $$def"; exit 1; fi; \
+	grep -E "^FAIL" $(OWN)/cases/$$check.out || { echo "$$check failed without a FAIL line"; exit 1; }
+
+# chain lengths and polarity from the layout, held against the stitching log, then shifted through the netlist
+$(OWN)/scan_shift/chains.txt: $(FINAL_DB) $(STITCH_LOG) scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	@status=0; \
+	$(call layout_run,$(@D)/trace,scripts/scan_chains.tcl,CHECK_DB=$(FINAL_DB) CHAIN_DIR=$(@D) STITCH_LOG=$(STITCH_LOG)); \
+	if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+scan-shift: $(OWN)/scan_shift/chains.txt $(CELL_MODELS)
+	@$(call require,scan-shift,$(SCAN_NETLIST))
+	@$(call netlist_list,$(SCAN_NETLIST),tests/scan_shift/scan_shift_tb.sv) > $(OWN)/scan_shift/netlist.f
+	@$(SIMULATE) --gate $(OWN)/scan_shift/netlist.log scan_shift_tb $(OWN)/scan_shift/netlist.f \
+		+chains=$(OWN)/scan_shift/chains.txt; \
+	status=$$?; \
+	sed -n '/^ *chain /,$$p' $(OWN)/scan_shift/netlist.log | grep -v "^SCAN SHIFT"; \
+	$(call verdict,$$status,$(OWN)/scan_shift/netlist.log,SCAN SHIFT)
+
+# the chain through the lockup latch reads a constant behind it
+scan-shift-case: $(OWN)/scan_shift/chains.txt $(CELL_MODELS)
+	@mkdir -p $(OWN)/cases
+	@sed -f tests/cases/scan_chain_broken.sed $(FINAL_NETLIST) > $(OWN)/cases/scan_chain_broken.v
+	@if cmp -s $(FINAL_NETLIST) $(OWN)/cases/scan_chain_broken.v; then echo "$@: the edit found no lockup latch"; exit 1; fi
+	@if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(OWN)/cases/scan_chain_broken.v > $(OWN)/cases/scan_shift.out 2>&1; then \
+		echo "scan-shift passed a broken chain"; exit 1; \
+	else \
+		grep -E "^ERROR: chain .* bits wrong|^SCAN SHIFT FAIL" $(OWN)/cases/scan_shift.out || { cat $(OWN)/cases/scan_shift.out; exit 1; }; \
+	fi
+
+pointer-latency:
+	@mkdir -p $(OWN)/pointer_latency
+	@log=$(OWN)/pointer_latency/datapath.log; \
+	$(SIMULATE) --seed $(SEED) $$log rcb_datapath_tb tests/unit/datapath/rcb_datapath_tb.f +seed=$(SEED); \
+	status=$$?; \
+	cycles=$$(sed -n 's/^FIGURE pointer_latency_cycles \([0-9][0-9]*\)$$/\1/p' $$log); \
+	grep -E "^FIGURE pointer_latency_cycles|^BENCH" $$log; \
+	[ $$status -eq 0 ] || { tail -5 $$log; echo "pointer-latency: the testbench ended with $$status"; exit 1; }; \
+	[ -n "$$cycles" ] || { echo "pointer-latency: no pointer latency figure"; exit 1; }; \
+	grep -q "^BENCH PASS" $$log || { echo "pointer-latency: the testbench failed"; exit 1; }; \
+	[ $$cycles -le $(POINTER_LATENCY_LIMIT) ] || { echo "FAIL  pointer latency $$cycles cycles over $(POINTER_LATENCY_LIMIT)"; exit 1; }; \
+	echo "PASS  pointer latency $$cycles cycles within $(POINTER_LATENCY_LIMIT)"
+
+# three cycles is one below the detector pipeline
+pointer-latency-case:
+	@if $(MAKE) --no-print-directory pointer-latency POINTER_LATENCY_LIMIT=3 OWN=$(OWN)/cases > $(OWN)/pointer_latency_case.out 2>&1; then \
+		echo "pointer-latency passed a limit of 3 cycles"; exit 1; \
+	else \
+		grep -E "^FAIL" $(OWN)/pointer_latency_case.out; \
+	fi
+
+# rtl and routed netlist; $(1) test, $(2) top, $(3) verdict
+define simulate_both
+@$(call require,$(1),$(FINAL_NETLIST))
+@mkdir -p $(OWN)/$(1)
+@$(call rtl_list,tests/$(1)/$(2).sv) > $(OWN)/$(1)/rtl.f
+@$(call netlist_list,$(FINAL_NETLIST),tests/$(1)/$(2).sv) > $(OWN)/$(1)/netlist.f
+@status=0; \
+$(SIMULATE) --seed $(SEED) $(OWN)/$(1)/rtl.log $(2) $(OWN)/$(1)/rtl.f +seed=$(SEED); \
+run=$$?; echo "rtl, exit $$run:"; $(call verdict,$$run,$(OWN)/$(1)/rtl.log,$(3)) || status=1; \
+$(SIMULATE) --gate --seed $(SEED) $(OWN)/$(1)/netlist.log $(2) $(OWN)/$(1)/netlist.f +seed=$(SEED); \
+run=$$?; echo "$(FINAL_NETLIST), exit $$run:"; \
+$(call verdict,$$run,$(OWN)/$(1)/netlist.log,$(3)) || { grep -m5 "^ERROR" $(OWN)/$(1)/netlist.log; status=1; }; \
+exit $$status
+endef
+
+rate-switch: $(CELL_MODELS)
+	$(call simulate_both,rate_switch,rate_switch_tb,RATE SWITCH)
+
+xcheck: $(CELL_MODELS)
+	$(call simulate_both,xcheck,xcheck_tb,XCHECK)
+
+# two broken rate switches on copies of the RTL, each to fail with its own message
+rate-switch-case:
+	@mkdir -p $(OWN)/cases
+	@status=0; \
+	for case in rising_sync:"root (high|low) phase|root glitch" \
+			short_window:"high band lost, repeated or of wrong sign|odd .* expected"; do \
+		name=$${case%%:*}; pattern=$${case#*:}; dir=$(OWN)/cases/rate_switch_$$name; \
+		rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/; \
+		patch -s -p0 -d $$dir < tests/cases/rate_switch_$$name.patch || { echo "$$name: the patch does not apply"; status=1; continue; }; \
+		sed "s#^rtl/#$$dir/rtl/#" rtl/files.f > $$dir/files.f; \
+		printf -- "-f $$dir/files.f\n-f models/files.f\ntests/rate_switch/rate_switch_tb.sv\n" > $$dir/sim.f; \
+		if $(SIMULATE) --seed $(SEED) $$dir/sim.log rate_switch_tb $$dir/sim.f +seed=$(SEED) +no_power_cycle \
+				&& grep -q "^RATE SWITCH PASS" $$dir/sim.log; then \
+			echo "$$name passed the rate-switch test"; status=1; \
+		elif grep -Eq "$$pattern" $$dir/sim.log; then \
+			echo "$$name: $$(grep -Em1 "$$pattern" $$dir/sim.log)"; grep "^RATE SWITCH" $$dir/sim.log; \
+		else \
+			echo "$$name failed without its message"; tail -5 $$dir/sim.log; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# the lo_hop register of the routed netlist loses its asynchronous clear
+xcheck-case: $(CELL_MODELS)
+	@mkdir -p $(OWN)/cases
+	@sed -f tests/cases/xcheck_unreset_lo_hop.sed $(FINAL_NETLIST) > $(OWN)/cases/unreset_lo_hop.v
+	@if cmp -s $(FINAL_NETLIST) $(OWN)/cases/unreset_lo_hop.v; then echo "$@: the edit found no lo_hop register"; exit 1; fi
+	@$(call netlist_list,$(OWN)/cases/unreset_lo_hop.v,tests/xcheck/xcheck_tb.sv) > $(OWN)/cases/unreset_lo_hop.f
+	@log=$(OWN)/cases/unreset_lo_hop.log; \
+	if $(SIMULATE) --gate --seed $(SEED) $$log xcheck_tb $(OWN)/cases/unreset_lo_hop.f +seed=$(SEED) \
+			&& grep -q "^XCHECK PASS" $$log; then \
+		echo "xcheck passed a lo_hop without reset"; exit 1; \
+	elif grep -q "lo_hop unknown" $$log; then \
+		grep -m1 "lo_hop unknown" $$log; grep "^XCHECK" $$log; \
+	else \
+		echo "xcheck failed without the lo_hop message"; tail -5 $$log; exit 1; \
+	fi
+
+own-check-cases:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check-case"; $(MAKE) --no-print-directory $$check-case || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.sum $(FLOW)/reports $(FLOW)/equiv \
