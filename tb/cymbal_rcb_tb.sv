@@ -1,0 +1,2114 @@
+`timescale 1ns/1ps
+
+module cymbal_rcb_tb;
+
+  import rcb_model_pkg::*;
+
+  // register map
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CTRL = 16'h0004;
+  localparam logic [15:0] A_CFG_HS = 16'h0008;
+  localparam logic [15:0] A_CFG_LS = 16'h000C;
+  localparam logic [15:0] A_DET_CFG = 16'h0010;
+  localparam logic [15:0] A_UPDATE = 16'h0014;
+  localparam logic [15:0] A_RATE = 16'h0018;
+  localparam logic [15:0] A_TIMEOUT = 16'h001C;
+  localparam logic [15:0] A_SEQ_CTRL = 16'h0020;
+  localparam logic [15:0] A_IRQ_STATUS = 16'h0024;
+  localparam logic [15:0] A_IRQ_ENABLE = 16'h0028;
+  localparam logic [15:0] A_CORE_STATUS = 16'h002C;
+  localparam logic [15:0] A_SEQ = 16'h2000;
+  localparam logic [15:0] A_COEF = 16'h4000;
+
+  localparam int IRQ_SWAP_DONE = 0;
+  localparam int IRQ_SWITCH_DONE = 1;
+  localparam int IRQ_SWITCH_FAIL = 2;
+  localparam int IRQ_MISSED = 3;
+  localparam int IRQ_WRAP_NO_SWAP = 4;
+  localparam int IRQ_OVERFLOW = 5;
+  localparam int IRQ_DROPPED = 6;
+
+  localparam int ERR_ANY = 2;
+
+  // scoreboard states and window kinds
+  localparam int LIVE = 0;
+  localparam int PAUSED = 1;
+  localparam int KIND_RESET = 0;
+  localparam int KIND_UPDATE = 1;
+  localparam int KIND_RESTART = 2;
+
+  // plant data modes
+  localparam int DATA_RANDOM = 0;
+  localparam int DATA_CORRELATED = 1;
+  localparam int DATA_IMPULSE = 2;
+  localparam int DATA_FULL_SCALE = 3;
+
+  // ports
+  logic clk_hs = 0;
+  logic clk_ls = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic [11:0] adc_lo_data = '0;
+  logic [11:0] adc_hi_data = '0;
+  logic adc_sync = 0;
+  wire [31:0] m_axis_tdata;
+  wire [1:0] m_axis_tuser;
+  wire m_axis_tvalid;
+  wire lo_hop;
+  wire lo_phase;
+  logic [15:0] paddr = '0;
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [31:0] pwdata = '0;
+  logic [3:0] pstrb = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  cymbal_rcb dut (
+    .clk_hs(clk_hs),
+    .clk_ls(clk_ls),
+    .pclk(pclk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .adc_lo_data(adc_lo_data),
+    .adc_hi_data(adc_hi_data),
+    .adc_sync(adc_sync),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .lo_hop(lo_hop),
+    .lo_phase(lo_phase),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .pstrb(pstrb),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "workload";
+  int seed = 1;
+  bit trace = 0;
+  int errors = 0;
+  real hs_half = 0.5;
+  real ls_half = 0.625;
+  bit ls_hold = 0;
+
+  // clocks
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      hs_half = period / 2.0;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    else
+      void'($urandom(1));
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    fork
+      begin
+        #0.113;
+        forever begin
+          #(hs_half);
+          clk_hs = ~clk_hs;
+        end
+      end
+      begin
+        #(0.05 + $urandom_range(600) / 1000.0);
+        forever begin
+          #(ls_half);
+          clk_ls = ls_hold ? 1'b0 : ~clk_ls;
+        end
+      end
+      begin
+        #(0.21 + $urandom_range(4000) / 1000.0);
+        forever begin
+          #5.0;
+          pclk = ~pclk;
+        end
+      end
+    join_none
+  end
+
+  // the clock that the mux is believed to carry
+  bit rate_active = 0;
+  wire core_clk = rate_active ? clk_ls : clk_hs;
+
+  // bench failure
+  function automatic void fail(string msg);
+    errors++;
+    $display("[%0t] %s", $realtime, msg);
+    $error("%s", msg);
+    if (errors >= 12) begin
+      $display("too many mismatches, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // register and memory shadows
+
+  logic [31:0] reg_ctrl;
+  logic [31:0] reg_cfg[2];
+  logic [31:0] reg_det;
+  logic [31:0] reg_rate_sel;
+  logic [31:0] reg_timeout;
+  logic [31:0] reg_seq_last;
+  logic [31:0] reg_irq_enable;
+
+  int coef_mem[4][256][8];
+  bit coef_known[4][256];
+  logic [63:0] seq_mem[2][256];
+  bit seq_known[2][256];
+
+  // staging as the map describes it: one slot per word, with its entry
+  int stage_seq_entry;
+  bit stage_seq_valid;
+  int stage_coef_entry[3];
+  bit stage_coef_valid[3];
+  logic [31:0] stage_data[3];
+  logic [31:0] stage_seq_data;
+
+  function automatic void shadow_apb_reset();
+    reg_ctrl = 0;
+    reg_cfg[0] = 0;
+    reg_cfg[1] = 0;
+    reg_det = 32'h101;
+    reg_rate_sel = {31'b0, rate_active};
+    reg_timeout = 200;
+    reg_seq_last = 8'hFF;
+    reg_irq_enable = 0;
+    stage_seq_valid = 0;
+    foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+  endfunction
+
+  function automatic rcb_cfg_t core_cfg_now(bit rate);
+    rcb_cfg_t c;
+    c.seq_en = reg_ctrl[0];
+    c.det_en = reg_ctrl[1];
+    c = with_rate_cfg(c, reg_cfg[rate]);
+    c = with_det_cfg(c, reg_det);
+    c.coef_known = 1;
+    for (int t = 0; t < 4; t++) begin
+      if (!coef_known[t][c.step])
+        c.coef_known = 0;
+      for (int i = 0; i < TAPS; i++)
+        c.coef[t][i] = coef_mem[t][c.step][i];
+    end
+    return c;
+  endfunction
+
+  // scoreboard and converter plant, one step per core edge
+
+  rcb_model model = new();
+  int cyc = 0;
+  bit checking = 0;
+  int sb_state = PAUSED;
+  bit window_expected = 0;
+  int window_kind = KIND_RESET;
+  int window_since = 0;
+  int window_limit = 8000;
+  rcb_cfg_t pending_cfg;
+  int last_valid_n = -1;
+  int last_start = 0;
+  int windows_seen = 0;
+  int held_edge[$];
+  bit held_phase[$];
+  bit held_in_model[$];
+  int reset_at = 0;
+  bit prev_hop = 0;
+  bit restart_sched_live = 0;
+  bit reset_seen = 0;
+  bit exp_phase = 0;
+  bit phase_known = 0;
+  int phase_settle = 0;
+  int beats_checked = 0;
+  int beats_unchecked = 0;
+  int hops_seen = 0;
+
+  // sequence schedule
+  bit sched_on = 0;
+  int sched_next = 0;
+  int sched_word = 0;
+  int sched_index = 0;
+  bit sched_wrap = 0;
+  int running = 0;
+  int swap_state = 0;
+  int swap_start_edge = 0;
+  int swap_ack_edge = -1;
+  int swaps_done = 0;
+  int wraps_no_swap = 0;
+  int wrap_edge_last = -1;
+
+  // plant
+  int data_mode = DATA_RANDOM;
+  int plant_loop = 0;
+  int plant_err = 0;
+  bit plant_phase = 0;
+  int plant_at[$];
+  bit plant_ph[$];
+  int impulse_lo_edge = -1;
+  int impulse_hi_edge = -1;
+  int sync_gap_min = 24;
+  int sync_next = 0;
+  int sync_edges[$];
+  bit traffic_on = 1;
+
+  // figures
+  bit measure = 0;
+  int measure_cycles = 0;
+  int measure_beats = 0;
+  int latency_worst = -1;
+  int latency_seen = 0;
+  int impulse_band = -1;
+  int impulse_edge = -1;
+  int impulse_delay = 0;
+
+  function automatic logic [15:0] seq_desc(int buffer, int word, int index);
+    return seq_mem[buffer][word][16 * index +: 16];
+  endfunction
+
+  function automatic int dwell_length(logic [15:0] desc);
+    return (desc[11:0] < 8) ? 8 : int'(desc[11:0]);
+  endfunction
+
+  function automatic void sched_restart(int start, bit enable);
+    sched_on = enable;
+    sched_next = start;
+    sched_word = 0;
+    sched_index = 0;
+    sched_wrap = 0;
+  endfunction
+
+  function automatic void sched_hop(int at, bit phase);
+    logic [15:0] desc;
+    bit take;
+    if (!sched_on) begin
+      fail($sformatf("lo_hop at edge %0d while the sequencer should be idle", at));
+      return;
+    end
+    if (at != sched_next)
+      fail($sformatf("lo_hop at edge %0d, expected at %0d (word %0d descriptor %0d)", at, sched_next,
+                     sched_word, sched_index));
+    if (sched_wrap) begin
+      take = 0;
+      if (trace)
+        $display("[%0t] cycle %0d wrap at hop %0d, swap state %0d requested %0d answered %0d", $realtime, cyc, at,
+                 swap_state, swap_start_edge, swap_ack_edge);
+      if (swap_state != 0) begin
+        if (swap_ack_edge >= 0 && at > swap_ack_edge + 80)
+          take = 1;
+        else if (at < swap_start_edge)
+          take = 0;
+        else if (seq_desc(running, 0, 0)[15] != seq_desc(1 - running, 0, 0)[15])
+          take = (phase == seq_desc(1 - running, 0, 0)[15]);
+        else
+          fail("bench cannot tell whether the swap was taken at this wrap");
+      end
+      if (take) begin
+        running = 1 - running;
+        swap_state = 0;
+        swaps_done++;
+      end else begin
+        wraps_no_swap++;
+      end
+      wrap_edge_last = at;
+      sched_wrap = 0;
+    end
+    if (!seq_known[running][sched_word])
+      fail($sformatf("sequencer played buffer %0d word %0d, which was never written", running, sched_word));
+    desc = seq_desc(running, sched_word, sched_index);
+    if (phase != desc[15])
+      fail($sformatf("lo_phase %0d at hop %0d, descriptor %04h of buffer %0d word %0d", phase, at, desc,
+                     running, sched_word));
+    sched_next = at + dwell_length(desc);
+    sched_index++;
+    if (sched_index == 4) begin
+      sched_index = 0;
+      sched_word++;
+      if (sched_word > int'(reg_seq_last[7:0])) begin
+        sched_word = 0;
+        sched_wrap = 1;
+      end
+    end
+  endfunction
+
+  function automatic void resume(int n);
+    rcb_cfg_t c;
+    int start;
+    bit anchored;
+    bit as_update;
+    bit reset_pending;
+
+    // an update that lands before the reset it races is taken as an update
+    reset_pending = (window_kind == KIND_RESET && !reset_seen);
+    as_update = (window_kind == KIND_UPDATE) || reset_pending;
+    c = (window_kind == KIND_UPDATE) ? pending_cfg : core_cfg_now(rate_active);
+    start = start_from_first_beat(c, n);
+
+    // the window is read in time: the last valid beat is the one taken at edge S
+    if (as_update && last_valid_n != start - FIXED_LATENCY)
+      fail($sformatf("update window: last valid beat %0d, start cycle %0d from the first valid beat %0d",
+                     last_valid_n, start, n));
+    restart_sched_live = sched_on;
+    if (as_update)
+      model.update(start, c);
+    else begin
+      model.restart(start, c);
+      running = 0;
+      swap_state = 0;
+    end
+
+    anchored = 0;
+    foreach (held_edge[i]) begin
+      if (held_edge[i] < start) begin
+        if (window_kind == KIND_RESET && !reset_pending) begin
+          if (held_edge[i] >= reset_at)
+            fail($sformatf("lo_hop at edge %0d between the reset and the start cycle %0d", held_edge[i], start));
+          continue;
+        end
+        if (restart_sched_live && !reset_pending)
+          sched_hop(held_edge[i], held_phase[i]);
+        if (!as_update)
+          continue;
+      end else begin
+        if (!anchored) begin
+          if (c.seq_en && held_edge[i] != start)
+            fail($sformatf("first hop of the window at edge %0d, start cycle %0d", held_edge[i], start));
+          sched_restart(start, c.seq_en);
+          anchored = 1;
+        end
+        sched_hop(held_edge[i], held_phase[i]);
+      end
+      if (!(as_update && held_in_model[i]))
+        model.put_hop(held_edge[i], held_phase[i]);
+    end
+    if (!anchored)
+      sched_restart(start, c.seq_en);
+    if (window_kind == KIND_RESTART && !phase_known) begin
+      exp_phase = lo_phase;
+      phase_known = 1;
+    end
+    if (sched_on && sched_next < cyc)
+      fail($sformatf("no lo_hop at the start cycle %0d", sched_next));
+    if (trace)
+      $display("[%0t] cycle %0d window kind %0d ends: start %0d first beat %0d last valid %0d, loop %0d delays %0d %0d correction %0d",
+               $realtime, cyc, window_kind, start, n, last_valid_n, c.loop, c.delay_lo, c.delay_hi, model.corr);
+    held_edge.delete();
+    held_phase.delete();
+    held_in_model.delete();
+    last_start = start;
+    windows_seen++;
+    window_expected = reset_pending;
+    sb_state = LIVE;
+  endfunction
+
+  // a window that never came: held hops belong to the running schedule
+  function automatic void release_held();
+    foreach (held_edge[i]) begin
+      sched_hop(held_edge[i], held_phase[i]);
+      if (!held_in_model[i])
+        model.put_hop(held_edge[i], held_phase[i]);
+    end
+    held_edge.delete();
+    held_phase.delete();
+    held_in_model.delete();
+    window_expected = 0;
+  endfunction
+
+  function automatic void check_beat(int n, logic [31:0] data, logic [1:0] user);
+    logic [31:0] exp_data;
+    logic [1:0] exp_user;
+    model.beat(n, 1, exp_data, exp_user);
+    if (user !== exp_user)
+      fail($sformatf("beat %0d tuser %b, expected %b", n, user, exp_user));
+    // the tables hold no known value until they are written
+    if (model.cfg.coef_known) begin
+      beats_checked++;
+      if (data !== exp_data)
+        fail($sformatf("beat %0d tdata %08h, expected %08h (even %0d/%0d odd %0d/%0d)", n, data, exp_data,
+                       $signed(data[15:0]), $signed(exp_data[15:0]), $signed(data[31:16]),
+                       $signed(exp_data[31:16])));
+    end else begin
+      beats_unchecked++;
+    end
+    if (model.history_misses != 0) begin
+      fail("model asked for a sample older than the history holds");
+      model.history_misses = 0;
+    end
+  endfunction
+
+  function automatic void figures_step(int n, logic valid, logic [31:0] data, logic [1:0] user);
+    if (measure) begin
+      measure_cycles++;
+      if (valid)
+        measure_beats++;
+    end
+    if (!valid)
+      return;
+    if (user[1] && measure) begin
+      while (sync_edges.size() > 0 && sync_edges[0] + model.cfg.delay_lo + 40 < cyc)
+        void'(sync_edges.pop_front());
+      if (sync_edges.size() > 0) begin
+        int lat;
+        lat = cyc - sync_edges[0] - model.cfg.delay_lo;
+        void'(sync_edges.pop_front());
+        latency_seen++;
+        if (lat > latency_worst)
+          latency_worst = lat;
+      end
+    end
+    if (impulse_band >= 0 && data != 0 && cyc > impulse_edge) begin
+      int lat;
+      lat = cyc - impulse_edge - impulse_delay;
+      latency_seen++;
+      if (lat > latency_worst)
+        latency_worst = lat;
+      impulse_band = -1;
+    end
+  endfunction
+
+  function automatic void monitor_edge();
+    logic valid;
+    logic hop;
+    logic phase;
+    logic [31:0] data;
+    logic [1:0] user;
+    int n;
+    valid = m_axis_tvalid;
+    hop = lo_hop;
+    phase = lo_phase;
+    data = m_axis_tdata;
+    user = m_axis_tuser;
+    n = cyc - FIXED_LATENCY;
+
+    if (rst_n !== 1'b1) begin
+      if (!reset_seen)
+        reset_at = cyc;
+      reset_seen = 1;
+      if (valid !== 1'b0)
+        fail("m_axis_tvalid high while rst_n is low");
+      if (hop !== 1'b0)
+        fail("lo_hop high while rst_n is low");
+      prev_hop = 0;
+      return;
+    end
+    if ($isunknown(valid) || $isunknown(hop) || $isunknown(phase)) begin
+      fail("unknown value on m_axis_tvalid, lo_hop or lo_phase");
+      return;
+    end
+
+    // LO control
+    if (trace && (hop || prev_hop))
+      $display("[%0t] cycle %0d lo_hop %b lo_phase %b tvalid %b rst_n %b", $realtime, cyc, hop, phase, valid, rst_n);
+    if (hop) begin
+      hops_seen++;
+      plant_at.push_back(cyc + plant_loop + plant_err);
+      plant_ph.push_back(phase);
+      if (sb_state == LIVE)
+        model.put_hop(cyc, phase);
+      if (sb_state == LIVE && !window_expected) begin
+        sched_hop(cyc, phase);
+      end else begin
+        held_edge.push_back(cyc);
+        held_phase.push_back(phase);
+        held_in_model.push_back(sb_state == LIVE);
+      end
+      exp_phase = phase;
+      phase_known = !(window_expected && window_kind == KIND_RESTART);
+    end else begin
+      if (phase_settle > 0) begin
+        phase_settle--;
+        if (phase_settle == 0) begin
+          exp_phase = 0;
+          phase_known = 1;
+        end
+      end else if (phase_known && phase !== exp_phase) begin
+        fail($sformatf("lo_phase changed to %0d without lo_hop", phase));
+        exp_phase = phase;
+      end
+    end
+    prev_hop = hop;
+    if (sb_state == LIVE && !window_expected && sched_on && cyc > sched_next) begin
+      fail($sformatf("no lo_hop at edge %0d", sched_next));
+      sched_on = 0;
+    end
+
+    // output beats
+    if (valid && $isunknown(user))
+      fail("unknown tuser in a valid beat");
+    if (sb_state == LIVE) begin
+      if (valid) begin
+        check_beat(n, data, user);
+      end else begin
+        if (!window_expected) begin
+          fail($sformatf("m_axis_tvalid fell at beat %0d outside a flushed window", n));
+          window_expected = 1;
+          window_kind = KIND_UPDATE;
+          pending_cfg = model.cfg;
+          window_since = cyc;
+        end
+        sb_state = PAUSED;
+      end
+    end else if (valid) begin
+      if (!window_expected) begin
+        fail($sformatf("m_axis_tvalid rose at beat %0d with no flushed window pending", n));
+        window_kind = KIND_UPDATE;
+        pending_cfg = model.cfg;
+      end
+      resume(n);
+      check_beat(n, data, user);
+    end
+    if (valid)
+      last_valid_n = n;
+    if (window_expected && cyc - window_since > window_limit) begin
+      fail("flushed window did not end");
+      window_since = cyc;
+    end
+    figures_step(n, valid, data, user);
+  endfunction
+
+  function automatic int random_sample();
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 3)
+      return -2048;
+    if (pick < 6)
+      return 2047;
+    return int'($urandom_range(4095)) - 2048;
+  endfunction
+
+  function automatic void drive_plant();
+    int lo;
+    int hi;
+    int clean;
+    bit sync;
+    while (plant_at.size() > 0 && plant_at[0] <= cyc) begin
+      plant_phase = plant_ph.pop_front();
+      void'(plant_at.pop_front());
+    end
+    lo = 0;
+    hi = 0;
+    case (data_mode)
+      DATA_RANDOM: begin
+        lo = random_sample();
+        hi = random_sample();
+      end
+      DATA_CORRELATED: begin
+        clean = $urandom_range(1400, 600);
+        lo = clean;
+        hi = plant_phase ? -clean : clean;
+      end
+      DATA_IMPULSE: begin
+        lo = (cyc == impulse_lo_edge) ? 1000 : 0;
+        hi = (cyc == impulse_hi_edge) ? 1000 : 0;
+      end
+      DATA_FULL_SCALE: begin
+        lo = ((cyc / 5) % 2) ? -2048 : 2047;
+        hi = ((cyc / 7) % 2) ? -2048 : 2047;
+      end
+      default: ;
+    endcase
+    sync = 0;
+    if (cyc >= sync_next) begin
+      sync = 1;
+      sync_next = cyc + sync_gap_min + $urandom_range(40);
+      sync_edges.push_back(cyc);
+    end
+    if (!traffic_on) begin
+      lo = 0;
+      hi = 0;
+      sync = 0;
+    end
+    adc_lo_data = 12'(lo);
+    adc_hi_data = 12'(hi);
+    adc_sync = sync;
+    model.put_sample(cyc, lo, hi, sync);
+  endfunction
+
+  always @(negedge core_clk) begin
+    cyc = cyc + 1;
+    if (checking)
+      monitor_edge();
+    drive_plant();
+  end
+
+  // rst_n clears these two outputs at once
+  always @(posedge core_clk) begin
+    if (checking && rst_n === 1'b0) begin
+      if (m_axis_tvalid !== 1'b0)
+        fail("m_axis_tvalid not cleared by rst_n");
+      if (lo_hop !== 1'b0)
+        fail("lo_hop not cleared by rst_n");
+    end
+  end
+
+  // APB master
+
+  int apb_waits;
+  int apb_timeout = 4000;
+
+  // requests to the one APB master process, so that each call site stays small
+  bit rq_pending = 0;
+  bit rq_write;
+  logic [15:0] rq_addr;
+  logic [31:0] rq_wdata;
+  logic [3:0] rq_strb;
+  int rq_exp_err;
+  bit rq_compare;
+  logic [31:0] rq_expect;
+  logic [31:0] rq_mask;
+  logic [31:0] rs_rdata;
+  logic rs_err;
+
+  function automatic bit is_register(logic [15:0] addr);
+    return addr < 16'h0030;
+  endfunction
+
+  // a transfer starts just after a rising pclk edge and ends just after the completing edge
+  initial forever begin
+    wait (rq_pending);
+    psel = 1;
+    penable = 0;
+    pwrite = rq_write;
+    paddr = rq_addr;
+    pwdata = rq_write ? rq_wdata : 32'h0;
+    pstrb = rq_write ? rq_strb : 4'h0;
+    @(posedge pclk);
+    #1;
+    penable = 1;
+    apb_waits = 0;
+    forever begin
+      @(negedge pclk);
+      if (!presetn)
+        break;
+      if (pready === 1'b1)
+        break;
+      if ($isunknown(pready))
+        fail($sformatf("pready unknown, address %04h", rq_addr));
+      apb_waits++;
+      if (apb_waits > apb_timeout) begin
+        fail($sformatf("APB access to %04h never completed", rq_addr));
+        break;
+      end
+    end
+    rs_rdata = prdata;
+    rs_err = pslverr;
+    if (trace)
+      $display("[%0t] cycle %0d apb %s %04h %08h strobe %h -> %08h err %b waits %0d", $realtime, cyc,
+               rq_write ? "write" : "read", rq_addr, rq_wdata, rq_strb, rs_rdata, rs_err, apb_waits);
+    if (pready === 1'b1 && $isunknown(pslverr))
+      fail($sformatf("pslverr unknown, address %04h", rq_addr));
+    if (pready === 1'b1 && !rq_write && !rs_err && is_register(rq_addr) && $isunknown(prdata))
+      fail($sformatf("prdata unknown, address %04h", rq_addr));
+    if (rq_exp_err != ERR_ANY && rs_err !== rq_exp_err[0])
+      fail($sformatf("%s %04h: pslverr %b, expected %0d", rq_write ? "write" : "read", rq_addr, rs_err,
+                     rq_exp_err));
+    if (rq_exp_err != ERR_ANY && is_register(rq_addr) && rq_addr != A_UPDATE && rq_addr != A_CORE_STATUS
+        && !(rq_write && rq_addr == A_SEQ_CTRL) && apb_waits != 0)
+      fail($sformatf("register %04h took %0d wait states", rq_addr, apb_waits));
+    if (rq_compare && (rs_rdata & rq_mask) !== (rq_expect & rq_mask))
+      fail($sformatf("read %04h = %08h, expected %08h (mask %08h)", rq_addr, rs_rdata, rq_expect, rq_mask));
+    @(posedge pclk);
+    #1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    rq_pending = 0;
+  end
+
+  task automatic apb_request(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                             input logic [3:0] strb, input int exp_err, input bit compare,
+                             input logic [31:0] expected, input logic [31:0] mask, output logic [31:0] rdata,
+                             output logic err);
+    rq_write = write;
+    rq_addr = addr;
+    rq_wdata = wdata;
+    rq_strb = strb;
+    rq_exp_err = exp_err;
+    rq_compare = compare;
+    rq_expect = expected;
+    rq_mask = mask;
+    rq_pending = 1;
+    wait (!rq_pending);
+    rdata = rs_rdata;
+    err = rs_err;
+  endtask
+
+  task automatic apb(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                     input logic [3:0] strb, output logic [31:0] rdata, output logic err);
+    apb_request(write, addr, wdata, strb, ERR_ANY, 0, 0, 0, rdata, err);
+  endtask
+
+  task automatic pclk_align();
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic pclk_wait(int cycles);
+    repeat (cycles) @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic core_wait(int cycles);
+    int target;
+    target = cyc + cycles;
+    wait (cyc >= target);
+    pclk_align();
+  endtask
+
+  task automatic apb_expect(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, input int exp_err, output logic [31:0] rdata,
+                            output logic err);
+    apb_request(write, addr, wdata, strb, exp_err, 0, 0, 0, rdata, err);
+  endtask
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] result;
+    result = old;
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        result[8 * b +: 8] = data[8 * b +: 8];
+    return result;
+  endfunction
+
+  // register writes and their effect on the shadow
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    logic err;
+    logic [31:0] merged;
+    int exp_err;
+    exp_err = 0;
+    case (addr)
+      A_CTRL: merged = strobe_merge(reg_ctrl, data, strb) & 32'h3;
+      A_CFG_HS, A_CFG_LS: begin
+        merged = strobe_merge(reg_cfg[addr == A_CFG_LS], data, strb) & 32'h3FFF_FFFF;
+        if (merged[7:0] > 248 || merged[15:8] > 248)
+          exp_err = 1;
+      end
+      A_DET_CFG: merged = strobe_merge(reg_det, data, strb) & 32'h003F_0FF3;
+      A_TIMEOUT: merged = strobe_merge(reg_timeout, data, strb) & 32'hFFFF;
+      A_IRQ_ENABLE: merged = strobe_merge(reg_irq_enable, data, strb) & 32'h7F;
+      A_SEQ_CTRL: merged = strobe_merge(reg_seq_last, data & 32'hFF, strb) & 32'hFF;
+      default: merged = data;
+    endcase
+    apb_expect(1, addr, data, strb, exp_err, rdata, err);
+    if (err)
+      return;
+    case (addr)
+      A_CTRL: reg_ctrl = merged;
+      A_CFG_HS: reg_cfg[0] = merged;
+      A_CFG_LS: reg_cfg[1] = merged;
+      A_DET_CFG: reg_det = merged;
+      A_TIMEOUT: reg_timeout = merged;
+      A_IRQ_ENABLE: reg_irq_enable = merged;
+      A_SEQ_CTRL: reg_seq_last = merged;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] rdata, input int exp_err = 0);
+    logic err;
+    apb_expect(0, addr, 0, 0, exp_err, rdata, err);
+  endtask
+
+  task automatic reg_check(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    logic err;
+    apb_request(0, addr, 0, 0, 0, 1, expected, mask, rdata, err);
+  endtask
+
+  task automatic check_shadow_registers();
+    reg_check(A_ID, 32'h5243_0100);
+    reg_check(A_CTRL, reg_ctrl);
+    reg_check(A_CFG_HS, reg_cfg[0]);
+    reg_check(A_CFG_LS, reg_cfg[1]);
+    reg_check(A_DET_CFG, reg_det);
+    reg_check(A_TIMEOUT, reg_timeout);
+    reg_check(A_IRQ_ENABLE, reg_irq_enable);
+    reg_check(A_SEQ_CTRL, {22'b0, swap_state != 0, running[0], reg_seq_last[7:0]});
+  endtask
+
+  task automatic check_rate_idle();
+    reg_check(A_RATE, {23'b0, 1'b1, 1'b0, 3'd0, 2'b0, rate_active, reg_rate_sel[0]});
+  endtask
+
+  // interrupt status against what the bench expects; returns the value read
+  task automatic irq_read(output logic [31:0] status);
+    reg_read(A_IRQ_STATUS, status);
+    if (status[31:7] != 0)
+      fail($sformatf("IRQ_STATUS reserved bits set: %08h", status));
+    pclk_wait(1);
+    if (irq !== |(status[6:0] & reg_irq_enable[6:0]))
+      fail($sformatf("irq %b with IRQ_STATUS %02h and IRQ_ENABLE %02h", irq, status[6:0], reg_irq_enable[6:0]));
+  endtask
+
+  task automatic irq_clear(logic [6:0] bits);
+    reg_write(A_IRQ_STATUS, {25'b0, bits});
+  endtask
+
+  // missed boundaries, queue overflow and dropped writes against the model
+  task automatic check_status_bits(bit dropped_allowed = 0);
+    logic [31:0] status;
+    irq_read(status);
+    if (status[IRQ_MISSED] !== (model.late_outside != 0)) begin
+      if (model.late_outside != 0 || model.late_inside == 0)
+        fail($sformatf("MISSED_BOUNDARY %b, model has %0d late boundaries outside windows and %0d inside",
+                       status[IRQ_MISSED], model.late_outside, model.late_inside));
+    end
+    if (status[IRQ_OVERFLOW])
+      fail("QUEUE_OVERFLOW set, which no legal setting can reach");
+    if (status[IRQ_DROPPED] && !dropped_allowed)
+      fail("SEQ_WRITE_DROPPED set with no write that could be dropped");
+    irq_clear(7'b010_1000);
+    model.late_outside = 0;
+    model.late_inside = 0;
+  endtask
+
+  // memory windows
+
+  function automatic logic [15:0] coef_addr(int table_index, int entry, int word);
+    return A_COEF + 16'(table_index * 'h1000 + entry * 16 + word * 4);
+  endfunction
+
+  function automatic logic [15:0] seq_addr(int buffer, int entry, int word);
+    return A_SEQ + 16'(buffer * 'h800 + entry * 8 + word * 4);
+  endfunction
+
+  // one coefficient word; the staging rule decides what a commit should do
+  task automatic coef_word(int table_index, int entry, int word, logic [31:0] data, int exp_err = -1,
+                           logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    logic err;
+    int key;
+    bit good;
+    key = table_index * 256 + entry;
+    if (exp_err < 0) begin
+      if (strb != 4'hF)
+        exp_err = 1;
+      else if (word < 3)
+        exp_err = 0;
+      else begin
+        good = 1;
+        for (int j = 0; j < 3; j++)
+          if (!stage_coef_valid[j] || stage_coef_entry[j] != key)
+            good = 0;
+        exp_err = !good;
+      end
+    end
+    apb_expect(1, coef_addr(table_index, entry, word), data, strb, exp_err, rdata, err);
+    if (err)
+      return;
+    if (word < 3) begin
+      stage_coef_valid[word] = 1;
+      stage_coef_entry[word] = key;
+      stage_data[word] = data;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        coef_mem[table_index][entry][2 * j] = int'($signed(stage_data[j][15:0]));
+        coef_mem[table_index][entry][2 * j + 1] = int'($signed(stage_data[j][31:16]));
+      end
+      coef_mem[table_index][entry][6] = int'($signed(data[15:0]));
+      coef_mem[table_index][entry][7] = int'($signed(data[31:16]));
+      coef_known[table_index][entry] = 1;
+      foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+      stage_seq_valid = 0;
+    end
+  endtask
+
+  task automatic coef_entry(int table_index, int entry, int lanes[8]);
+    for (int j = 0; j < 4; j++)
+      coef_word(table_index, entry, j, {16'(lanes[2 * j + 1]), 16'(lanes[2 * j])});
+  endtask
+
+  task automatic coef_readback(int table_index, int entry);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    for (int j = 0; j < 4; j++) begin
+      reg_read(coef_addr(table_index, entry, j), rdata);
+      expected = {16'(coef_mem[table_index][entry][2 * j + 1]), 16'(coef_mem[table_index][entry][2 * j])};
+      if (coef_known[table_index][entry] && rdata !== expected)
+        fail($sformatf("coefficient table %0d entry %0d word %0d read %08h, expected %08h", table_index,
+                       entry, j, rdata, expected));
+    end
+  endtask
+
+  // coefficients for a step: random, with a strong first tap
+  task automatic coef_step_random(int step);
+    int lanes[8];
+    for (int t = 0; t < 4; t++) begin
+      foreach (lanes[i]) lanes[i] = int'($urandom_range(2400)) - 1200;
+      lanes[0] = ($urandom_range(1) ? 1 : -1) * int'($urandom_range(2600, 400));
+      if ($urandom_range(7) == 0)
+        lanes[1] = ($urandom_range(1)) ? 32767 : -32768;
+      coef_entry(t, step, lanes);
+    end
+  endtask
+
+  // coefficients for the detector: bands equal at the crossover, odd high branch negated
+  task automatic coef_step_tracking(int step);
+    int even[8];
+    int odd[8];
+    even = '{default: 0};
+    odd = '{default: 0};
+    even[0] = 2048 - 4 * step;
+    even[1] = 4 * step;
+    odd[0] = 1536 - 2 * step;
+    odd[1] = 512 + step;
+    odd[2] = step;
+    coef_entry(0, step, even);
+    coef_entry(1, step, odd);
+    coef_entry(2, step, even);
+    foreach (odd[i]) odd[i] = -odd[i];
+    coef_entry(3, step, odd);
+  endtask
+
+  task automatic seq_word(int buffer, int entry, int word, logic [31:0] data, int exp_err = -1,
+                          logic [3:0] strb = 4'hF);
+    logic [31:0] rdata;
+    logic err;
+    if (exp_err < 0) begin
+      if (strb != 4'hF)
+        exp_err = 1;
+      else if (word == 0)
+        exp_err = 0;
+      else
+        exp_err = !(stage_seq_valid && stage_seq_entry == buffer * 256 + entry);
+    end
+    apb_expect(1, seq_addr(buffer, entry, word), data, strb, exp_err, rdata, err);
+    if (err)
+      return;
+    if (word == 0) begin
+      stage_seq_valid = 1;
+      stage_seq_entry = buffer * 256 + entry;
+      stage_seq_data = data;
+    end else begin
+      seq_mem[buffer][entry] = {data, stage_seq_data};
+      seq_known[buffer][entry] = 1;
+      stage_seq_valid = 0;
+      foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+    end
+  endtask
+
+  // a whole entry; returns whether the commit was accepted
+  task automatic seq_entry(int buffer, int entry, logic [63:0] value, int exp_commit = -1,
+                           output bit accepted);
+    logic [31:0] rdata;
+    logic err;
+    seq_word(buffer, entry, 0, value[31:0]);
+    apb_expect(1, seq_addr(buffer, entry, 1), value[63:32], 4'hF, exp_commit < 0 ? 0 : exp_commit, rdata,
+               err);
+    accepted = !err;
+    if (!err) begin
+      seq_mem[buffer][entry] = value;
+      seq_known[buffer][entry] = 1;
+    end
+    stage_seq_valid = 0;
+    foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+  endtask
+
+  task automatic seq_readback(int buffer, int entry);
+    logic [31:0] rdata;
+    for (int j = 0; j < 2; j++) begin
+      reg_read(seq_addr(buffer, entry, j), rdata);
+      if (seq_known[buffer][entry] && rdata !== seq_mem[buffer][entry][32 * j +: 32])
+        fail($sformatf("sequence buffer %0d entry %0d word %0d read %08h, expected %08h", buffer, entry, j,
+                       rdata, seq_mem[buffer][entry][32 * j +: 32]));
+    end
+  endtask
+
+  function automatic logic [15:0] make_desc(int length, bit phase);
+    return {phase, 3'($urandom_range(7)), 12'(length)};
+  endfunction
+
+  // a sequence of random dwells with a given mean; first descriptor phase chosen
+  task automatic seq_load(int buffer, int last, int mean, int first_phase = -1, int fixed_length = 0);
+    logic [63:0] value;
+    bit accepted;
+    for (int e = 0; e <= last; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        int length;
+        bit phase;
+        length = fixed_length ? fixed_length : $urandom_range(2 * mean - 8, 8);
+        if ($urandom_range(15) == 0 && !fixed_length)
+          length = $urandom_range(7);
+        phase = $urandom_range(1);
+        if (e == 0 && k == 0 && first_phase >= 0)
+          phase = first_phase[0];
+        value[16 * k +: 16] = make_desc(length, phase);
+      end
+      seq_entry(buffer, e, value, -1, accepted);
+    end
+  endtask
+
+  // control sequences
+
+  task automatic expect_window(int kind);
+    reset_seen = 0;
+    window_kind = kind;
+    window_since = cyc;
+    window_expected = 1;
+  endtask
+
+  task automatic wait_live(int limit = 8000);
+    int target;
+    target = cyc + limit;
+    wait ((sb_state == LIVE && !window_expected) || cyc >= target);
+    if (!(sb_state == LIVE && !window_expected))
+      fail("stream did not come back after a flushed window");
+    pclk_align();
+  endtask
+
+  function automatic void set_plant_loop(rcb_cfg_t c);
+    plant_loop = c.loop;
+  endfunction
+
+  // UPDATE; the snapshot is what the core loads
+  task automatic do_update(int exp_err = 0, bit wait_stream = 1);
+    logic [31:0] rdata;
+    logic err;
+    pending_cfg = core_cfg_now(rate_active);
+    if (exp_err != 1)
+      expect_window(KIND_UPDATE);
+    set_plant_loop(pending_cfg);
+    apb_expect(1, A_UPDATE, $urandom(), 4'hF, exp_err, rdata, err);
+    if (err) begin
+      if (window_kind == KIND_UPDATE && exp_err != 1)
+        window_expected = 0;
+      return;
+    end
+    if (wait_stream)
+      wait_live();
+  endtask
+
+  task automatic configure(bit rate, int delay_lo, int delay_hi, int step, int loop);
+    reg_write(rate ? A_CFG_LS : A_CFG_HS, {2'b0, 6'(loop), 8'(step), 8'(delay_hi), 8'(delay_lo)});
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    presetn = 0;
+    rate_active = 0;
+    repeat (4) @(posedge pclk);
+    #(0.3 + $urandom_range(9000) / 1000.0);
+    shadow_apb_reset();
+    checking = 1;
+    expect_window(KIND_RESET);
+    reset_seen = 1;
+    phase_known = 0;
+    phase_settle = 60;
+    rst_n = 1;
+    presetn = 1;
+    pclk_wait(2);
+  endtask
+
+  // rst_n alone; the first access after it is made in the first pclk cycle
+  task automatic core_reset(int length = 4, bit check_first = 1);
+    logic [31:0] rdata;
+    logic err;
+    #($urandom_range(9000) / 1000.0);
+    expect_window(KIND_RESET);
+    phase_known = 0;
+    rst_n = 0;
+    repeat (length) @(posedge pclk);
+    #0.5;
+    rst_n = 1;
+    phase_settle = 8;
+    if (check_first) begin
+      apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+      apb_expect(0, A_ID, 0, 0, 0, rdata, err);
+      if (rdata !== 32'h5243_0100)
+        fail($sformatf("ID read %08h right after rst_n", rdata));
+    end else begin
+      pclk_align();
+    end
+  endtask
+
+  // presetn alone; the core must keep streaming
+  task automatic apb_reset(int length = 4);
+    logic [31:0] rdata;
+    logic err;
+    #($urandom_range(9000) / 1000.0);
+    presetn = 0;
+    psel = 0;
+    penable = 0;
+    repeat (length) @(posedge pclk);
+    #0.5;
+    presetn = 1;
+    shadow_apb_reset();
+    apb(0, A_CTRL, 0, 0, rdata, err);
+    if (!err && rdata !== 32'h0)
+      fail($sformatf("CTRL read %08h in the first cycle after presetn", rdata));
+    if (apb_waits > 4)
+      fail($sformatf("first access after presetn took %0d wait states", apb_waits));
+  endtask
+
+  // RATE.STATE until RUN with the core loaded; follows RATE.ACTIVE for the plant
+  task automatic wait_switch(output int states_seen);
+    logic [31:0] rdata;
+    int last_state;
+    int polls;
+    last_state = 0;
+    states_seen = 0;
+    polls = 0;
+    forever begin
+      reg_read(A_RATE, rdata);
+      if (rdata[1] != rate_active)
+        rate_active = rdata[1];
+      if (rdata[6:4] > 4)
+        fail($sformatf("RATE.STATE %0d is not a state", rdata[6:4]));
+      if (rdata[6:4] != 0) begin
+        states_seen |= 1 << rdata[6:4];
+        if (rdata[6:4] < last_state)
+          fail($sformatf("RATE.STATE went from %0d back to %0d", last_state, rdata[6:4]));
+        last_state = rdata[6:4];
+        if (rdata[8])
+          fail("RATE.CORE_READY set during a switch");
+      end else if (rdata[8]) begin
+        break;
+      end
+      polls++;
+      if (polls > 400) begin
+        fail("rate switch never returned to RUN");
+        break;
+      end
+    end
+  endtask
+
+  // a switch under traffic; a core access is tried while it runs
+  task automatic rate_switch(bit target, bit expect_fail = 0);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic err;
+    int states_seen;
+    bit old_rate;
+    old_rate = rate_active;
+    irq_clear(7'h06);
+    expect_window(KIND_RESTART);
+    phase_known = 0;
+    reg_write(A_RATE, {31'b0, target});
+    reg_rate_sel = {31'b0, target};
+    apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+    apb_expect(1, A_UPDATE, 0, 4'hF, 1, rdata, err);
+    wait_switch(states_seen);
+    if (!expect_fail && (states_seen & 32'h1E) != 32'h1E && (states_seen & 32'h1E) == 0)
+      fail("no switch state was seen");
+    if (expect_fail) begin
+      reg_rate_sel = {31'b0, old_rate};
+      if (rate_active != old_rate)
+        fail("RATE.ACTIVE changed although the new clock was held");
+    end else if (rate_active != target) begin
+      fail($sformatf("RATE.ACTIVE %0d after a switch to %0d", rate_active, target));
+    end
+    check_rate_idle();
+    irq_read(status);
+    if (status[IRQ_SWITCH_DONE] !== !expect_fail || status[IRQ_SWITCH_FAIL] !== expect_fail)
+      fail($sformatf("IRQ_STATUS %02h after a switch, fail expected %0d", status[6:0], expect_fail));
+    irq_clear(7'h06);
+    wait_live();
+  endtask
+
+  // traffic with the stream running, in core cycles
+  task automatic traffic(int cycles);
+    core_wait(cycles);
+  endtask
+
+  task automatic wait_phase(bit phase, int limit = 4000);
+    int target;
+    target = cyc + limit;
+    wait ((lo_hop === 1'b1 && lo_phase === phase) || cyc >= target);
+    if (cyc >= target)
+      fail($sformatf("no dwell of phase %0d", phase));
+  endtask
+
+  task automatic check_corr(int expected);
+    logic [31:0] rdata;
+    reg_read(A_CORE_STATUS, rdata);
+    if ($signed(rdata[6:0]) != expected || int'($signed(rdata[6:0])) != model.corr)
+      fail($sformatf("CORE_STATUS correction %0d, expected %0d, model %0d", $signed(rdata[6:0]), expected,
+                     model.corr));
+    if (rdata[8] != (model.acc < 0))
+      fail($sformatf("CORE_STATUS accumulator sign %0d, model accumulator %0d", rdata[8], model.acc));
+  endtask
+
+  // every entry of a buffer, so that SEQ_LAST at its reset value plays known words
+  task automatic seq_fill(int buffer, int mean);
+    reg_write(A_SEQ_CTRL, 255);
+    seq_load(buffer, 255, mean);
+    pclk_wait(20);
+  endtask
+
+  // a stream on the current rate with a fresh step and sequence
+  task automatic start_stream(int delay_lo, int delay_hi, int loop, int step, bit seq_en, bit det_en,
+                              int mean = 24, int last = 3);
+    if (!coef_known[0][step] || !coef_known[3][step])
+      coef_step_random(step);
+    if (seq_en && !seq_known[running][0]) begin
+      reg_write(A_SEQ_CTRL, last);
+      seq_load(running, last, mean);
+      pclk_wait(20);
+    end
+    configure(rate_active, delay_lo, delay_hi, step, loop);
+    reg_write(A_CTRL, {30'b0, det_en, seq_en});
+    do_update();
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    logic [31:0] status;
+    bit accepted;
+    int delay_lo;
+    int delay_hi;
+    int wrap_before;
+    int swaps_before;
+    real per_cycle;
+
+    // impulse latency on each band
+    delay_lo = $urandom_range(40);
+    delay_hi = $urandom_range(40);
+    coef_step_random(17);
+    configure(0, delay_lo, delay_hi, 17, 12);
+    data_mode = DATA_IMPULSE;
+    do_update();
+    for (int band = 0; band < 2; band++) begin
+      core_wait(60);
+      impulse_delay = band ? delay_hi : delay_lo;
+      impulse_edge = cyc + 20;
+      impulse_band = band;
+      if (band)
+        impulse_hi_edge = impulse_edge;
+      else
+        impulse_lo_edge = impulse_edge;
+      core_wait(delay_lo + delay_hi + 80);
+      if (impulse_band >= 0)
+        fail($sformatf("impulse on band %0d never reached the output", band));
+    end
+    impulse_band = -1;
+
+    // sustained traffic: a full buffer runs while the other is reloaded
+    data_mode = DATA_RANDOM;
+    reg_write(A_DET_CFG, {10'b0, 6'd3, 4'b0, 8'd4, 2'b0, 2'd2});
+    reg_write(A_SEQ_CTRL, 255);
+    seq_load(0, 255, 24, 0);
+    pclk_wait(20);
+    configure(0, $urandom_range(120), $urandom_range(120), 17, $urandom_range(40, 8));
+    reg_write(A_CTRL, 32'h3);
+    do_update();
+    measure = 1;
+    sync_edges.delete();
+    wrap_before = wraps_no_swap;
+    swaps_before = swaps_done;
+    wait (swaps_done != swaps_before || wraps_no_swap != wrap_before || !sched_on);
+    pclk_align();
+    seq_load(1, 255, 24, 1);
+    swap_state = 1;
+    swap_start_edge = cyc;
+    swap_ack_edge = -1;
+    reg_write(A_SEQ_CTRL, 32'h1_00FF);
+    swap_ack_edge = cyc;
+    wait (swaps_done != swaps_before || wraps_no_swap != wrap_before + 1);
+    pclk_align();
+    if (swaps_done == swaps_before)
+      fail("a full reload at a mean dwell of 24 did not make the next wrap");
+    traffic(3000);
+    measure = 0;
+    irq_read(status);
+    if (!status[IRQ_SWAP_DONE])
+      fail("SWAP_DONE not set after the swap");
+    check_status_bits();
+    check_shadow_registers();
+
+    per_cycle = measure_cycles ? 2.0 * measure_beats / measure_cycles : 0.0;
+    if (per_cycle < 1.999)
+      fail($sformatf("throughput %0.3f samples per cycle", per_cycle));
+    if (latency_seen < 3)
+      fail("latency was measured fewer than three times");
+    $display("FIGURE samples_per_cycle %0.3f", per_cycle);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    $display("FIGURE cycles %0d", cyc);
+    if (latency_worst != FIXED_LATENCY)
+      fail($sformatf("latency %0d cycles, specified %0d", latency_worst, FIXED_LATENCY));
+  endtask
+
+  task automatic run_rate_ls();
+    coef_step_random(40);
+    seq_fill(0, 20);
+    rate_switch(1);
+    start_stream($urandom_range(60), $urandom_range(200), $urandom_range(63), 40, 1, 0, 20);
+    traffic(3000);
+    configure(1, 248, 0, 40, 5);
+    do_update();
+    traffic(1500);
+    check_status_bits();
+    apb_reset();
+    check_rate_idle();
+    traffic(500);
+    configure(1, 7, 9, 40, 3);
+    reg_write(A_CTRL, 1);
+    do_update();
+    traffic(1000);
+    check_shadow_registers();
+  endtask
+
+  task automatic run_switch();
+    logic [31:0] status;
+    coef_step_random(3);
+    coef_step_random(200);
+    configure(1, $urandom_range(100), $urandom_range(100), 200, $urandom_range(40));
+    start_stream($urandom_range(100), $urandom_range(100), $urandom_range(40), 3, 1, 0, 20);
+    for (int k = 0; k < 6; k++) begin
+      traffic($urandom_range(600, 100));
+      if (k == 2)
+        wait_phase(1);
+      rate_switch(!rate_active);
+    end
+
+    // the new clock held still: the switch times out and the old clock restarts
+    reg_write(A_TIMEOUT, 24);
+    reg_write(A_IRQ_ENABLE, 32'h04);
+    traffic(300);
+    ls_hold = rate_active ? 0 : 1;
+    if (rate_active)
+      rate_switch(0);
+    ls_hold = 1;
+    rate_switch(1, 1);
+    traffic(800);
+    ls_hold = 0;
+    core_wait(50);
+    rate_switch(1);
+    traffic(800);
+    rate_switch(0);
+    traffic(500);
+    check_status_bits();
+  endtask
+
+  task automatic run_reset_alone();
+    logic [31:0] rdata;
+    logic err;
+    coef_step_random(9);
+    seq_fill(0, 16);
+    start_stream($urandom_range(30), $urandom_range(30), $urandom_range(20, 4), 9, 1, 0, 16);
+    traffic(400);
+
+    // rst_n in a 180 degree dwell; registers stay usable, core resources refuse
+    wait_phase(1);
+    core_wait(2);
+    expect_window(KIND_RESET);
+    phase_known = 0;
+    rst_n = 0;
+    pclk_wait(1);
+    reg_write(A_DET_CFG, 32'h0002_0011);
+    reg_check(A_DET_CFG, reg_det);
+    reg_check(A_RATE, 32'h0, 32'h100);
+    apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+    apb_expect(1, A_UPDATE, 0, 4'hF, 1, rdata, err);
+    apb_expect(0, coef_addr(0, 9, 0), 0, 0, 1, rdata, err);
+    apb_expect(0, seq_addr(0, 0, 0), 0, 0, 1, rdata, err);
+    pclk_wait(2);
+    #0.7;
+    rst_n = 1;
+    phase_settle = 8;
+    apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+    wait_live();
+    traffic(300);
+
+    for (int k = 0; k < 3; k++) begin
+      traffic($urandom_range(400, 50));
+      core_reset(4 + k);
+      wait_live();
+      traffic(200);
+      apb_reset(4 + k);
+      traffic(200);
+      check_shadow_registers();
+      check_rate_idle();
+      reg_write(A_CTRL, 1);
+      reg_write(A_DET_CFG, 32'h0002_0011);
+      configure(0, $urandom_range(30), $urandom_range(30), 9, $urandom_range(20, 4));
+    end
+    check_status_bits();
+
+    // presetn at clk_ls: RATE_SEL follows ACTIVE
+    coef_step_random(0);
+    configure(1, 5, 6, 9, 7);
+    rate_switch(1);
+    traffic(300);
+    apb_reset();
+    check_rate_idle();
+    traffic(300);
+    reg_write(A_CTRL, 1);
+    configure(1, 5, 6, 9, 7);
+    core_reset();
+    wait_live();
+    traffic(300);
+  endtask
+
+  task automatic run_reset_cross();
+    logic [31:0] rdata;
+    logic err;
+    int lanes[8];
+    logic [31:0] old_word;
+
+    coef_step_random(0);
+    coef_step_random(5);
+    seq_fill(0, 16);
+    start_stream(3, 11, 6, 5, 1, 0, 16);
+    traffic(300);
+
+    // both resets at the minimum length from a running state
+    for (int k = 0; k < 3; k++) begin
+      if (k == 1) begin
+        configure(1, 2, 9, 5, 6);
+        rate_switch(1);
+        traffic(200);
+      end
+      traffic($urandom_range(300, 20));
+      #($urandom_range(9000) / 1000.0);
+      expect_window(KIND_RESET);
+      phase_known = 0;
+      rst_n = 0;
+      presetn = 0;
+      psel = 0;
+      penable = 0;
+      repeat (4) @(posedge pclk);
+      #($urandom_range(9000) / 1000.0);
+      rate_active = 0;
+      shadow_apb_reset();
+      phase_settle = 60;
+      rst_n = 1;
+      presetn = 1;
+      pclk_align();
+      apb(0, A_CTRL, 0, 0, rdata, err);
+      if (!err && rdata !== 32'h0)
+        fail($sformatf("CTRL read %08h in the first cycle after both resets", rdata));
+      if (apb_waits > 4)
+        fail($sformatf("first access after both resets took %0d wait states", apb_waits));
+      wait_live();
+      traffic(100);
+      check_shadow_registers();
+      check_rate_idle();
+      reg_write(A_CTRL, 1);
+      configure(0, 3, 11, 5, 6);
+      do_update();
+    end
+
+    // rst_n in each cycle of a crossing transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 10; k++) begin
+        traffic($urandom_range(80, 20));
+        foreach (lanes[i]) lanes[i] = $urandom_range(65535);
+        expect_window(KIND_RESET);
+        phase_known = 0;
+        fork
+          begin
+            case (kind)
+              0: apb_expect(1, A_UPDATE, 0, 4'hF, ERR_ANY, rdata, err);
+              1: begin
+                for (int j = 0; j < 3; j++)
+                  coef_word(2, 77, j, {16'(lanes[2 * j + 1]), 16'(lanes[2 * j])});
+                apb_expect(1, coef_addr(2, 77, 3), {16'(lanes[7]), 16'(lanes[6])}, 4'hF, ERR_ANY, rdata, err);
+              end
+              default: apb_expect(0, A_CORE_STATUS, 0, 0, ERR_ANY, rdata, err);
+            endcase
+          end
+          begin
+            if (kind == 1)
+              pclk_wait(6);
+            pclk_wait(k);
+            #($urandom_range(9000) / 1000.0);
+            rst_n = 0;
+            repeat (4) @(posedge pclk);
+            #0.5;
+            rst_n = 1;
+            phase_settle = 8;
+          end
+        join
+        if (kind == 1) begin
+          // old or new entry, and new if the commit was accepted
+          wait_live();
+          old_word = {16'(coef_mem[2][77][7]), 16'(coef_mem[2][77][6])};
+          reg_read(coef_addr(2, 77, 3), rdata);
+          if (!err && rdata !== {16'(lanes[7]), 16'(lanes[6])})
+            fail($sformatf("accepted commit lost by rst_n: %08h", rdata));
+          if (err && coef_known[2][77] && rdata !== old_word && rdata !== {16'(lanes[7]), 16'(lanes[6])})
+            fail($sformatf("refused commit left %08h, neither old %08h nor new", rdata, old_word));
+          if (rdata === {16'(lanes[7]), 16'(lanes[6])}) begin
+            foreach (lanes[i]) coef_mem[2][77][i] = int'($signed(16'(lanes[i])));
+            coef_known[2][77] = 1;
+          end
+          coef_readback(2, 77);
+        end
+        stage_seq_valid = 0;
+        foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+        wait_live();
+      end
+    end
+
+    // presetn in each cycle of a crossing transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 8; k++) begin
+        traffic($urandom_range(80, 20));
+        foreach (lanes[i]) lanes[i] = $urandom_range(65535);
+        if (kind == 0) begin
+          configure(0, $urandom_range(20), $urandom_range(20), 5, $urandom_range(12));
+          reg_write(A_CTRL, 1);
+          pending_cfg = core_cfg_now(0);
+          expect_window(KIND_UPDATE);
+        end
+        fork
+          begin
+            case (kind)
+              0: apb(1, A_UPDATE, 0, 4'hF, rdata, err);
+              1: begin
+                for (int j = 0; j < 3; j++)
+                  coef_word(1, 99, j, {16'(lanes[2 * j + 1]), 16'(lanes[2 * j])});
+                apb(1, coef_addr(1, 99, 3), {16'(lanes[7]), 16'(lanes[6])}, 4'hF, rdata, err);
+              end
+              default: apb(0, A_CORE_STATUS, 0, 0, rdata, err);
+            endcase
+          end
+          begin
+            if (kind == 1)
+              pclk_wait(6);
+            pclk_wait(k);
+            #($urandom_range(9000) / 1000.0);
+            presetn = 0;
+            repeat (4) @(posedge pclk);
+            #0.5;
+            presetn = 1;
+          end
+        join
+        shadow_apb_reset();
+        pclk_wait(2);
+        if (kind == 0) begin
+          // the core either loads the held values or drops the update
+          core_wait(600);
+          if (sb_state == LIVE && window_expected)
+            release_held();
+          wait_live();
+        end
+        if (kind == 1) begin
+          old_word = {16'(coef_mem[1][99][7]), 16'(coef_mem[1][99][6])};
+          reg_read(coef_addr(1, 99, 3), rdata);
+          if (coef_known[1][99] && rdata !== old_word && rdata !== {16'(lanes[7]), 16'(lanes[6])})
+            fail($sformatf("commit cut by presetn left %08h, neither old %08h nor new", rdata, old_word));
+          if (rdata === {16'(lanes[7]), 16'(lanes[6])}) begin
+            foreach (lanes[i]) coef_mem[1][99][i] = int'($signed(16'(lanes[i])));
+            coef_known[1][99] = 1;
+          end
+          coef_readback(1, 99);
+        end
+        check_shadow_registers();
+      end
+    end
+    reg_write(A_CTRL, 1);
+    configure(0, 3, 11, 5, 6);
+    do_update();
+    traffic(200);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic err;
+    logic [3:0] strb;
+    int lanes[8];
+    bit accepted;
+    logic [15:0] outside[$];
+
+    // reset values
+    check_shadow_registers();
+    check_rate_idle();
+    reg_check(A_IRQ_STATUS, 0);
+    reg_check(A_SEQ_CTRL, 32'hFF);
+
+    // read-write fields under random strobes
+    for (int k = 0; k < 40; k++) begin
+      logic [15:0] addr;
+      case ($urandom_range(5))
+        0: addr = A_CTRL;
+        1: addr = A_CFG_HS;
+        2: addr = A_CFG_LS;
+        3: addr = A_DET_CFG;
+        4: addr = A_TIMEOUT;
+        default: addr = A_IRQ_ENABLE;
+      endcase
+      value = $urandom();
+      if ($urandom_range(1))
+        value[15:8] = $urandom_range(255, 240);
+      strb = $urandom_range(15);
+      reg_write(addr, value, strb);
+      reg_check(addr, addr == A_CTRL ? reg_ctrl : addr == A_CFG_HS ? reg_cfg[0] : addr == A_CFG_LS ? reg_cfg[1] :
+                addr == A_DET_CFG ? reg_det : addr == A_TIMEOUT ? reg_timeout : reg_irq_enable);
+    end
+
+    // delays at and past the limit, each field, each rate
+    for (int rate = 0; rate < 2; rate++) begin
+      reg_write(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_F8F8);
+      reg_write(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_00F9);
+      reg_write(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_F900);
+      reg_write(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_F900, 4'b0010);
+      reg_write(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_00FF, 4'b0001);
+      reg_check(rate ? A_CFG_LS : A_CFG_HS, 32'h0000_F8F8);
+    end
+
+    // read-only and write-only
+    apb(1, A_ID, 32'h0, 4'hF, rdata, err);
+    reg_check(A_ID, 32'h5243_0100);
+    apb(1, A_CORE_STATUS, 32'hFFFF_FFFF, 4'hF, rdata, err);
+    reg_write(A_SEQ_CTRL, 32'h0000_0003);
+    reg_check(A_SEQ_CTRL, 32'h0000_0003);
+    reg_write(A_SEQ_CTRL, 32'h0000_FFFF, 4'b0010);
+    reg_check(A_SEQ_CTRL, 32'h0000_0003);
+
+    // outside the map
+    outside = '{16'h0030, 16'h0040, 16'h0100, 16'h0FFC, 16'h1000, 16'h1FFC, 16'h3000, 16'h3FFC, 16'h8000,
+                16'hC000, 16'hFFFC};
+    foreach (outside[i]) begin
+      apb_expect(0, outside[i], 0, 0, 1, rdata, err);
+      apb_expect(1, outside[i], $urandom(), 4'hF, 1, rdata, err);
+    end
+    check_shadow_registers();
+
+    // memory round trips on every table and buffer
+    for (int t = 0; t < 4; t++) begin
+      for (int k = 0; k < 3; k++) begin
+        int entry;
+        entry = (k == 0) ? 0 : (k == 1) ? 255 : $urandom_range(254, 1);
+        foreach (lanes[i]) lanes[i] = int'($urandom_range(65535)) - 32768;
+        coef_entry(t, entry, lanes);
+        coef_readback(t, entry);
+      end
+    end
+    for (int b = 0; b < 2; b++) begin
+      seq_entry(b, 0, {$urandom(), $urandom()}, -1, accepted);
+      seq_entry(b, 255, {$urandom(), $urandom()}, -1, accepted);
+      pclk_wait(10);
+      seq_readback(b, 0);
+      seq_readback(b, 255);
+    end
+
+    // staging: interleaved entries, stale words, partial strobes
+    foreach (lanes[i]) lanes[i] = $urandom_range(65535);
+    coef_word(0, 10, 0, $urandom());
+    coef_word(0, 10, 1, $urandom());
+    coef_word(0, 11, 2, $urandom());
+    coef_word(0, 10, 3, $urandom());
+    coef_word(0, 10, 3, $urandom());
+    coef_word(1, 10, 0, $urandom());
+    coef_word(0, 10, 0, $urandom());
+    coef_word(0, 10, 1, $urandom());
+    coef_word(0, 10, 2, $urandom());
+    coef_word(1, 10, 3, $urandom());
+    coef_word(0, 12, 0, $urandom());
+    coef_word(0, 12, 1, $urandom());
+    coef_word(0, 12, 2, $urandom(), -1, 4'b0011);
+    coef_word(0, 12, 3, $urandom());
+    coef_word(0, 13, 0, $urandom());
+    coef_word(0, 14, 0, $urandom());
+    coef_word(0, 14, 1, $urandom());
+    coef_word(0, 14, 2, $urandom());
+    coef_word(0, 14, 3, $urandom());
+    coef_word(0, 13, 1, $urandom());
+    coef_word(0, 13, 2, $urandom());
+    coef_word(0, 13, 3, $urandom());
+    for (int e = 10; e <= 14; e++) begin
+      coef_readback(0, e);
+      coef_readback(1, e);
+    end
+    seq_word(0, 20, 0, $urandom());
+    seq_word(0, 21, 1, $urandom());
+    seq_word(0, 20, 1, $urandom());
+    seq_word(1, 20, 0, $urandom());
+    seq_word(0, 20, 1, $urandom());
+    seq_word(0, 22, 0, $urandom(), -1, 4'b0111);
+    seq_word(0, 22, 1, $urandom());
+    seq_word(0, 23, 0, $urandom());
+    seq_word(0, 23, 1, $urandom(), -1, 4'b1110);
+    pclk_wait(10);
+    for (int e = 20; e <= 23; e++) begin
+      seq_readback(0, e);
+      seq_readback(1, e);
+    end
+
+    // a stream, then accesses while the core is in reset and while it switches
+    coef_step_random(1);
+    start_stream(4, 6, 9, 1, 0, 0);
+    traffic(200);
+    expect_window(KIND_RESET);
+    rst_n = 0;
+    pclk_wait(3);
+    reg_check(A_RATE, {23'b0, 1'b0, 8'b0}, 32'h1F3);
+    apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+    apb_expect(1, A_UPDATE, 0, 4'hF, 1, rdata, err);
+    apb_expect(0, coef_addr(3, 1, 2), 0, 0, 1, rdata, err);
+    apb_expect(1, coef_addr(3, 1, 0), 0, 4'hF, ERR_ANY, rdata, err);
+    apb_expect(1, coef_addr(3, 1, 1), 0, 4'hF, ERR_ANY, rdata, err);
+    apb_expect(1, coef_addr(3, 1, 2), 0, 4'hF, ERR_ANY, rdata, err);
+    apb_expect(1, coef_addr(3, 1, 3), 0, 4'hF, 1, rdata, err);
+    apb_expect(0, seq_addr(1, 3, 0), 0, 0, 1, rdata, err);
+    seq_word(1, 3, 0, 0, ERR_ANY);
+    apb_expect(1, seq_addr(1, 3, 1), 0, 4'hF, 1, rdata, err);
+    reg_write(A_CTRL, 0);
+    reg_check(A_CTRL, 0);
+    rst_n = 1;
+    phase_settle = 8;
+    stage_seq_valid = 0;
+    foreach (stage_coef_valid[j]) stage_coef_valid[j] = 0;
+    wait_live();
+    coef_readback(3, 1);
+    seq_readback(1, 3);
+
+    expect_window(KIND_RESTART);
+    phase_known = 0;
+    reg_write(A_RATE, 1);
+    reg_rate_sel = 1;
+    apb_expect(0, coef_addr(0, 1, 0), 0, 0, 1, rdata, err);
+    apb_expect(0, seq_addr(0, 0, 0), 0, 0, 1, rdata, err);
+    apb_expect(1, coef_addr(0, 1, 3), 0, 4'hF, 1, rdata, err);
+    begin
+      int states_seen;
+      wait_switch(states_seen);
+    end
+    wait_live();
+    check_rate_idle();
+
+    // interrupt output follows status and enable
+    reg_write(A_IRQ_ENABLE, 32'h7F);
+    begin
+      logic [31:0] status;
+      irq_read(status);
+      if (!status[IRQ_SWITCH_DONE])
+        fail("SWITCH_DONE not set");
+      reg_write(A_IRQ_ENABLE, 32'h7D);
+      irq_read(status);
+      irq_clear(7'h7F);
+      irq_read(status);
+      if (status != 0)
+        fail($sformatf("IRQ_STATUS %02h after clearing every bit", status));
+    end
+    traffic(200);
+  endtask
+
+  task automatic run_sequence();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic err;
+    bit accepted;
+    int swaps_before;
+    int wraps_before;
+    int wrap_at;
+    int dropped_entry;
+    logic [63:0] value;
+
+    coef_step_random(2);
+    reg_write(A_SEQ_CTRL, 3);
+    seq_load(0, 3, 24, 0);
+    pclk_wait(20);
+    start_stream(10, 14, 8, 2, 1, 0);
+
+    // wraps without a swap
+    wraps_before = wraps_no_swap;
+    wait (wraps_no_swap >= wraps_before + 2);
+    pclk_align();
+    irq_read(status);
+    if (!status[IRQ_WRAP_NO_SWAP] || status[IRQ_SWAP_DONE])
+      fail($sformatf("IRQ_STATUS %02h after wraps without a swap", status[6:0]));
+    irq_clear(7'h10);
+
+    // the running buffer refuses writes
+    seq_entry(0, 1, 64'h1, 1, accepted);
+
+    // posted writes then a swap at once
+    for (int e = 0; e <= 3; e++) begin
+      value = {make_desc($urandom_range(40, 8), $urandom_range(1)), make_desc($urandom_range(40, 8), 1),
+               make_desc($urandom_range(40, 8), 0), make_desc($urandom_range(40, 8), e == 0)};
+      seq_entry(1, e, value, -1, accepted);
+    end
+    swaps_before = swaps_done;
+    swap_state = 1;
+    swap_start_edge = cyc;
+    swap_ack_edge = -1;
+    reg_write(A_SEQ_CTRL, 32'h1_0003);
+    swap_ack_edge = cyc;
+    reg_check(A_SEQ_CTRL, 32'h0000_0203, 32'h0001_03FF);
+    apb_expect(1, A_SEQ_CTRL, 32'h1_0003, 4'hF, 1, rdata, err);
+
+    // the pending buffer refuses writes up to and after the wrap
+    while (swaps_done == swaps_before) begin
+      seq_entry(1, $urandom_range(3), {$urandom(), $urandom()}, 1, accepted);
+      if (wraps_no_swap > wraps_before + 3) begin
+        fail("swap not taken");
+        break;
+      end
+    end
+    wrap_at = cyc;
+    seq_entry(1, 2, {$urandom(), $urandom()}, 1, accepted);
+    seq_readback(1, 2);
+    core_wait(150);
+    seq_entry(0, 2, {$urandom(), $urandom()}, 0, accepted);
+    seq_readback(0, 2);
+    irq_read(status);
+    if (!status[IRQ_SWAP_DONE])
+      fail("SWAP_DONE not set");
+    irq_clear(7'h01);
+    reg_check(A_SEQ_CTRL, 32'h0000_0103, 32'h0001_03FF);
+
+    // reload the idle buffer and swap back, with the swap request near a wrap
+    seq_load(0, 3, 24, 0);
+    pclk_wait(10);
+    wraps_before = wraps_no_swap + swaps_done;
+    wait (wraps_no_swap + swaps_done != wraps_before);
+    core_wait(int'(dwell_length(seq_desc(1, 0, 0))) - 6 + $urandom_range(3));
+    swaps_before = swaps_done;
+    swap_state = 1;
+    swap_start_edge = cyc;
+    swap_ack_edge = -1;
+    reg_write(A_SEQ_CTRL, 32'h1_0003);
+    swap_ack_edge = cyc;
+    wait (swaps_done != swaps_before);
+    pclk_align();
+    core_wait(300);
+
+    // writes to the buffer that has just stopped running, right at the wrap
+    swaps_before = swaps_done;
+    swap_state = 1;
+    swap_start_edge = cyc;
+    swap_ack_edge = -1;
+    reg_write(A_SEQ_CTRL, 32'h1_0003);
+    swap_ack_edge = cyc;
+    dropped_entry = -1;
+    wait (sched_word == 3 && sched_index == 3);
+    pclk_align();
+    for (int k = 0; k < 12; k++) begin
+      apb(1, seq_addr(0, 1, 0), 32'h1234_0008, 4'hF, rdata, err);
+      apb(1, seq_addr(0, 1, 1), 32'h8008_0010, 4'hF, rdata, err);
+      if (!err) begin
+        seq_mem[0][1] = 64'h8008_0010_1234_0008;
+        dropped_entry = 1;
+        if (swaps_done == swaps_before)
+          dropped_entry = 2;
+        break;
+      end
+      if (swaps_done != swaps_before && cyc > wrap_edge_last + 200)
+        fail("write to the idle buffer refused long after the swap");
+    end
+    wait (swaps_done != swaps_before);
+    core_wait(200);
+    if (dropped_entry > 0) begin
+      reg_read(seq_addr(0, 1, 1), rdata);
+      irq_read(status);
+      if (rdata === 32'h8008_0010 && status[IRQ_DROPPED])
+        fail("SEQ_WRITE_DROPPED set but the write landed");
+      if (rdata !== 32'h8008_0010 && !status[IRQ_DROPPED])
+        fail("write accepted around the wrap neither landed nor was reported dropped");
+      if (rdata !== 32'h8008_0010)
+        seq_known[0][1] = 0;
+      irq_clear(7'h40);
+    end
+    check_status_bits();
+    check_shadow_registers();
+  endtask
+
+  task automatic run_detector();
+    int steps[5];
+    int sign_err;
+    logic [63:0] value;
+    bit accepted;
+    steps = '{0, 64, 128, 192, 255};
+    data_mode = DATA_CORRELATED;
+
+    // alternating phases so that every boundary carries information
+    reg_write(A_SEQ_CTRL, 3);
+    for (int e = 0; e <= 3; e++) begin
+      for (int k = 0; k < 4; k++)
+        value[16 * k +: 16] = make_desc($urandom_range(30, 14), k[0]);
+      seq_entry(0, e, value, -1, accepted);
+    end
+    pclk_wait(20);
+    foreach (steps[i]) coef_step_tracking(steps[i]);
+    reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'($urandom_range(3, 1))});
+    reg_write(A_CTRL, 32'h3);
+
+    // the plant lands two samples off, alternately late and early
+    foreach (steps[i]) begin
+      int delay;
+      sign_err = (i % 2) ? -2 : 2;
+      plant_err = sign_err;
+      delay = $urandom_range(30);
+      configure(0, delay, delay, steps[i], $urandom_range(30, 8));
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'($urandom_range(3, 1))});
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      traffic(1200);
+      check_corr(sign_err);
+    end
+
+    // clamp at CORR_MAX
+    reg_write(A_DET_CFG, {10'b0, 6'd1, 4'b0, 8'd1, 2'b0, 2'd1});
+    core_reset();
+    set_plant_loop(core_cfg_now(0));
+    wait_live();
+    traffic(1000);
+    check_corr(1);
+    check_status_bits();
+
+    // a -1 correction right after an 8-sample dwell lands on a pointer already passed
+    for (int w = 1; w <= 3; w++) begin
+      reg_write(A_SEQ_CTRL, 0);
+      value = {make_desc(20, 1), make_desc(w + 11, 1), make_desc(8, 0), make_desc(24, 0)};
+      reg_write(A_CTRL, 32'h2);
+      core_reset();
+      wait_live();
+      seq_entry(0, 0, value, -1, accepted);
+      pclk_wait(20);
+      reg_write(A_CTRL, 32'h3);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'(w)});
+      plant_err = -1;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      traffic(60);
+      if (model.late_outside == 0)
+        fail("bench setup: the forced correction did not give a late boundary");
+      check_status_bits();
+      check_corr(-1);
+    end
+
+    // the correction is kept across an update
+    sign_err = 2;
+    plant_err = 2;
+    reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd2, 2'b0, 2'd2});
+    configure(0, 6, 6, 64, 12);
+    core_reset();
+    set_plant_loop(core_cfg_now(0));
+    wait_live();
+    traffic(1500);
+    check_corr(2);
+    configure(0, 9, 9, 128, 12);
+    do_update();
+    traffic(600);
+    check_corr(2);
+
+    plant_err = 0;
+    data_mode = DATA_RANDOM;
+  endtask
+
+  task automatic run_delay();
+    int delays[6];
+    logic [63:0] value;
+    bit accepted;
+    delays = '{0, 1, 2, 3, 248, 7};
+    coef_step_random(33);
+    start_stream(0, 0, 0, 33, 1, 0, 16);
+    traffic(200);
+
+    // short, long and refused delays on each band
+    foreach (delays[i]) begin
+      configure(0, delays[i], delays[(i + 3) % 6], 33, $urandom_range(10));
+      do_update();
+      traffic(delays[i] + 150);
+      configure(0, delays[(i + 2) % 6], delays[i], 33, $urandom_range(10));
+      do_update();
+      traffic(delays[i] + 150);
+    end
+    reg_write(A_CFG_HS, {2'b0, 6'd3, 8'd33, 8'd249, 8'd0});
+    reg_write(A_CFG_HS, {2'b0, 6'd3, 8'd33, 8'd0, 8'd249});
+    check_status_bits();
+
+    // full scale in both dwell signs
+    data_mode = DATA_FULL_SCALE;
+    configure(0, 5, 9, 33, 6);
+    do_update();
+    traffic(600);
+    data_mode = DATA_RANDOM;
+
+    // delay decreases of 1 and 7 at each phase of an 8-sample dwell
+    reg_write(A_CTRL, 0);
+    do_update();
+    reg_write(A_SEQ_CTRL, 1);
+    for (int e = 0; e <= 1; e++) begin
+      for (int k = 0; k < 4; k++)
+        value[16 * k +: 16] = make_desc(8, k[0] ^ e[0]);
+      seq_entry(0, e, value, -1, accepted);
+    end
+    pclk_wait(20);
+    reg_write(A_CTRL, 1);
+    for (int drop = 0; drop < 2; drop++) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        configure(0, 12, 20, 33, 9);
+        do_update();
+        traffic(40);
+        wait (lo_hop === 1'b1);
+        core_wait(phase);
+        configure(0, 12, drop ? 13 : 19, 33, 9);
+        do_update();
+        traffic(60);
+      end
+    end
+    check_status_bits();
+  endtask
+
+
+  initial begin
+    int limit_ns;
+    shadow_apb_reset();
+    model.cfg.window = 1;
+    limit_ns = 200_000;
+    fork
+      begin
+        #(limit_ns * 1ns);
+        fail($sformatf("watchdog: run %s still going after %0d ns", test_name, limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    #1;
+    power_up();
+    wait_live();
+    case (test_name)
+      "workload": run_workload();
+      "rate_ls": run_rate_ls();
+      "switch": run_switch();
+      "reset_alone": run_reset_alone();
+      "reset_cross": run_reset_cross();
+      "apb": run_apb();
+      "sequence": run_sequence();
+      "detector": run_detector();
+      "delay": run_delay();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    traffic(50);
+    if (beats_checked == 0)
+      fail("no beat was compared with the model");
+    $display("run %s: %0d beats checked, %0d without known coefficients, %0d hops, %0d windows, %0d cycles",
+             test_name, beats_checked, beats_unchecked, hops_seen, windows_seen, cyc);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
