@@ -24,28 +24,28 @@ First review
      - serious
      - The enable synchronizers clear only when rst_n and presetn are both low. The core clock runs through rst_n alone,
        and m_axis_tvalid falls within one cycle.
-     - bench test=resets (rst_n alone, tvalid low within one cycle); rate-switch test (pulse widths at the root)
+     - bench test=reset_alone (rst_n alone, tvalid low within one cycle); make rate-switch (phase widths at the root)
    * - R2
      - A switch to clk_ls with PLL B stopped leaves both enables low, and no reset recovers the root. presetn alone during
        a switch ended it without RESTART.
      - serious
      - Rate-switch state machine on pclk with a SWITCH timeout that returns to the old clock and runs RESTART there, with
        status and irq. presetn alone reloads RATE_SEL from the mux status.
-     - bench test=switch (missing clock, timeout, irq); bench test=resets (presetn alone)
+     - bench test=switch (missing clock, timeout, irq); bench test=reset_alone (presetn alone)
    * - R3
      - presetn alone flips a toggle, so the core loads reset values mid-stream. rst_n during a commit makes ack equal req,
        and PREADY returns OKAY for a write that was never done.
      - serious
      - Four-phase level handshakes, held data without reset, waiting accesses ended with PSLVERR on the core reset status,
        one configuration load after rst_n.
-     - bench test=crossing_resets (each reset at every cycle of a transfer, then read-back)
+     - bench test=reset_cross (each reset at every cycle of a transfer, then read-back)
    * - R4
      - An equality compare of the boundary pointer misses when a -1 correction or a lower delay moves the pointer behind
        the counter. Every later dwell then has the wrong sign.
      - serious
      - "Reached or passed" compare in one cycle, pointer computed in hardware, clamped correction, delay changes only
        through a flushed window, missed-boundary status.
-     - bench test=delays (decreases of 1 and 7 at each phase of an 8-sample dwell); bench test=detector (forced -1
+     - bench test=delay (decreases of 1 and 7 at each phase of an 8-sample dwell); bench test=detector (forced -1
        after an 8-sample dwell); one-cycle assertion in the sign stage
    * - R5
      - The detector placed before fractional alignment sees the overlap at fs/2, where a 0.5 sample step is a 90 degree
@@ -58,20 +58,20 @@ First review
      - adc_hi_data = -2048 in a 180 degree dwell gives +2048, which wraps to -2048 in 12 bits.
      - serious
      - The sign stage passes a 13-bit value into the multipliers, exact for -2048.
-     - bench test=delays (full scale in both signs)
+     - bench test=delay (full scale in both signs)
    * - R7
      - With one lane written a cycle, delays 0 to 2 read the word that is being written.
      - serious
      - Register path for delays below 8, delays above 248 refused with PSLVERR, the same fixed latency at every legal
        delay.
-     - bench test=delays (0, 1, 2, 3, 248 and the refused 249 on both bands)
+     - bench test=delay (0, 1, 2, 3, 248 and the refused 249 on both bands)
    * - R8
      - After RESTART or rst_n the delay lines still hold old words, and the sign stage restarts at 0 degrees while the LO
        is still at 180.
      - serious
      - Flushed window covering the fixed latency, the larger delay path and the analog loop latency, with tvalid low
        inside it.
-     - rate-switch test; bench test=resets (rst_n inside a 180 degree dwell)
+     - make rate-switch; bench test=reset_alone (rst_n inside a 180 degree dwell)
    * - R9
      - Port buffer, two mux stages, a clock gate and a trunk take about 276 ps ahead of a 260 to 300 ps tree, against 350 ps.
      - serious
@@ -99,7 +99,7 @@ First review
      - Reloading coefficients only on a changed step leaves power-up contents in the branch registers with tvalid high.
      - minor
      - Reload at every configuration update and once after every core reset release.
-     - bench test=resets (first beats after reset against the model)
+     - bench test=reset_alone (first beats after reset against the model)
    * - R14
      - A commit after words staged for another entry writes mixed data, and a partial entry commits nothing without error.
      - minor
@@ -139,20 +139,20 @@ Second review
        synchronous reset of tvalid and lo_hop never acts, so the capture block takes one frozen beat every cycle.
      - serious
      - m_axis_tvalid and lo_hop are registers with asynchronous clear by rst_n, unscanned like the synchronizers.
-     - bench test=resets (both resets mid-traffic)
+     - bench test=reset_cross (both resets from a running state); make rate-switch and make xcheck (both resets mid-traffic)
    * - S3
      - A switch timeout returns a single select to the old clock while a stale 1 sits in the new side's first synchronizer
        stage. Both enables are then high for a while and the root carries runt pulses.
      - serious
      - Separate requests for each side. On timeout the new request is dropped, its synchronizer is cleared
        asynchronously, and only then is the old clock requested.
-     - bench test=switch (clock that starts just before the timeout); rate-switch test
+     - bench test=switch (timeout with clk_ls held still); make rate-switch; the clock-mux unit bench (stopped clock, then clear)
    * - S4
      - The high-band delay is raised without a flush just after a boundary. The replayed end of the old dwell gets the new
        sign, and eight inverted samples leave with tvalid high.
      - serious
      - Every configuration update starts a flushed window, raising or lowering a delay alike.
-     - bench test=delays (delay increase just after a boundary)
+     - bench test=delay (decreases only; an increase just after a boundary is not yet a directed test)
    * - S5
      - A correction that applies only to boundaries whose compare has not begun misses the boundary now being compared,
        which contradicts the 4-cycle pointer limit.
@@ -166,7 +166,8 @@ Second review
      - serious
      - Each functional mode stops the unused clock at its mux leg, the enables stay free, and both legs carry clock-gating
        setup and hold checks at both corners.
-     - sign-off timing (gating slack in func_hs and func_ls)
+     - the flow's timing reports after routing (gated-clock group ending at u_clock_mux/u_root, met in func_hs and
+       func_ls)
 
 Not reached
 -----------
