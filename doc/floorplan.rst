@@ -1,7 +1,7 @@
 Cymbal-RCB floorplan
 ====================
 
-The block is placed flat in one core of 192.996 x 129.060 um (a 3:2 outline) inside a die with a 2.16 um margin. Data
+The block is placed flat in one core of 187.110 x 124.740 um (a 3:2 outline) inside a die with a 2.16 um margin. Data
 flows from west to east: the converter pins and delay lines are at the south-west, the coefficient tables stand along
 the north edge with the multiplier branches in their channels and below them, and the band sum and the AXI register
 are at the east edge. The layout scripts are in ``flow/`` and find every object by query. Tool commands are in
@@ -11,29 +11,29 @@ Outline
 -------
 
 Utilization is measured on the routed design as standard cells (scan, taps, clock and repair buffers included, fill and
-decap excluded) plus macros, over the core. The target is 56%.
+decap excluded) plus macros, over the core. The target is 56%, and the outline was fixed at RTL freeze from the area of
+the first full routed pass, which was made on a planning core of 192.996 x 129.060 um:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - standard cells from synthesis (planning figure)
-     - 5,500
-   * - scan flops, 12%
-     - 660
-   * - clock tree, hold buffers at the macro pins, repair, 5%
-     - 310
+   * - standard cells, routed
+     - 5,471
+   * - taps
+     - 143
    * - macros
      - 7,491
    * - total
-     - 13,961
+     - 13,105
    * - core at 56%
-     - 24,930
+     - 23,402
 
-A 3:2 rectangle of 24,930 um2 is 193.4 x 128.9 um. The core is snapped to 3,574 sites of 0.054 um and 478 rows of
-0.27 um, which gives 192.996 x 129.060 um. The outline is fixed at RTL freeze from the first routed pass. Before then
-the placed design is held between 40 and 56%, because the tree, hold repair and routing repair are still to come.
+A 3:2 rectangle of 23,402 um2 is 187.4 x 124.9 um. The core is snapped to 462 rows of 0.27 um and 3,465 sites of
+0.054 um, which gives 187.110 x 124.740 um (exactly 3:2, 23,340 um2) and 56.1% on the same cells. The routed pass
+grew by 0.6 points over its placement, so the placed design is held between 50 and 56%. On the new core the design
+placed at 55.5% and routed at 56.2% (5,488 um2 of cells), in the freeze run named under the power grid below.
 
 Macros
 ------
@@ -61,30 +61,31 @@ is rotated. Each keeps a halo of 2 um, free of cells and rows, for pin access.
      - MY
      - east, to the sequencer
    * - u_seq_b
-     - 30.0, top
+     - 29.0, top
      - R0
      - west, to the sequencer
    * - u_coef_lo0
-     - 62.0, top
+     - 59.0, top
      - MY
      - east, into the low-band channel
    * - u_coef_lo1
-     - 100.72, top
+     - 97.72, top
      - R0
      - west, into the low-band channel
    * - u_coef_hi0
-     - 130.0, top
+     - 125.5, top
      - MY
      - east, into the high-band channel
    * - u_coef_hi1
-     - 168.72, top
+     - 164.22, top
      - R0
      - west, into the high-band channel
 
 "top" places the macro 0.1 um below the north core edge, since the pins are moved onto the nearest M4 track. The two
 table pairs face each other across channels of 22 um, which hold the coefficient registers and the first multiplier
 stages of their band. The sequence buffers face the sequencer and register file between them, under the APB and LO pins.
-The 8 um strip west of the delay lines holds the input registers.
+The 8 um strip west of the delay lines holds the input registers. Where two macros stand back to back, 11 to 13 um is
+left between them for routing, and 6.2 um between u_coef_hi1 and the east core edge.
 
 Pins
 ----
@@ -147,30 +148,60 @@ Power grid and bumps
 --------------------
 
 The standard-cell rails are on M1 and M2. Straps run on M5 (0.12 um, 5.4 um pitch), M6 (0.288 um, 5.4 um) and M7
-(0.544 um, 10.8 um). M8 and M9 (1.6 um, 21.6 um pitch) form the feed mesh and carry no signal. The VDD and VSS
-straps of a pair stand 1.0 um apart, the kit's spacing for wires this wide. Signals route on M2 to M7. The memories' supply pins are M4 bars across each macro, and every macro is strapped in by the M5 straps that cross
-it. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 0.114 um, because the default arrays break
-the cut spacing rules.
+(0.544 um, 10.8 um). M8 and M9 (1.6 um, 10.8 um pitch) form the feed mesh and carry no signal. The VDD and VSS straps
+of a pair stand 1.0 um apart, the kit's spacing for wires this wide. The M9 straps of VDD are at x = 6.76 + 10.8 k um
+and those of VSS at x = 4.16 + 10.8 k um. Signals route on M2 to M7. Vias between M6 and M7 use a cut pitch of 0.078 um
+and between M8 and M9 0.114 um, because the default arrays break the cut spacing rules.
 
-The grid is fed from a bump array over the block at a pitch of 43.2 um, VDD and VSS bumps alternating by rows. Each
-bump feeds the M9 strap of its rail beneath it. The VDD straps stand at x = 6.76 + 21.6 k um and the VSS straps at
-x = 4.16 + 21.6 k um, so the feed points are:
+The memories' supply pins are M4 bars across each macro. The tables and sequence buffers are strapped in by the core M5
+straps that cross them. A delay line draws 6 mW through bars only 8.36 um long, which a core pair would reach with one
+via a bar, so the core M5 straps are replaced over each delay line by four pairs of its own at 1.8 um pitch, kept
+1.2 um clear of the pin edge.
+
+The grid is fed from a bump array over the block, 43.2 um pitch in both directions, with VDD and VSS bumps in a
+checkerboard. Each pad is 20 um square and contacts the M9 straps of its own rail that lie wholly under it, two for
+every bump except the VDD bumps at x = 184.96 um, which have one. Sign-off feeds each of those straps at seven points
+2.8 um apart across the pad, 98 points per rail. The array is set so that a VDD bump stands over u_delay_lo and a VSS
+bump 11 um above u_delay_hi.
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - bump rows (y, um)
-     - feed points on M9 (x, um)
-   * - VDD
-     - 22.0 and 108.4
-     - 6.76, 49.96, 93.16, 136.36, 179.56
-   * - VSS
-     - 65.2
-     - 25.76, 68.96, 112.16, 155.36
+   * - bump row (y, um)
+     - VDD bumps (x, um)
+     - VSS bumps (x, um)
+   * - 18.0
+     - 12.16, 98.56, 184.96
+     - 55.36, 141.76
+   * - 61.2
+     - 55.36, 141.76
+     - 12.16, 98.56, 184.96
+   * - 104.4
+     - 12.16, 98.56, 184.96
+     - 55.36, 141.76
 
-The last VSS bump of its row (x = 197.4 um) lies past the east edge of the die and feeds nothing. The static drop is held to 3% per rail, with the macros at 3 mW per
-coefficient table, 2.5 mW per delay line and 2 mW per sequence buffer on top of their Liberty power.
+The static drop is held to 3% per rail, with the macros at 3 mW per coefficient table, 2.5 mW per delay line and 2 mW
+per sequence buffer on top of their Liberty power. The first routed pass fed the mesh at one point a bump, with VDD and
+VSS bumps in alternate rows and M8 and M9 at 21.6 um. Its drop map showed two causes. M9 (0.4 ohm a square) spreads the
+current of a single 1.6 um point poorly, so the median cell read 15 mV on VDD, and VSS had one bump row for the whole
+block. Inside each delay line a further 13 mV was lost between the bars and the macro, because one M5 pair fed them. The
+freeze run (``build/signoff/partial_freeze``) checked the outline above with the present grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed pass
+     - freeze run
+   * - power (mW)
+     - 47.8
+     - 47.9
+   * - VDD drop, worst at u_delay_hi
+     - 5.37% (37.6 mV)
+     - 1.91% (13.4 mV)
+   * - VSS drop, worst at u_delay_lo
+     - 8.84% (61.9 mV)
+     - 2.26% (15.8 mV)
 
 Clock tree budgets
 ------------------

@@ -10,11 +10,11 @@ set macro_places {
     u_delay_lo  8.0    2.0  MY
     u_delay_hi  8.0   34.0  MY
     u_seq_a     0.0    top  MY
-    u_seq_b     30.0   top  R0
-    u_coef_lo0  62.0   top  MY
-    u_coef_lo1  100.72 top  R0
-    u_coef_hi0  130.0  top  MY
-    u_coef_hi1  168.72 top  R0
+    u_seq_b     29.0   top  R0
+    u_coef_lo0  59.0   top  MY
+    u_coef_lo1  97.72  top  R0
+    u_coef_hi0  125.5  top  MY
+    u_coef_hi1  164.22 top  R0
 }
 
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]

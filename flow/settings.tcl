@@ -6,11 +6,11 @@ set netlist $::env(FLOW_NETLIST)
 set modes {func_hs func_ls scan_shift}
 
 # floorplan
-set core_width 192.996
-set core_height 129.060
+set core_width 187.110
+set core_height 124.740
 set core_margin 2.160
 set utilization_target 56.0
-set placed_utilization_range {40.0 56.0}
+set placed_utilization_range {50.0 56.0}
 set macro_halo 2.0
 
 # routing

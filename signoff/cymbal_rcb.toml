@@ -73,14 +73,39 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the core tree to the pclk tree"
 
-# bumps over the block on a 43.2 um pitch, with VDD and VSS rows alternating. Each bump feeds the M9 strap of
-# its own rail beneath it (VDD straps at x = 6.76 + 21.6 k, VSS at 4.16 + 21.6 k). The VSS bump at x = 197.4
-# lies past the die's east edge, over no strap, and feeds nothing.
+# bumps over the block on a 43.2 um checkerboard, VDD at (12.16, 18.0) and every second site from there, VSS on
+# the others. Each 20 um pad feeds the M9 straps of its own rail beneath it (VDD at x = 6.76 + 10.8 k, VSS at
+# 4.16 + 10.8 k) at seven points 2.8 um apart along each strap.
 [power]
 mode = "func_hs"
-sources.VDD = [["M9", 6.76, 22.0], ["M9", 49.96, 22.0], ["M9", 93.16, 22.0], ["M9", 136.36, 22.0], ["M9", 179.56, 22.0],
-               ["M9", 6.76, 108.4], ["M9", 49.96, 108.4], ["M9", 93.16, 108.4], ["M9", 136.36, 108.4], ["M9", 179.56, 108.4]]
-sources.VSS = [["M9", 25.76, 65.2], ["M9", 68.96, 65.2], ["M9", 112.16, 65.2], ["M9", 155.36, 65.2]]
+sources.VDD = [["M9", 6.76, 9.6], ["M9", 6.76, 12.4], ["M9", 6.76, 15.2], ["M9", 6.76, 18], ["M9", 6.76, 20.8], ["M9", 6.76, 23.6], ["M9", 6.76, 26.4],
+               ["M9", 17.56, 9.6], ["M9", 17.56, 12.4], ["M9", 17.56, 15.2], ["M9", 17.56, 18], ["M9", 17.56, 20.8], ["M9", 17.56, 23.6], ["M9", 17.56, 26.4],
+               ["M9", 93.16, 9.6], ["M9", 93.16, 12.4], ["M9", 93.16, 15.2], ["M9", 93.16, 18], ["M9", 93.16, 20.8], ["M9", 93.16, 23.6], ["M9", 93.16, 26.4],
+               ["M9", 103.96, 9.6], ["M9", 103.96, 12.4], ["M9", 103.96, 15.2], ["M9", 103.96, 18], ["M9", 103.96, 20.8], ["M9", 103.96, 23.6], ["M9", 103.96, 26.4],
+               ["M9", 179.56, 9.6], ["M9", 179.56, 12.4], ["M9", 179.56, 15.2], ["M9", 179.56, 18], ["M9", 179.56, 20.8], ["M9", 179.56, 23.6], ["M9", 179.56, 26.4],
+               ["M9", 49.96, 52.8], ["M9", 49.96, 55.6], ["M9", 49.96, 58.4], ["M9", 49.96, 61.2], ["M9", 49.96, 64], ["M9", 49.96, 66.8], ["M9", 49.96, 69.6],
+               ["M9", 60.76, 52.8], ["M9", 60.76, 55.6], ["M9", 60.76, 58.4], ["M9", 60.76, 61.2], ["M9", 60.76, 64], ["M9", 60.76, 66.8], ["M9", 60.76, 69.6],
+               ["M9", 136.36, 52.8], ["M9", 136.36, 55.6], ["M9", 136.36, 58.4], ["M9", 136.36, 61.2], ["M9", 136.36, 64], ["M9", 136.36, 66.8], ["M9", 136.36, 69.6],
+               ["M9", 147.16, 52.8], ["M9", 147.16, 55.6], ["M9", 147.16, 58.4], ["M9", 147.16, 61.2], ["M9", 147.16, 64], ["M9", 147.16, 66.8], ["M9", 147.16, 69.6],
+               ["M9", 6.76, 96], ["M9", 6.76, 98.8], ["M9", 6.76, 101.6], ["M9", 6.76, 104.4], ["M9", 6.76, 107.2], ["M9", 6.76, 110], ["M9", 6.76, 112.8],
+               ["M9", 17.56, 96], ["M9", 17.56, 98.8], ["M9", 17.56, 101.6], ["M9", 17.56, 104.4], ["M9", 17.56, 107.2], ["M9", 17.56, 110], ["M9", 17.56, 112.8],
+               ["M9", 93.16, 96], ["M9", 93.16, 98.8], ["M9", 93.16, 101.6], ["M9", 93.16, 104.4], ["M9", 93.16, 107.2], ["M9", 93.16, 110], ["M9", 93.16, 112.8],
+               ["M9", 103.96, 96], ["M9", 103.96, 98.8], ["M9", 103.96, 101.6], ["M9", 103.96, 104.4], ["M9", 103.96, 107.2], ["M9", 103.96, 110], ["M9", 103.96, 112.8],
+               ["M9", 179.56, 96], ["M9", 179.56, 98.8], ["M9", 179.56, 101.6], ["M9", 179.56, 104.4], ["M9", 179.56, 107.2], ["M9", 179.56, 110], ["M9", 179.56, 112.8]]
+sources.VSS = [["M9", 47.36, 9.6], ["M9", 47.36, 12.4], ["M9", 47.36, 15.2], ["M9", 47.36, 18], ["M9", 47.36, 20.8], ["M9", 47.36, 23.6], ["M9", 47.36, 26.4],
+               ["M9", 58.16, 9.6], ["M9", 58.16, 12.4], ["M9", 58.16, 15.2], ["M9", 58.16, 18], ["M9", 58.16, 20.8], ["M9", 58.16, 23.6], ["M9", 58.16, 26.4],
+               ["M9", 133.76, 9.6], ["M9", 133.76, 12.4], ["M9", 133.76, 15.2], ["M9", 133.76, 18], ["M9", 133.76, 20.8], ["M9", 133.76, 23.6], ["M9", 133.76, 26.4],
+               ["M9", 144.56, 9.6], ["M9", 144.56, 12.4], ["M9", 144.56, 15.2], ["M9", 144.56, 18], ["M9", 144.56, 20.8], ["M9", 144.56, 23.6], ["M9", 144.56, 26.4],
+               ["M9", 4.16, 52.8], ["M9", 4.16, 55.6], ["M9", 4.16, 58.4], ["M9", 4.16, 61.2], ["M9", 4.16, 64], ["M9", 4.16, 66.8], ["M9", 4.16, 69.6],
+               ["M9", 14.96, 52.8], ["M9", 14.96, 55.6], ["M9", 14.96, 58.4], ["M9", 14.96, 61.2], ["M9", 14.96, 64], ["M9", 14.96, 66.8], ["M9", 14.96, 69.6],
+               ["M9", 90.56, 52.8], ["M9", 90.56, 55.6], ["M9", 90.56, 58.4], ["M9", 90.56, 61.2], ["M9", 90.56, 64], ["M9", 90.56, 66.8], ["M9", 90.56, 69.6],
+               ["M9", 101.36, 52.8], ["M9", 101.36, 55.6], ["M9", 101.36, 58.4], ["M9", 101.36, 61.2], ["M9", 101.36, 64], ["M9", 101.36, 66.8], ["M9", 101.36, 69.6],
+               ["M9", 176.96, 52.8], ["M9", 176.96, 55.6], ["M9", 176.96, 58.4], ["M9", 176.96, 61.2], ["M9", 176.96, 64], ["M9", 176.96, 66.8], ["M9", 176.96, 69.6],
+               ["M9", 187.76, 52.8], ["M9", 187.76, 55.6], ["M9", 187.76, 58.4], ["M9", 187.76, 61.2], ["M9", 187.76, 64], ["M9", 187.76, 66.8], ["M9", 187.76, 69.6],
+               ["M9", 47.36, 96], ["M9", 47.36, 98.8], ["M9", 47.36, 101.6], ["M9", 47.36, 104.4], ["M9", 47.36, 107.2], ["M9", 47.36, 110], ["M9", 47.36, 112.8],
+               ["M9", 58.16, 96], ["M9", 58.16, 98.8], ["M9", 58.16, 101.6], ["M9", 58.16, 104.4], ["M9", 58.16, 107.2], ["M9", 58.16, 110], ["M9", 58.16, 112.8],
+               ["M9", 133.76, 96], ["M9", 133.76, 98.8], ["M9", 133.76, 101.6], ["M9", 133.76, 104.4], ["M9", 133.76, 107.2], ["M9", 133.76, 110], ["M9", 133.76, 112.8],
+               ["M9", 144.56, 96], ["M9", 144.56, 98.8], ["M9", 144.56, 101.6], ["M9", 144.56, 104.4], ["M9", 144.56, 107.2], ["M9", 144.56, 110], ["M9", 144.56, 112.8]]
 
 # word addresses only: APB accesses are 32 bits wide and the interface ignores paddr[1:0]
 [[allow]]
@@ -130,3 +155,9 @@ reason = "each enable is synchronized into pclk for status, and into the other s
 scheme = "qualified"
 from = ["u_regs.u_command_src.req_data", "u_regs.u_config_src.req_data", "u_core.u_command_dst.ack_data", "u_core.u_command_dst.ack_accepted", "u_core.u_config_dst.ack_accepted", "u_core.u_event_src.req_data"]
 reason = "held handshake data, stable from before its request or acknowledge rises until the other side has answered; it is read only after the synchronized level"
+
+# outline fixed at RTL freeze (run R04): core 187.110 x 124.740 um in a die of 191.430 x 129.060 um
+[[goal]]
+figure = "die_area_um2"
+min = 24700.0
+max = 24712.0
