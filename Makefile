@@ -180,8 +180,9 @@ check-floorplan-case: $(PLACED)
 		grep -E "^FAIL" $(FLOW)/check_floorplan_case.log; \
 	fi
 
+# the sign-off checks that need only the sources, then the flow through placement
 ci:
-	signoff run signoff/cymbal_rcb.toml --only lock,design,bench --out $(FLOW)/signoff_ci
+	signoff run signoff/cymbal_rcb.toml --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
