@@ -66,8 +66,9 @@ module cymbal_rcb
   logic                 core_halted;
   logic                 running;
   logic                 swap_pending;
+  logic                 seq_enabled;
   logic [1:0]           enable_seen;
-  logic [5:0]           status_seen;
+  logic [6:0]           status_seen;
 
   logic                 rate_write;
   logic                 rate_value;
@@ -156,10 +157,10 @@ module cymbal_rcb
   );
 
   rcb_sync #(
-    .WIDTH (6)
+    .WIDTH (7)
   ) u_status_sync (
     .clk (clk_apb),
-    .d   ({swap_pending, running, core_halted, core_ready, core_loaded, core_rst}),
+    .d   ({seq_enabled, swap_pending, running, core_halted, core_ready, core_loaded, core_rst}),
     .q   (status_seen)
   );
 
@@ -220,6 +221,7 @@ module cymbal_rcb
     .core_ready_seen      (status_seen[2]),
     .running_seen         (status_seen[4]),
     .swap_pending_seen    (status_seen[5]),
+    .seq_enable_seen      (status_seen[6]),
     .config_req           (config_req),
     .config_data          (config_data),
     .config_ack           (config_ack),
@@ -265,7 +267,8 @@ module cymbal_rcb
     .ready                (core_ready),
     .halted               (core_halted),
     .running              (running),
-    .swap_pending         (swap_pending)
+    .swap_pending         (swap_pending),
+    .seq_enabled          (seq_enabled)
   );
 
 endmodule

@@ -45,7 +45,8 @@ module rcb_core
   output logic                 ready,
   output logic                 halted,
   output logic                 running,
-  output logic                 swap_pending
+  output logic                 swap_pending,
+  output logic                 seq_enabled
 );
 
   logic                  drain_seen;
@@ -190,6 +191,8 @@ module rcb_core
     end
   end
 
+  assign seq_enabled = seq_enable;
+
   // memory commands
   rcb_handshake_dst #(
     .REQ_W  (COMMAND_W),
@@ -231,7 +234,10 @@ module rcb_core
           engine_finish = 1'b1;
           engine_result = {18'd0, queue_level, det_acc_negative, 1'b0, correction};
         end
-        OP_SWAP: engine_finish = 1'b1;
+        OP_SWAP: begin
+          engine_finish = 1'b1;
+          engine_result = {31'd0, running};
+        end
         OP_COEF_WRITE: engine_finish = grant_coef;
         OP_SEQ_WRITE: engine_finish = grant_seq || seq_write_illegal;
         default: engine_finish = 1'b0;

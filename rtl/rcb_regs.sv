@@ -35,6 +35,7 @@ module rcb_regs
   input  logic                 core_ready_seen,
   input  logic                 running_seen,
   input  logic                 swap_pending_seen,
+  input  logic                 seq_enable_seen,
 
   // crossings
   output logic                 config_req,
@@ -190,7 +191,7 @@ module rcb_regs
 
   // register words
   assign core_ok = rate_running && core_ready_seen && !core_reset_seen;
-  assign swap_pending = swap_sent || swap_pending_seen;
+  assign swap_pending = swap_pending_seen || (swap_sent && (running_seen != target_running));
   assign ctrl_word = {30'd0, ctrl};
   assign cfg_hs_word = {2'd0, cfg_hs};
   assign cfg_ls_word = {2'd0, cfg_ls};
@@ -213,7 +214,8 @@ module rcb_regs
   assign coef_tag = {1'b0, paddr[13:12], paddr[11:4]};
   assign seq_commit_match = stage_valid[0] && (stage_tag[0] == seq_tag);
   assign coef_commit_match = (stage_valid == 3'b111) && (stage_tag[0] == coef_tag) && (stage_tag[1] == coef_tag) && (stage_tag[2] == coef_tag);
-  assign seq_refused = ((seq_buffer == running_seen) && ctrl[0]) || (swap_pending && (seq_buffer != running_seen));
+  // SEQ_EN as loaded into the core, not the CTRL register, decides whether the running buffer is busy
+  assign seq_refused = ((seq_buffer == running_seen) && seq_enable_seen) || (swap_pending && (seq_buffer != running_seen));
 
   assign post_entry = {paddr[11], paddr[10:3], pwdata, stage_word[0]};
 
@@ -362,6 +364,7 @@ module rcb_regs
       queue_push <= 1'b0;
     end else begin
       pready <= 1'b0;
+      pslverr <= 1'b0;
       rate_write <= 1'b0;
       queue_push <= 1'b0;
       irq <= (irq_status & irq_enable) != 7'd0;
@@ -372,7 +375,7 @@ module rcb_regs
       else if (pready && penable)
         in_access <= 1'b0;
 
-      // a swap counts as pending from its acknowledge until the core reports it or has taken it
+      // a swap counts as pending from its acknowledge until the status shows it pending or taken
       if (core_reset_seen || swap_pending_seen || (running_seen == target_running))
         swap_sent <= 1'b0;
 
@@ -524,8 +527,9 @@ module rcb_regs
             pready <= 1'b1;
             pslverr <= !command_accepted;
             prdata <= command_resp;
+            // the target comes from the core, because a wrap can take the swap before its acknowledge arrives
             if (command_accepted && (wait_command.op == OP_SWAP)) begin
-              target_running <= !running_seen;
+              target_running <= !command_resp[0];
               swap_sent <= 1'b1;
               seq_last <= swap_seq_last;
             end
