@@ -31,4 +31,11 @@ save_image -width 1200 {*}$arguments [file normalize $build_dir/$stage.png]
 if {![file exists $build_dir/$stage.png]} {
     error "no picture was written"
 }
+
+# a small copy for the run records
+file delete $build_dir/${stage}_small.png
+save_image -width 600 {*}$arguments [file normalize $build_dir/${stage}_small.png]
+if {![file exists $build_dir/${stage}_small.png]} {
+    error "no small picture was written"
+}
 exit
