@@ -200,6 +200,9 @@ m_axis_tvalid is high on every beat outside a flushed window while the core runs
 * from the first beat of DRAIN until the end of the flushed window after RESTART,
 * inside the flushed window after each configuration update.
 
+m_axis_tuser is 00 on every beat with m_axis_tvalid low, and clears asynchronously with rst_n as m_axis_tvalid does.
+m_axis_tdata is not defined on such beats.
+
 A flushed window starts at the start cycle S, the core cycle in which new shadow values and coefficients take effect
 (after a reset, a restart or an update). The first valid beat after it has the index
 
@@ -367,7 +370,8 @@ configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART).
 Access timing
 -------------
 
-Register accesses complete with PREADY high in the access phase (no wait states). Accesses to core resources wait on the
+Register accesses complete with PREADY high in the access phase (no wait states). PSLVERR is high only in the cycle in
+which PREADY ends an access. Accesses to core resources wait on the
 core: UPDATE, CORE_STATUS, the coefficient tables and sequence-buffer reads hold PREADY low until the core answers. A
 sequence-buffer write is posted (see below). A SEQ_CTRL write with SWAP set waits until every posted write has reached the
 core.
@@ -481,7 +485,8 @@ If the new clock has not been enabled within SWITCH_TIMEOUT pclk cycles, the req
 synchronizer is cleared, the old clock is requested again, and RESTART runs on the old clock. IRQ_STATUS.SWITCH_FAIL is set
 and RATE.RATE_SEL returns to the old value.
 
-If the old clock fails too, the state machine keeps trying the two clocks in turn, each with the same timeout. STOP
+The fallback itself takes 16 pclk cycles after the timeout (the request is dropped, the synchronizer is cleared and
+released, and the old clock is requested). If the old clock fails too, the state machine keeps trying the two clocks in turn, each with the same timeout. STOP
 has no timeout, so an old clock that stops in the middle of a switch holds the state machine in STOP until presetn.
 
 After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core

@@ -83,7 +83,7 @@ Resets
      - core control registers, as a synchronous reset
    * - rst_n
      - none (asynchronous clear)
-     - m_axis_tvalid and lo_hop output registers
+     - m_axis_tvalid, m_axis_tuser and lo_hop output registers
    * - presetn
      - pclk (``rcb_reset_sync``)
      - APB registers, as a synchronous reset

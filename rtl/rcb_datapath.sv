@@ -275,7 +275,13 @@ module rcb_datapath
 
   always_ff @(posedge clk) begin
     m_axis_tdata <= {odd_q, even_q};
-    if (beat_valid_next) begin
+  end
+
+  // the markers clear with tvalid, so a stopped clock never leaves one on an invalid beat
+  always_ff @(posedge clk or negedge out_clear_n) begin
+    if (!out_clear_n) begin
+      m_axis_tuser <= 2'b00;
+    end else if (beat_valid_next) begin
       m_axis_tuser <= {sync_q[SYNC_STAGES-1], first_q[FLAG_STAGES-1]};
     end else begin
       m_axis_tuser <= 2'b00;

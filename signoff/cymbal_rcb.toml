@@ -125,8 +125,8 @@ reason = "both reset ports assert asynchronously and release through two-stage s
 scheme = "other"
 modes = ["func_hs", "func_ls"]
 from = ["rst_n"]
-to = ["u_core.u_datapath.m_axis_tvalid", "u_core.u_sequencer.lo_hop"]
-reason = "tvalid and lo_hop clear asynchronously because the core clock stops while both resets are low; at release their next value is 0 for two more cycles, held by the synchronized core reset, so a late release cannot set them"
+to = ["u_core.u_datapath.m_axis_tvalid", "u_core.u_datapath.m_axis_tuser", "u_core.u_sequencer.lo_hop"]
+reason = "tvalid, tuser and lo_hop clear asynchronously because the core clock stops while both resets are low; at release their next value is 0 for two more cycles, held by the synchronized core reset, so a late release cannot set them"
 
 [[crossing]]
 scheme = "reset"

@@ -111,6 +111,7 @@ module cymbal_rcb_tb;
   real hs_half = 0.5;
   real ls_half = 0.625;
   bit ls_hold = 0;
+  bit hs_hold = 0;
 
   // clocks
   initial begin
@@ -128,7 +129,7 @@ module cymbal_rcb_tb;
         #0.113;
         forever begin
           #(hs_half);
-          clk_hs = ~clk_hs;
+          clk_hs = hs_hold ? 1'b0 : ~clk_hs;
         end
       end
       begin
@@ -243,6 +244,11 @@ module cymbal_rcb_tb;
   int beats_checked = 0;
   int beats_unchecked = 0;
   int hops_seen = 0;
+  int reset_edges = 0;
+  bit clock_parked = 0;
+  int hop_log_edge[$];
+  bit hop_log_phase[$];
+  bit hop_base_phase = 0;
 
   // sequence schedule
   bit sched_on = 0;
@@ -250,6 +256,9 @@ module cymbal_rcb_tb;
   int sched_word = 0;
   int sched_index = 0;
   bit sched_wrap = 0;
+
+  // SEQ_LAST as the core holds it: a presetn resets the register but not the core's copy
+  int sched_last = 255;
   int running = 0;
   int swap_state = 0;
   int swap_start_edge = 0;
@@ -296,6 +305,7 @@ module cymbal_rcb_tb;
     sched_word = 0;
     sched_index = 0;
     sched_wrap = 0;
+    sched_last = int'(reg_seq_last[7:0]);
   endfunction
 
   function automatic void sched_hop(int at, bit phase);
@@ -324,6 +334,7 @@ module cymbal_rcb_tb;
           fail("bench cannot tell whether the swap was taken at this wrap");
       end
       if (take) begin
+        sched_last = int'(reg_seq_last[7:0]);
         running = 1 - running;
         swap_state = 0;
         swaps_done++;
@@ -344,7 +355,7 @@ module cymbal_rcb_tb;
     if (sched_index == 4) begin
       sched_index = 0;
       sched_word++;
-      if (sched_word > int'(reg_seq_last[7:0])) begin
+      if (sched_word > sched_last) begin
         sched_word = 0;
         sched_wrap = 1;
       end
@@ -357,12 +368,24 @@ module cymbal_rcb_tb;
     bit anchored;
     bit as_update;
     bit reset_pending;
+    bit last_phase;
 
     // an update that lands before the reset it races is taken as an update
     reset_pending = (window_kind == KIND_RESET && !reset_seen);
     as_update = (window_kind == KIND_UPDATE) || reset_pending;
     c = (window_kind == KIND_UPDATE) ? pending_cfg : core_cfg_now(rate_active);
-    start = start_from_first_beat(c, n);
+    start = start_from_first_beat(c, n, as_update ? model.corr : 0);
+
+    // phase of the last hop before the start cycle, counted from the last reset or restart
+    last_phase = hop_base_phase;
+    foreach (hop_log_edge[i])
+      if (hop_log_edge[i] < start)
+        last_phase = hop_log_phase[i];
+    while (hop_log_edge.size() > 0 && hop_log_edge[0] < start) begin
+      void'(hop_log_edge.pop_front());
+      void'(hop_log_phase.pop_front());
+    end
+    hop_base_phase = as_update ? last_phase : 1'b0;
 
     // the window is read in time: the last valid beat is the one taken at edge S
     if (as_update && last_valid_n != start - FIXED_LATENCY)
@@ -370,7 +393,7 @@ module cymbal_rcb_tb;
                      last_valid_n, start, n));
     restart_sched_live = sched_on;
     if (as_update)
-      model.update(start, c);
+      model.update(start, c, last_phase);
     else begin
       model.restart(start, c);
       running = 0;
@@ -387,8 +410,7 @@ module cymbal_rcb_tb;
         end
         if (restart_sched_live && !reset_pending)
           sched_hop(held_edge[i], held_phase[i]);
-        if (!as_update)
-          continue;
+        continue;
       end else begin
         if (!anchored) begin
           if (c.seq_en && held_edge[i] != start)
@@ -398,8 +420,7 @@ module cymbal_rcb_tb;
         end
         sched_hop(held_edge[i], held_phase[i]);
       end
-      if (!(as_update && held_in_model[i]))
-        model.put_hop(held_edge[i], held_phase[i]);
+      model.put_hop(held_edge[i], held_phase[i]);
     end
     if (!anchored)
       sched_restart(start, c.seq_en);
@@ -415,6 +436,7 @@ module cymbal_rcb_tb;
     held_edge.delete();
     held_phase.delete();
     held_in_model.delete();
+    clock_parked = 0;
     last_start = start;
     windows_seen++;
     window_expected = reset_pending;
@@ -508,9 +530,17 @@ module cymbal_rcb_tb;
         fail("m_axis_tvalid high while rst_n is low");
       if (hop !== 1'b0)
         fail("lo_hop high while rst_n is low");
+
+      // tuser may lag the asynchronous clear by one edge
+      if (reset_edges > 0 && !clock_parked && user !== 2'b00)
+        fail($sformatf("m_axis_tuser %b while rst_n is low", user));
+      reset_edges = (presetn === 1'b1) ? reset_edges + 1 : 0;
+      if (presetn !== 1'b1)
+        clock_parked = 1;
       prev_hop = 0;
       return;
     end
+    reset_edges = 0;
     if ($isunknown(valid) || $isunknown(hop) || $isunknown(phase)) begin
       fail("unknown value on m_axis_tvalid, lo_hop or lo_phase");
       return;
@@ -521,6 +551,12 @@ module cymbal_rcb_tb;
       $display("[%0t] cycle %0d lo_hop %b lo_phase %b tvalid %b rst_n %b", $realtime, cyc, hop, phase, valid, rst_n);
     if (hop) begin
       hops_seen++;
+      hop_log_edge.push_back(cyc);
+      hop_log_phase.push_back(phase);
+      if (hop_log_edge.size() > 64) begin
+        void'(hop_log_edge.pop_front());
+        hop_base_phase = hop_log_phase.pop_front();
+      end
       plant_at.push_back(cyc + plant_loop + plant_err);
       plant_ph.push_back(phase);
       if (sb_state == LIVE)
@@ -555,6 +591,9 @@ module cymbal_rcb_tb;
     // output beats
     if (valid && $isunknown(user))
       fail("unknown tuser in a valid beat");
+    // both resets stop the core clock until a mux enable returns, and the bench cannot see that edge
+    if (!valid && !clock_parked && user !== 2'b00)
+      fail($sformatf("m_axis_tuser %b on beat %0d with m_axis_tvalid low", user, n));
     if (sb_state == LIVE) begin
       if (valid) begin
         check_beat(n, data, user);
@@ -661,6 +700,12 @@ module cymbal_rcb_tb;
     end
   end
 
+  // pslverr only with pready
+  always @(negedge pclk) begin
+    if (checking && presetn === 1'b1 && pslverr === 1'b1 && pready !== 1'b1)
+      fail("pslverr high while pready is low");
+  end
+
   // APB master
 
   int apb_waits;
@@ -678,6 +723,11 @@ module cymbal_rcb_tb;
   logic [31:0] rq_mask;
   logic [31:0] rs_rdata;
   logic rs_err;
+  int rs_edge;
+  int pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
 
   function automatic bit is_register(logic [15:0] addr);
     return addr < 16'h0030;
@@ -712,6 +762,7 @@ module cymbal_rcb_tb;
     end
     rs_rdata = prdata;
     rs_err = pslverr;
+    rs_edge = pclk_edges;
     if (trace)
       $display("[%0t] cycle %0d apb %s %04h %08h strobe %h -> %08h err %b waits %0d", $realtime, cyc,
                rq_write ? "write" : "read", rq_addr, rq_wdata, rq_strb, rs_rdata, rs_err, apb_waits);
@@ -1103,7 +1154,12 @@ module cymbal_rcb_tb;
     reg_write(rate ? A_CFG_LS : A_CFG_HS, {2'b0, 6'(loop), 8'(step), 8'(delay_hi), 8'(delay_lo)});
   endtask
 
+  // the power-up reset starts with a falling edge, since simulation models of asynchronous clears act on edges
+  // and the core clock is stopped while both resets are low
   task automatic power_up();
+    rst_n = 1;
+    presetn = 1;
+    #0.05;
     rst_n = 0;
     presetn = 0;
     rate_active = 0;
@@ -1162,8 +1218,10 @@ module cymbal_rcb_tb;
   endtask
 
   // RATE.STATE until RUN with the core loaded; follows RATE.ACTIVE for the plant
-  task automatic wait_switch(output int states_seen);
+  task automatic wait_switch(output int states_seen, input bit try_update = 0);
     logic [31:0] rdata;
+    logic [31:0] ignored;
+    logic err;
     int last_state;
     int polls;
     last_state = 0;
@@ -1182,6 +1240,10 @@ module cymbal_rcb_tb;
         last_state = rdata[6:4];
         if (rdata[8])
           fail("RATE.CORE_READY set during a switch");
+
+        // RESTART is left out because RUN can follow before the access arrives
+        if (try_update && rdata[6:4] >= 1 && rdata[6:4] <= 3)
+          apb_expect(1, A_UPDATE, 0, 4'hF, 1, ignored, err);
       end else if (rdata[8]) begin
         break;
       end
@@ -1208,7 +1270,7 @@ module cymbal_rcb_tb;
     reg_rate_sel = {31'b0, target};
     apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
     apb_expect(1, A_UPDATE, 0, 4'hF, 1, rdata, err);
-    wait_switch(states_seen);
+    wait_switch(states_seen, 1);
     if (!expect_fail && (states_seen & 32'h1E) != 32'h1E && (states_seen & 32'h1E) == 0)
       fail("no switch state was seen");
     if (expect_fail) begin
@@ -1224,6 +1286,142 @@ module cymbal_rcb_tb;
       fail($sformatf("IRQ_STATUS %02h after a switch, fail expected %0d", status[6:0], expect_fail));
     irq_clear(7'h06);
     wait_live();
+  endtask
+
+  // RATE_SEL written with the active clock: no switch, no window, no interrupt
+  task automatic rate_same();
+    logic [31:0] status;
+    int windows_before;
+    irq_clear(7'h06);
+    windows_before = windows_seen;
+    reg_write(A_RATE, {31'b0, rate_active});
+    reg_rate_sel = {31'b0, rate_active};
+    for (int k = 0; k < 4; k++)
+      check_rate_idle();
+    core_wait(300);
+    check_rate_idle();
+    irq_read(status);
+    if (status[IRQ_SWITCH_DONE] || status[IRQ_SWITCH_FAIL])
+      fail($sformatf("IRQ_STATUS %02h after RATE_SEL was written with the active clock", status[6:0]));
+    if (windows_seen != windows_before || sb_state != LIVE || window_expected)
+      fail("RATE_SEL written with the active clock started a switch");
+  endtask
+
+  int fallback_took = -1;
+  int fallback_timeout = -1;
+
+  // a switch to a held clock: the time in SWITCH must follow SWITCH_TIMEOUT
+  task automatic rate_switch_timed(bit target, int timeout, bit expect_fail);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic err;
+    int polls;
+    int began;
+    int took;
+    bit old_rate;
+    logic [31:0] ignored;
+    old_rate = rate_active;
+    reg_write(A_TIMEOUT, timeout);
+    irq_clear(7'h06);
+    expect_window(KIND_RESTART);
+    phase_known = 0;
+    reg_write(A_RATE, {31'b0, target});
+    reg_rate_sel = {31'b0, target};
+    polls = 0;
+    began = -1;
+    took = -1;
+    forever begin
+      reg_read(A_RATE, rdata);
+      rate_active = rdata[1];
+
+      // a RATE write inside the switch changes nothing, without error
+      if (rdata[6:4] == 3'd3 && began < 0) begin
+        began = $rtoi($realtime);
+        apb_expect(1, A_RATE, {31'b0, !target}, 4'hF, 0, ignored, err);
+      end
+      if (rdata[6:4] != 3'd3 && began >= 0 && took < 0)
+        took = ($rtoi($realtime) - began) / 10;
+      if (rdata[6:4] == 3'd0 && rdata[8])
+        break;
+      polls++;
+      if (polls > 2000) begin
+        fail("rate switch never returned to RUN");
+        break;
+      end
+    end
+    rate_active = rdata[1];
+    if (trace)
+      $display("[%0t] switch to %0d with SWITCH_TIMEOUT %0d: about %0d pclk cycles in SWITCH", $realtime, target,
+               timeout, took);
+
+    // polls are three pclk cycles apart; the return to the old clock adds a fixed time after the timeout
+    if (expect_fail && took < timeout - 4)
+      fail($sformatf("switch fell back after about %0d pclk cycles in SWITCH, SWITCH_TIMEOUT %0d", took,
+                     timeout));
+    if (expect_fail && fallback_timeout >= 0) begin
+      if (took - fallback_took < timeout - fallback_timeout - 8
+          || took - fallback_took > timeout - fallback_timeout + 8)
+        fail($sformatf("fallback took %0d pclk cycles at SWITCH_TIMEOUT %0d and %0d at %0d", fallback_took,
+                       fallback_timeout, took, timeout));
+    end
+    if (expect_fail) begin
+      fallback_took = took;
+      fallback_timeout = timeout;
+    end
+    if (rate_active != (expect_fail ? old_rate : target))
+      fail($sformatf("RATE.ACTIVE %0d after a switch to %0d, fail expected %0d", rate_active, target,
+                     expect_fail));
+    if (expect_fail)
+      reg_rate_sel = {31'b0, old_rate};
+    check_rate_idle();
+    irq_read(status);
+    if (status[IRQ_SWITCH_DONE] !== !expect_fail || status[IRQ_SWITCH_FAIL] !== expect_fail)
+      fail($sformatf("IRQ_STATUS %02h after a switch, fail expected %0d", status[6:0], expect_fail));
+    irq_clear(7'h06);
+    wait_live();
+  endtask
+
+  // presetn while the core is parked in SWITCH waiting for a held clock: the block must find the other clock
+  task automatic switch_apb_reset(bit target);
+    logic [31:0] rdata;
+    int polls;
+    if (target)
+      ls_hold = 1;
+    else
+      hs_hold = 1;
+    reg_write(A_TIMEOUT, 150);
+    expect_window(KIND_RESTART);
+    phase_known = 0;
+    reg_write(A_RATE, {31'b0, target});
+    polls = 0;
+    do begin
+      reg_read(A_RATE, rdata);
+      polls++;
+    end while (rdata[6:4] != 3'd3 && polls < 100);
+    if (rdata[6:4] != 3'd3)
+      fail("switch to a held clock never reached SWITCH");
+    apb_reset();
+    polls = 0;
+    forever begin
+      reg_read(A_RATE, rdata);
+      rate_active = rdata[1];
+      if (rdata[6:4] == 3'd0 && rdata[8])
+        break;
+      polls++;
+      if (polls > 2000) begin
+        fail("no return to RUN after presetn in SWITCH");
+        break;
+      end
+    end
+    if (rate_active == target)
+      fail("RATE.ACTIVE is the held clock after presetn in SWITCH");
+    reg_rate_sel = {31'b0, rate_active};
+    check_rate_idle();
+    ls_hold = 0;
+    hs_hold = 0;
+    wait_live();
+    traffic(300);
+    check_shadow_registers();
   endtask
 
   // traffic with the stream running, in core cycles
@@ -1247,6 +1445,22 @@ module cymbal_rcb_tb;
                      model.corr));
     if (rdata[8] != (model.acc < 0))
       fail($sformatf("CORE_STATUS accumulator sign %0d, model accumulator %0d", rdata[8], model.acc));
+  endtask
+
+  // the correction may step while the read is in flight: either side of it is accepted
+  task automatic check_corr_live();
+    logic [31:0] rdata;
+    int corr_before;
+    int acc_before;
+    corr_before = model.corr;
+    acc_before = model.acc;
+    reg_read(A_CORE_STATUS, rdata);
+    if (int'($signed(rdata[6:0])) != corr_before && int'($signed(rdata[6:0])) != model.corr)
+      fail($sformatf("CORE_STATUS correction %0d, model %0d then %0d", $signed(rdata[6:0]), corr_before,
+                     model.corr));
+    if (rdata[8] != (acc_before < 0) && rdata[8] != (model.acc < 0))
+      fail($sformatf("CORE_STATUS accumulator sign %0d, model accumulator %0d then %0d", rdata[8], acc_before,
+                     model.acc));
   endtask
 
   // every entry of a buffer, so that SEQ_LAST at its reset value plays known words
@@ -1398,7 +1612,27 @@ module cymbal_rcb_tb;
     traffic(800);
     rate_switch(0);
     traffic(500);
+
+    // fallback timing at two timeouts, then a short timeout that a running clock meets
+    rate_same();
+    ls_hold = 1;
+    rate_switch_timed(1, 40, 1);
+    traffic(300);
+    rate_switch_timed(1, 150, 1);
+    traffic(300);
+    ls_hold = 0;
+    core_wait(50);
+    rate_switch_timed(1, 12, 0);
+    traffic(300);
+    rate_same();
+    rate_switch_timed(0, 12, 0);
+    traffic(300);
+    reg_write(A_TIMEOUT, 200);
     check_status_bits();
+    switch_apb_reset(1);
+    rate_switch(1);
+    traffic(300);
+    switch_apb_reset(0);
   endtask
 
   task automatic run_reset_alone();
@@ -1513,6 +1747,10 @@ module cymbal_rcb_tb;
     // rst_n in each cycle of a crossing transfer
     for (int kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 10; k++) begin
+        bit waiting_cut;
+        int cut_edge;
+        waiting_cut = 0;
+        cut_edge = 0;
         traffic($urandom_range(80, 20));
         foreach (lanes[i]) lanes[i] = $urandom_range(65535);
         expect_window(KIND_RESET);
@@ -1534,6 +1772,8 @@ module cymbal_rcb_tb;
               pclk_wait(6);
             pclk_wait(k);
             #($urandom_range(9000) / 1000.0);
+            waiting_cut = (psel === 1'b1 && penable === 1'b1 && pready !== 1'b1);
+            cut_edge = pclk_edges;
             rst_n = 0;
             repeat (4) @(posedge pclk);
             #0.5;
@@ -1541,6 +1781,14 @@ module cymbal_rcb_tb;
             phase_settle = 8;
           end
         join
+
+        // an answer already sent and the reset status both need two synchronizer edges and the completing edge
+        if (trace && waiting_cut)
+          $display("[%0t] access of kind %0d cut by rst_n: err %b, %0d pclk edges from the fall to the end",
+                   $realtime, kind, err, rs_edge - cut_edge);
+        if (waiting_cut && !err && rs_edge - cut_edge > 3)
+          fail($sformatf("access of kind %0d waiting at the fall of rst_n ended without PSLVERR %0d edges later", kind,
+                         rs_edge - cut_edge));
         if (kind == 1) begin
           // old or new entry, and new if the commit was accepted
           wait_live();
@@ -1753,6 +2001,7 @@ module cymbal_rcb_tb;
     coef_step_random(1);
     start_stream(4, 6, 9, 1, 0, 0);
     traffic(200);
+    rate_same();
     expect_window(KIND_RESET);
     rst_n = 0;
     pclk_wait(3);
@@ -1834,8 +2083,17 @@ module cymbal_rcb_tb;
       fail($sformatf("IRQ_STATUS %02h after wraps without a swap", status[6:0]));
     irq_clear(7'h10);
 
-    // the running buffer refuses writes
+    // the running buffer refuses writes, also while the posted queue is full
     seq_entry(0, 1, 64'h1, 1, accepted);
+    for (int e = 0; e <= 3; e++) begin
+      seq_entry(1, e, {$urandom(), $urandom()}, 0, accepted);
+      if (e == 2)
+        seq_entry(0, 2, {$urandom(), $urandom()}, 1, accepted);
+    end
+    pclk_wait(10);
+    for (int e = 0; e <= 3; e++)
+      seq_readback(1, e);
+    wraps_before = wraps_no_swap;
 
     // posted writes then a swap at once
     for (int e = 0; e <= 3; e++) begin
@@ -2009,6 +2267,34 @@ module cymbal_rcb_tb;
     do_update();
     traffic(600);
     check_corr(2);
+
+    // THRESH 12: one step per twelve decisions, read while it climbs, then kept over an update
+    plant_err = 5;
+    reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd12, 2'b0, 2'd1});
+    configure(0, 5, 5, 192, 10);
+    core_reset();
+    set_plant_loop(core_cfg_now(0));
+    wait_live();
+    for (int k = 0; k < 10; k++) begin
+      traffic(250);
+      check_corr_live();
+    end
+    if (model.corr < 2)
+      fail($sformatf("bench setup: correction %0d after the THRESH 12 phase", model.corr));
+    configure(0, 3, 20, 192, 10);
+    do_update();
+    traffic(400);
+    check_corr_live();
+
+    // clamp at a CORR_MAX of 9
+    plant_err = 11;
+    reg_write(A_DET_CFG, {10'b0, 6'd9, 4'b0, 8'd1, 2'b0, 2'd1});
+    configure(0, 6, 6, 255, 14);
+    core_reset();
+    set_plant_loop(core_cfg_now(0));
+    wait_live();
+    traffic(1500);
+    check_corr(9);
 
     plant_err = 0;
     data_mode = DATA_RANDOM;

@@ -52,16 +52,17 @@ package rcb_model_pkg;
     return cfg;
   endfunction
 
-  function automatic int first_valid_beat(rcb_cfg_t cfg, int start);
+  // corr is the tracked correction at the start cycle; only a positive one delays the high band
+  function automatic int first_valid_beat(rcb_cfg_t cfg, int start, int corr);
     int reach;
-    reach = cfg.loop + cfg.delay_hi;
+    reach = cfg.loop + ((corr > 0) ? corr : 0) + cfg.delay_hi;
     if (cfg.delay_lo > reach)
       reach = cfg.delay_lo;
     return start + reach + TAPS - 1;
   endfunction
 
-  function automatic int start_from_first_beat(rcb_cfg_t cfg, int first);
-    return first - (first_valid_beat(cfg, 0));
+  function automatic int start_from_first_beat(rcb_cfg_t cfg, int first, int corr);
+    return first - first_valid_beat(cfg, 0, corr);
   endfunction
 
   class rcb_model;
@@ -150,9 +151,19 @@ package rcb_model_pkg;
       window_start = start;
     endfunction
 
-    // configuration update: sign, queue, correction and accumulator carry over
-    function void update(int start, rcb_cfg_t new_cfg);
+    // configuration update: the queue restarts with the hops from the start cycle on, the sign takes the
+    // phase of the last hop before it, and correction and accumulator carry over
+    function void update(int start, rcb_cfg_t new_cfg, bit last_phase);
       cfg = new_cfg;
+      hop_edge.delete();
+      hop_phase.delete();
+      while (pend_corr.size() > 0) begin
+        corr_used = pend_corr.pop_front();
+        void'(pend_at.pop_front());
+      end
+      sign = last_phase ? -1 : 1;
+      if (m_next < start)
+        m_next = start;
       window_start = start;
     endfunction
 
