@@ -30,8 +30,11 @@ OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switc
 export FLOW_DIR := $(FLOW)
 export FLOW_NETLIST := $(NETLIST)
 
-# a stage is redone when the content of its inputs changes; the sum file changes only then
+# a stage is redone when the content of its inputs changes; the sum file changes only then, and is taken
+# after the stage below has been brought up to date
 content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place reports picture ci-flow equiv early check-floorplan check-floorplan-case ci clean FORCE \
 	cts route eco gds views signoff cts-reports route-reports \
@@ -52,19 +55,19 @@ $(NETLIST): $(FLOW)/synth.sum
 
 synth: $(NETLIST)
 
-$(FLOW)/floorplan.sum: FORCE
+$(FLOW)/floorplan.sum: $(NETLIST) FORCE
 	@$(call content_sum,$(NETLIST) $(CONSTRAINTS) $(FLOW_LIBRARY) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl tools/tools.mk)
 
-$(FLOORPLAN): $(FLOW)/floorplan.sum $(NETLIST)
+$(FLOORPLAN): $(FLOW)/floorplan.sum
 	$(LAYOUT_CMD) -log $(FLOW)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 \
 		|| { grep -E "Error|ERROR" $(FLOW)/floorplan.log | tail -20; exit 1; }
 
 floorplan: $(FLOORPLAN)
 
-$(FLOW)/place.sum: FORCE
+$(FLOW)/place.sum: $(FLOORPLAN) FORCE
 	@$(call content_sum,$(FLOORPLAN) $(CONSTRAINTS) $(FLOW_LIBRARY) flow/place.tcl flow/scan.tcl tools/tools.mk)
 
-$(PLACED): $(FLOW)/place.sum $(FLOORPLAN)
+$(PLACED): $(FLOW)/place.sum
 	$(LAYOUT_CMD) -log $(FLOW)/place.log flow/place.tcl > /dev/null 2>&1 \
 		|| { grep -E "Error|ERROR" $(FLOW)/place.log | tail -20; exit 1; }
 
@@ -83,19 +86,19 @@ $(FLOW)/place.png: $(PLACED) flow/picture.tcl
 
 picture: $(FLOW)/place.png
 
-$(FLOW)/cts.sum: FORCE
+$(FLOW)/cts.sum: $(PLACED) FORCE
 	@$(call content_sum,$(PLACED) $(CONSTRAINTS) $(FLOW_LIBRARY) $(TIMING_LIBRARY) flow/cts.tcl tools/tools.mk)
 
-$(CTS): $(FLOW)/cts.sum $(PLACED)
+$(CTS): $(FLOW)/cts.sum
 	timeout $(CTS_LIMIT) $(LAYOUT_CMD) -log $(FLOW)/cts.log flow/cts.tcl > /dev/null 2>&1 \
 		|| { grep -E "Error|ERROR" $(FLOW)/cts.log | tail -20; exit 1; }
 
 cts: $(CTS)
 
-$(FLOW)/route.sum: FORCE
+$(FLOW)/route.sum: $(CTS) FORCE
 	@$(call content_sum,$(CTS) $(CONSTRAINTS) $(FLOW_LIBRARY) $(TIMING_LIBRARY) flow/route.tcl tools/tools.mk)
 
-$(ROUTED): $(FLOW)/route.sum $(CTS)
+$(ROUTED): $(FLOW)/route.sum
 	timeout $(ROUTE_LIMIT) $(LAYOUT_CMD) -log $(FLOW)/route.log flow/route.tcl > /dev/null 2>&1 \
 		|| { grep -E "Error|ERROR" $(FLOW)/route.log | tail -20; exit 1; }
 
