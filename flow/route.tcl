@@ -16,9 +16,46 @@ report_scene_slacks
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+# scan_en and the other ports under case analysis keep all their loads unless asked, and their slew still counts
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The test ports stay constant under case analysis in every mode, so no repair sees the slew of their buffer trees,
+# while sign-off still holds those nets to the library's limit. Weak drivers of wide fanout in those trees are
+# upsized here, ahead of detailed routing.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_nets {}
+foreach port {scan_en scan_mode} {
+    lappend tree_nets [[$block findBTerm $port] getNet]
+}
+while {[llength $tree_nets] > 0} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)x\d+f?_ASAP7_75t_(\w+)$} $master -> kind flavour]} {
+            continue
+        }
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net eq "NULL"} {
+            continue
+        }
+        lappend tree_nets $out_net
+        set loads [expr {[llength [$out_net getITerms]] - 1}]
+        if {$loads >= 8 && [regexp {x(1|2|3)(p\d+)?_} $master]} {
+            set bigger [$db findMaster ${kind}x4_ASAP7_75t_$flavour]
+            if {$kind eq "BUF"} {
+                set bigger [$db findMaster BUFx4f_ASAP7_75t_$flavour]
+            }
+            $inst swapMaster $bigger
+            puts "route: $master [$inst getName] with $loads loads upsized to [$bigger getName]"
+        }
+    }
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 check_placement -verbose
@@ -38,8 +75,10 @@ detailed_route \
 
 # repair on extracted wires, which read a few ps of hold worse than the global routes
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -case_ports] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $route_time_limit -output_drc $build_dir/reports/route_drc.rpt]
+
 detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
 
 # the kit has no antenna rules, so this only confirms that none apply

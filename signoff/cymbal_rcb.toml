@@ -136,7 +136,7 @@ reason = "RESTART and the timeout clears come from pclk registers and act only a
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.halted", "u_core.loaded", "u_core.ready", "u_core.u_command_dst.ack", "u_core.u_config_dst.ack", "u_core.u_event_src.req", "u_core.u_sequencer.running", "u_core.u_sequencer.swap_pending", "u_rate_switch.drain", "u_regs.u_command_src.req", "u_regs.u_config_src.req", "u_regs.u_event_dst.ack"]
+from = ["u_core.halted", "u_core.loaded", "u_core.ready", "u_core.seq_enable", "u_core.u_command_dst.ack", "u_core.u_config_dst.ack", "u_core.u_event_src.req", "u_core.u_sequencer.running", "u_core.u_sequencer.swap_pending", "u_rate_switch.drain", "u_regs.u_command_src.req", "u_regs.u_config_src.req", "u_regs.u_event_dst.ack"]
 reason = "four-phase request and acknowledge levels and slow status levels, each into a two-stage synchronizer"
 
 [[crossing]]
