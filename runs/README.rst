@@ -1,0 +1,68 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst of the three modes at the slow corner (setup) and the
+fast corner (hold). Area is the standard-cell area, taps included, fill and decap excluded. The sign-off figures of R05
+are kept in ``signoff.csv`` (written by the sign-off command with --record). ``layout.png`` is the routed block of R05,
+written by ``flow/picture.tcl`` (make gds) without the supply grid and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R01
+     - synthesis, TAPS 4 to 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,023 to 4,601
+     - r01_taps.rst
+   * - R02
+     - placement, TAPS 6
+     - met
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - r02_placement.rst
+   * - R03
+     - whole sign-off, first outline
+     - +25.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,471
+     - r03_first_signoff.rst
+   * - R04
+     - partial sign-off, frozen outline
+     - +37.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 5,488
+     - r04_freeze.rst
+   * - R05
+     - whole sign-off, frozen RTL (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,500
+     - r05_signoff.rst
+
+In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
+and placement wire estimates.

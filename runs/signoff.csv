@@ -1,0 +1,17 @@
+name,figure,value
+cymbal_rcb,bench_cycles,69599
+cymbal_rcb,bench_latency_cycles,13
+cymbal_rcb,bench_samples_per_cycle,2
+cymbal_rcb,cell_area_um2,5499.72
+cymbal_rcb,core_area_um2,23340.1
+cymbal_rcb,die_area_um2,24706
+cymbal_rcb,excepted_endpoints,5800
+cymbal_rcb,exceptions,20
+cymbal_rcb,hold_slack_ns,0.009999
+cymbal_rcb,max_delays_ns,12.25
+cymbal_rcb,period_ns,1
+cymbal_rcb,power_mw,47.7389
+cymbal_rcb,setup_slack_ns,0.037947
+cymbal_rcb,synth_cells,32540
+cymbal_rcb,timed_endpoints,38584
+cymbal_rcb,wire_length_um,253431
