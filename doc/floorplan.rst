@@ -297,6 +297,9 @@ Routing and fill
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a 0.25 capacity adjustment on every layer, and
 stops the flow on overflow. Setup and hold are repaired again on the global routes, and after detailed routing on
 extracted wires, since the extracted hold slack at the fast corner reads a few ps below the global-route estimate.
+scan_en and scan_mode are constant under case analysis in every mode, so no repair sees the slew of their buffer trees.
+Every driver with eight or more loads in those trees is therefore upsized to x4 after the global-route repair (198
+cells in run R05), which keeps the scan-enable pins under the 320 ps limit at the slow corner.
 Every gap in the rows is then filled with the kit's filler and decap cells in all three flavours, and the taps stay in
 place.
 

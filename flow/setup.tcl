@@ -50,7 +50,7 @@ proc read_all_modes {modes} {
                 define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
             }
         }
-        # the port helper refuses a second reference-pin delay on a port, which holds within one mode only
+        # the port-budget procedure refuses a second reference-pin delay on a port, which holds within one mode only
         if {[namespace exists ::clock_arrival]} {
             set ::clock_arrival::referenced {}
         }
