@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000, since synthesis settings alone move the count by half
+cells = 66000                       # twice the 33,000 that the full-size netlist gives at TAPS 8, the largest allowed value
 
 [limits]
 ir_drop_pct = 3.0                   # static drop on each rail
@@ -71,3 +71,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline fixed at RTL freeze: a 3:2 core of 187.110 x 124.740 um at 56% utilization, in a die of 191.430 x 129.060 um
+[[goal]]
+figure = "die_area_um2"
+min = 24700.0
+max = 24712.0

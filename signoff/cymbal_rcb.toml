@@ -155,9 +155,3 @@ reason = "each enable is synchronized into pclk for status, and into the other s
 scheme = "qualified"
 from = ["u_regs.u_command_src.req_data", "u_regs.u_config_src.req_data", "u_core.u_command_dst.ack_data", "u_core.u_command_dst.ack_accepted", "u_core.u_config_dst.ack_accepted", "u_core.u_event_src.req_data"]
 reason = "held handshake data, stable from before its request or acknowledge rises until the other side has answered; it is read only after the synchronized level"
-
-# outline fixed at RTL freeze (run R04): core 187.110 x 124.740 um in a die of 191.430 x 129.060 um
-[[goal]]
-figure = "die_area_um2"
-min = 24700.0
-max = 24712.0
