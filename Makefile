@@ -3,10 +3,9 @@ include tools/tools.mk
 FLOW := build/flow
 MODES := func_hs func_ls scan_shift
 
-# package first, then the rest of the RTL; stubs stand in only for modules not yet written
+# package first, then the rest of the RTL
 RTL_PACKAGE := rtl/rcb_pkg.sv
 RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-STUB_FILES := $(foreach stub,$(sort $(wildcard $(FLOW)/stubs/*.sv)),$(if $(wildcard rtl/$(notdir $(stub))),,$(stub)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/checks.tcl
 
@@ -45,11 +44,11 @@ content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ &&
 all: ci-flow
 
 $(FLOW)/synth.sum: FORCE
-	@$(call content_sum,$(RTL_FILES) $(STUB_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+	@$(call content_sum,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
-	$(SYNTH_CMD) $(FLOW)/synth constraints/func_hs.sdc $(RTL_FILES) $(STUB_FILES) > $(FLOW)/synth/synth.log 2>&1 \
+	$(SYNTH_CMD) $(FLOW)/synth constraints/func_hs.sdc $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 \
 		|| { tail -30 $(FLOW)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040" $(FLOW)/synth/synth.log || true
 
@@ -164,7 +163,7 @@ signoff:
 ci-flow: place reports picture check-floorplan
 
 equiv: $(PLACED)
-	$(EQUIV_CMD) $(FLOW)/equiv $(FLOW)/place.v $(FLOW)/synth/stages $(RTL_FILES) $(STUB_FILES)
+	$(EQUIV_CMD) $(FLOW)/equiv $(FLOW)/place.v $(FLOW)/synth/stages $(RTL_FILES)
 
 early: $(PLACED)
 	signoff run signoff/cymbal_rcb.toml --early $(FLOW)/place.def
