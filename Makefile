@@ -24,7 +24,7 @@ CTS_LIMIT := 3600
 ROUTE_LIMIT := 7200
 
 # the project's own sign-off scripts, run after the sign-off command
-OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck
+OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck views-check
 
 export FLOW_DIR := $(FLOW)
 export FLOW_NETLIST := $(NETLIST)
@@ -138,18 +138,30 @@ $(FLOW)/final.png: $(FINAL_GDS) flow/picture.tcl
 gds: $(FINAL_GDS) $(FLOW)/final.png
 
 # hand-off views: one session a corner, so each Liberty file holds its own corner's delays
-$(VIEWS)/cymbal_rcb_%.lib: $(ROUTED) flow/views.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
-	FLOW_CORNERS=$* $(LAYOUT_CMD) -log $(VIEWS)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
-		|| { grep -E "Error|ERROR" $(VIEWS)/views_$*.log | tail -20; exit 1; }
+corner_views = $(VIEWS)/cymbal_rcb_$(1).lib $(VIEWS)/cymbal_rcb_$(1).spef \
+	$(foreach mode,$(MODES),$(VIEWS)/cymbal_rcb_$(mode)_$(1).lib)
+
+define corner_rule
+$(call corner_views,$(1)) &: $(ROUTED) flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
+	FLOW_CORNERS=$(1) $(LAYOUT_CMD) -log $(VIEWS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(VIEWS)/views_$(1).log | tail -20; exit 1; }
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call corner_rule,$(corner))))
 
 # abstract, netlist, constraints of every mode and the pin order
-$(VIEWS)/cymbal_rcb.lef: $(ROUTED) flow/views.tcl flow/pin_order.tcl $(CONSTRAINTS)
-	@mkdir -p $(@D)
+BLOCK_VIEWS := $(VIEWS)/cymbal_rcb.lef $(VIEWS)/cymbal_rcb.v $(VIEWS)/cymbal_rcb_pins.txt \
+	$(foreach mode,$(MODES),$(VIEWS)/cymbal_rcb_$(mode).sdc)
+
+$(BLOCK_VIEWS) &: $(ROUTED) flow/views.tcl flow/pin_order.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS)
 	$(LAYOUT_CMD) -log $(VIEWS)/views.log flow/views.tcl > /dev/null 2>&1 \
 		|| { grep -E "Error|ERROR" $(VIEWS)/views.log | tail -20; exit 1; }
 
-views: $(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).lib) $(VIEWS)/cymbal_rcb.lef $(FINAL_GDS)
+HANDOFF_VIEWS := $(BLOCK_VIEWS) $(foreach corner,$(CORNERS),$(call corner_views,$(corner)))
+
+views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
 # from a clean checkout to GDS, then the sign-off command and the project's own checks; every check runs,
 # and the target fails if any of them does
@@ -382,6 +394,52 @@ xcheck-case: $(CELL_MODELS)
 	else \
 		echo "xcheck failed without the lo_hop message"; tail -5 $$log; exit 1; \
 	fi
+
+# the written views read back in a session of their own at each corner: the constraints of every mode against the
+# project's, the Liberty corners and the pin order
+.PHONY: views-check views-check-case
+
+# names that the written constraints must not hold: the sign-off command and the command of each step
+VIEWS_TOOL_WORDS := $(sort signoff \
+	$(foreach command,SYNTH_CMD LAYOUT_CMD VIEW_CMD STREAM_CMD SIM_CMD,$(firstword $($(command)))))
+
+views-check:
+	@$(call require,views-check,$(HANDOFF_VIEWS))
+	@mkdir -p $(OWN)/views_check
+	@status=0; \
+	for corner in $(CORNERS); do \
+		$(call layout_run,$(OWN)/views_check/$$corner,scripts/sdc_readback.tcl,FLOW_CORNERS=$$corner CHECK_VIEWS=$(VIEWS) \
+			VIEWS_TOOL_WORDS="$(VIEWS_TOOL_WORDS)"); \
+	done; \
+	exit $$status
+
+# copies of the views with one written SDC edited: a port renamed in func_hs, the pclk clock dropped in func_ls,
+# the sign-off helper sourced in scan_shift; each must fail its own line
+views-check-case:
+	@$(call require,views-check-case,$(HANDOFF_VIEWS))
+	@result=0; \
+	for case in port_renamed:func_hs:"ports constrained" clock_dropped:func_ls:"clocks" \
+			sourced_helper:scan_shift:"source a file"; do \
+		name=$${case%%:*}; rest=$${case#*:}; mode=$${rest%%:*}; pattern=$${rest#*:}; \
+		dir=$(OWN)/cases/views_$$name; sdc=$$dir/cymbal_rcb_$$mode.sdc; \
+		rm -rf $$dir && mkdir -p $$dir; \
+		for file in $(abspath $(HANDOFF_VIEWS)); do ln -s $$file $$dir/; done; \
+		rm $$sdc; sed -f tests/cases/views_$$name.sed $(VIEWS)/cymbal_rcb_$$mode.sdc > $$sdc; \
+		if cmp -s $(VIEWS)/cymbal_rcb_$$mode.sdc $$sdc; then \
+			echo "$$name: the edit changed nothing"; result=1; continue; \
+		fi; \
+		status=0; \
+		{ $(call layout_run,$$dir/check,scripts/sdc_readback.tcl,FLOW_CORNERS=$(firstword $(CORNERS)) CHECK_VIEWS=$$dir \
+			VIEWS_TOOL_WORDS="$(VIEWS_TOOL_WORDS)"); } > $$dir/check.out; \
+		if [ $$status -eq 0 ]; then \
+			echo "views-check passed $$sdc"; result=1; \
+		elif grep -Eq "^FAIL  $$mode .*$$pattern" $$dir/check.out; then \
+			echo "$$name:"; grep -E "^FAIL" $$dir/check.out; \
+		else \
+			echo "$$name failed without its FAIL line"; tail -5 $$dir/check.out; result=1; \
+		fi; \
+	done; \
+	exit $$result
 
 own-check-cases:
 	@status=0; \

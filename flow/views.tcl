@@ -12,8 +12,20 @@ if {![info exists ::env(FLOW_CORNERS)]} {
     read_all_modes $modes
     write_abstract_lef -bloat_occupied_layers $views_dir/cymbal_rcb.lef
     write_verilog $views_dir/cymbal_rcb.v
+    # comments are dropped, because the writer's stamp names the tool and the library files, and so is the
+    # -library of set_driving_cell: it names the slow corner's library, which stops the read at the fast corner
     foreach mode $modes {
-        write_sdc -mode $mode $views_dir/cymbal_rcb_$mode.sdc
+        set path $views_dir/cymbal_rcb_$mode.sdc
+        write_sdc -mode $mode $path
+        set file [open $path]
+        set lines [split [read -nonewline $file] \n]
+        close $file
+        set file [open $path w]
+        foreach line $lines {
+            if {[string match #* $line]} continue
+            puts $file [regsub {^(set_driving_cell) -library \S+} $line {\1}]
+        }
+        close $file
     }
     source flow/pin_order.tcl
     write_pin_order $views_dir/cymbal_rcb_pins.txt

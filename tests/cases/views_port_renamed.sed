@@ -1,0 +1,1 @@
+s/\[get_ports {adc_sync}\]/[get_ports {adc_sink}]/

@@ -1,0 +1,2 @@
+1i\
+source /opt/signoff/sdc.tcl
