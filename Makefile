@@ -39,7 +39,7 @@ content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ &&
 	cts route eco gds views signoff cts-reports route-reports \
 	clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck \
 	clock-check-case utilization-case slvt-case scan-shift-case pointer-latency-case rate-switch-case xcheck-case \
-	own-check-cases
+	own-check-cases worst-paths
 
 all: ci-flow
 
@@ -440,6 +440,19 @@ views-check-case:
 		fi; \
 	done; \
 	exit $$result
+
+# the five worst setup endpoints of func_hs at the slow corner and hold endpoints at the fast corner, for the
+# run record; the paths in full go beside each table
+worst-paths:
+	@$(call require,worst-paths,$(FINAL_DB) $(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).spef))
+	@mkdir -p $(OWN)/worst_paths
+	@status=0; \
+	for run in slow:max fast:min; do \
+		corner=$${run%%:*}; delay=$${run#*:}; \
+		$(call layout_run,$(OWN)/worst_paths/$$corner,scripts/worst_paths.tcl,FLOW_CORNERS=$$corner PATHS_MODE=func_hs \
+			PATHS_DELAY=$$delay PATHS_COUNT=5 CHECK_DB=$(FINAL_DB) CHECK_VIEWS=$(VIEWS)); \
+	done; \
+	exit $$status
 
 own-check-cases:
 	@status=0; \
