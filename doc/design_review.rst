@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reading it against the requirements and working concrete cases through
-it. Each finding below held for the plan as it then stood. The table gives the failing case, its severity, the fix that
-the plan and the design now carry, and the test or run that covers it. Bench runs are named by their plusargs, and
-project scripts by their make target.
+The plan was reviewed twice, by reading it against the requirements and working concrete cases through it. The first
+review came before design work, and each of its findings held for the plan as it then stood. The cases of the second
+review were taken while the design was under way, against the plan and the design as they then stood. The tables give
+the failing case, its severity, the fix that the plan and the design now carry, and the test or run that covers it.
+Bench runs are named by their plusargs, and project scripts by their make target.
 
 First review
 ------------
@@ -164,8 +165,8 @@ Second review
      - Case analysis that ties the mux enables removes the clock-gating checks at the AND-OR cell, so an enable that
        settles after the falling edge cuts the first high phase in every mode without a timing failure.
      - serious
-     - Each functional mode stops the unused clock at its mux leg, the enables stay free, and both legs carry clock-gating
-       setup and hold checks at both corners.
+     - Each functional mode stops the unused clock at the root output (``u_clock_mux/u_root/Y``), the enables stay free,
+       and both legs carry clock-gating setup and hold checks at both corners.
      - the flow's timing reports after routing (gated-clock group ending at u_clock_mux/u_root, met in func_hs and
        func_ls)
 

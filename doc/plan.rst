@@ -57,17 +57,21 @@ No generated clock is created on the mux output. Each mode is made so that one m
      - settings
      - core registers clocked by
    * - func_hs (main)
-     - scan_mode = 0, scan_en = 0, clk_ls stopped at its mux leg
+     - scan_mode = 0, scan_en = 0, clk_ls stopped at the root output
      - clk_hs
    * - func_ls
-     - scan_mode = 0, scan_en = 0, clk_hs stopped at its mux leg
+     - scan_mode = 0, scan_en = 0, clk_hs stopped at the root output
      - clk_ls
    * - scan_shift
-     - scan_mode = 1, scan_en = 1
+     - scan_mode = 1, scan_en = 1, clk_hs and clk_ls stopped at the root output
      - scan_clk
 
-The enables stay free in the functional modes, so the timer checks each enable against its own clock at the AO222
-(clock-gating setup and hold) in every mode.
+The constraints stop the unused clock at the output of the root cell (``u_clock_mux/u_root/Y``), not on its input leg.
+A stop on the leg also removes the clock-gating check of that leg, which was found at the first placement (run R02).
+With the stop at the output, the enables stay free in the functional modes, and the timer checks each enable against its
+own clock at the AO222 (clock-gating setup and hold) on both legs in func_hs and func_ls. In scan_shift both converter
+clocks are stopped at the same pin, because scan_mode clears the enable synchronizers asynchronously and the timer does
+not follow that clear through the flops.
 
 Resets
 ------
@@ -153,10 +157,17 @@ Polyphase branches
 ~~~~~~~~~~~~~~~~~~
 
 Each band feeds two branches (even and odd output phase) of TAPS taps. TAPS is a parameter of ``rcb_pkg``, planned at 6
-and allowed from 4 to 8. It is set to 8, the value whose synthesized cell count comes nearest the planned size (run R01).
-The four branches have 4 x TAPS multipliers of 13 by 16 bits. At every configuration update, and
+and allowed from 4 to 8. The four branches have 4 x TAPS multipliers of 13 by 16 bits. At every configuration update, and
 once after the core reset releases, the four coefficient tables are read at the current step. Their words are captured at
 the macro pins and all four branch coefficient registers load on the same sample.
+
+TAPS sets the size of the block. The planned 50,000 cells were an estimate for the whole placed block, most of them in
+the multipliers, and no allowed value of TAPS reaches it. The full-size netlist gives about 33,000 cells at TAPS 8, the
+largest allowed value (32,540 after synthesis in run R01), and each tap adds about 2,700. The estimate is not reached
+because each multiplier is split into two pipelined stages of 13 by 8 bits, which map to fewer cells than were planned.
+TAPS is set to 8, which also gives the filters the most freedom in crossover shape and fractional delay and leaves
+throughput and the 13-cycle latency unchanged. The locked limits now plan for 66,000 cells, twice the TAPS 8 figure, and
+the design is neither padded nor cut to meet that number.
 
 Early-late detector
 ~~~~~~~~~~~~~~~~~~~
