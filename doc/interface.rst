@@ -486,8 +486,8 @@ synchronizer is cleared, the old clock is requested again, and RESTART runs on t
 and RATE.RATE_SEL returns to the old value.
 
 The fallback itself takes 16 pclk cycles after the timeout (the request is dropped, the synchronizer is cleared and
-released, and the old clock is requested). If the old clock fails too, the state machine keeps trying the two clocks in turn, each with the same timeout. STOP
-has no timeout, so an old clock that stops in the middle of a switch holds the state machine in STOP until presetn.
+released, and the old clock is requested). If the old clock fails too, the state machine keeps trying the two clocks in
+turn, each with the same timeout.
 
 After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
 was not parked by a switch, the state is RUN at once. Otherwise the state machine waits in SWITCH for an enable, with the
@@ -496,3 +496,36 @@ same timeout and fallback, and runs RESTART if the core was parked.
 At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
 clock has had one falling edge after power-up. Both resets together clear the first synchronizer stage at once, and each
 enable then falls at the next falling edge of its own clock.
+
+Old clock stopped during a switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old clock must run until its enable has fallen. DRAIN waits for the core to halt, which takes a few cycles of the old
+clock, and STOP waits for the old clock's enable to fall, which takes two of its falling edges after its request is
+withdrawn. Neither state has a timeout, because SWITCH_TIMEOUT counts only in SWITCH, and neither sets an IRQ_STATUS bit.
+An old clock that stops before its enable has fallen therefore holds the state machine in DRAIN or STOP. While it is held
+in STOP, RATE reads RATE_SEL at the new value, ACTIVE at the old value, STATE 2 and CORE_READY 0, every core resource is
+refused with PSLVERR, and a RATE write changes nothing.
+
+The old clock's enable falls only at an edge of the old clock, because the timeout clear acts only on the new clock's
+side. No reset can take it low, so the core cannot be moved to the new clock while the old one is stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event while held
+     - outcome
+   * - the old clock runs again
+     - the switch continues to the new clock, runs RESTART there and sets SWITCH_DONE
+   * - presetn, alone or with rst_n, while held in STOP
+     - RATE_SEL reloads to the old clock, whose enable is still high, and the parked core is restarted on it. STATE reads
+       4 (RESTART) and CORE_READY 0 until the old clock runs again. The core then runs on the old clock with the reset
+       values of the APB registers, and neither SWITCH_DONE nor SWITCH_FAIL is set.
+   * - presetn alone while held in DRAIN, before the core has halted
+     - the state returns to RUN at once and CORE_READY reads 1, but the core clock is still stopped, so an access to a
+       core resource holds PREADY low until the old clock runs again
+
+Software recovers by starting the old clock again, after which the switch completes by itself and raises SWITCH_DONE.
+Because no interrupt reports a held switch, software times the switch itself and reads RATE.STATE when SWITCH_DONE or
+SWITCH_FAIL is late. A switch held in DRAIN or STOP is recovered in the same way. presetn does not help: the block still
+waits for the old clock, and the APB registers must then be written again and the switch requested again.
