@@ -21,3 +21,6 @@ SIM_THREADS = $(CHECK_THREADS)
 SIM_LIMIT = $(CHECK_LIMIT)
 
 export SIM_THREADS SIM_LIMIT
+
+# many runs of one testbench from a single compile
+SIMULATE_ROWS = tools/simulate_rows
