@@ -78,7 +78,8 @@
       "+test=apb +seed=6",
       "+test=sequence +seed=7",
       "+test=detector +seed=8",
-      "+test=delay +seed=9"
+      "+test=delay +seed=9",
+      "+test=swap_wrap +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

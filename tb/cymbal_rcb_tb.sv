@@ -1665,6 +1665,41 @@ module cymbal_rcb_tb;
     wait_live();
     traffic(300);
 
+    // an UPDATE, then a CORE_STATUS read, already accepted when a long rst_n falls
+    for (int kind = 0; kind < 2; kind++) begin
+      int fall_edge;
+      configure(0, $urandom_range(30), $urandom_range(30), 9, $urandom_range(20, 4));
+      expect_window(KIND_RESET);
+      phase_known = 0;
+      fork
+        begin
+          if (kind == 0)
+            apb_expect(1, A_UPDATE, 0, 4'hF, 1, rdata, err);
+          else
+            apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);
+        end
+        begin
+          // rst_n falls before the setup edge, where CORE_READY still reads 1, so the access waits on the core, and
+          // neither edge of rst_n shares a time step with the core clock edges that the monitor samples on
+          #2;
+          @(negedge core_clk);
+          #0.25;
+          fall_edge = pclk_edges;
+          rst_n = 0;
+          repeat (12) @(posedge pclk);
+          @(negedge core_clk);
+          #0.25;
+          rst_n = 1;
+          phase_settle = 8;
+        end
+      join
+      if (rs_edge - fall_edge > 4)
+        fail($sformatf("access of kind %0d waiting at the fall of rst_n ended %0d pclk edges later, at most 4 expected",
+                       kind, rs_edge - fall_edge));
+      wait_live();
+      traffic(200);
+    end
+
     for (int k = 0; k < 3; k++) begin
       traffic($urandom_range(400, 50));
       core_reset(4 + k);
@@ -2296,8 +2331,47 @@ module cymbal_rcb_tb;
     traffic(1500);
     check_corr(9);
 
+    // an 8-sample first dwell puts the second boundary one beat after the first valid beat, so the early window
+    // of WINDOW 2 or 3 still holds flushed beats and the boundary must not be used
+    for (int w = 2; w <= 3; w++) begin
+      reg_write(A_CTRL, 32'h2);
+      core_reset();
+      wait_live();
+      reg_write(A_SEQ_CTRL, 0);
+      value = {make_desc(16, 1), make_desc(16, 0), make_desc(16, 1), make_desc(8, 0)};
+      seq_entry(0, 0, value, -1, accepted);
+      pclk_wait(20);
+      reg_write(A_CTRL, 32'h3);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'(w)});
+      plant_err = 3;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      traffic(400);
+      check_corr(3);
+      check_status_bits();
+    end
+
     plant_err = 0;
     data_mode = DATA_RANDOM;
+  endtask
+
+  // an UPDATE whose start cycle falls a given number of cycles after a hop of 9-sample dwells (any when -1), with
+  // the latency from the request to the start cycle taken from the previous call
+  int update_latency = -1;
+
+  task automatic update_in_dwell(int phase, output int reached);
+    int began;
+    int hop;
+    if (phase >= 0 && update_latency >= 0)
+      for (int k = 0; k < 9 && (cyc + update_latency - hop_log_edge[$]) % 9 != phase; k++)
+        pclk_wait(1);
+    hop = hop_log_edge[$];
+    began = cyc;
+    do_update();
+    update_latency = last_start - began;
+    reached = (last_start - hop) % 9;
   endtask
 
   task automatic run_delay();
@@ -2353,6 +2427,121 @@ module cymbal_rcb_tb;
       end
     end
     check_status_bits();
+
+    // delay raises of 1 and 7 on each band, each followed by the decrease back, with the start cycle at every
+    // phase of a 9-sample dwell and the band changed setting the window length
+    reg_write(A_CTRL, 0);
+    do_update();
+    reg_write(A_SEQ_CTRL, 0);
+    value = {make_desc(9, 0), make_desc(9, 1), make_desc(9, 0), make_desc(9, 1)};
+    seq_entry(0, 0, value, -1, accepted);
+    pclk_wait(20);
+    reg_write(A_CTRL, 1);
+    for (int band = 0; band < 2; band++) begin
+      for (int raise = 1; raise <= 7; raise += 6) begin
+        int delay_lo;
+        int delay_hi;
+        int phase;
+        int reached;
+        logic [8:0] raised_at;
+        logic [8:0] lowered_at;
+        delay_lo = band ? 12 : 40;
+        delay_hi = 20;
+        raised_at = '0;
+        lowered_at = '0;
+        configure(0, delay_lo, delay_hi, 33, 9);
+        update_in_dwell(-1, reached);
+        for (int k = 0; k < 14 && (raised_at & lowered_at) != 9'h1FF; k++) begin
+          phase = 0;
+          while (raised_at[phase] && lowered_at[phase])
+            phase++;
+          traffic(20);
+          configure(0, band ? delay_lo : delay_lo + raise, band ? delay_hi + raise : delay_hi, 33, 9);
+          update_in_dwell(phase, reached);
+          raised_at[reached] = 1;
+          traffic(40);
+          configure(0, delay_lo, delay_hi, 33, 9);
+          update_in_dwell(phase, reached);
+          lowered_at[reached] = 1;
+        end
+        if ((raised_at & lowered_at) != 9'h1FF)
+          fail($sformatf("bench setup: delay change of %0d on band %0d reached the dwell phases %b up and %b down",
+                         raise, band, raised_at, lowered_at));
+      end
+    end
+    check_status_bits();
+  endtask
+
+  // SWAP_PENDING reads 1 exactly while RUNNING still shows the buffer that ran when the swap was requested
+  task automatic check_swap_status(int from);
+    logic [31:0] rdata;
+    reg_read(A_SEQ_CTRL, rdata);
+    if (rdata[9] !== (rdata[8] == from[0]))
+      fail($sformatf("SEQ_CTRL %08h after a swap from buffer %0d: RUNNING %0d with SWAP_PENDING %0d", rdata, from,
+                     rdata[8], rdata[9]));
+  endtask
+
+  // SWAP requests that reach the core a few cycles before the wrap, in both directions
+  task automatic run_swap_wrap();
+    bit accepted;
+    int hits[2];
+    int from;
+    int ahead;
+    int wrap_at;
+    int swaps_before;
+    int answered;
+    bit taken;
+
+    // a long last dwell makes the wrap predictable, and the first phases differ so that the bench can tell the buffers
+    coef_step_random(4);
+    reg_write(A_SEQ_CTRL, 0);
+    seq_entry(0, 0, {make_desc(160, 1), make_desc(12, 0), make_desc(10, 1), make_desc(9, 0)}, -1, accepted);
+    seq_entry(1, 0, {make_desc(160, 0), make_desc(11, 1), make_desc(10, 0), make_desc(9, 1)}, -1, accepted);
+    pclk_wait(20);
+    start_stream(6, 10, 8, 4, 1, 0);
+
+    hits = '{0, 0};
+    for (int k = 0; k < 24 && (hits[0] < 2 || hits[1] < 2); k++) begin
+      from = running;
+      wait (sched_on && sched_wrap && sched_next - cyc > 100);
+      wrap_at = sched_next;
+      ahead = 30 + 2 * (k % 4);
+      pclk_align();
+      while (wrap_at - cyc > ahead)
+        pclk_wait(1);
+
+      swaps_before = swaps_done;
+      swap_state = 1;
+      swap_start_edge = cyc;
+      swap_ack_edge = -1;
+      reg_write(A_SEQ_CTRL, 32'h1_0000);
+      answered = cyc;
+      swap_ack_edge = cyc;
+      taken = (swaps_done != swaps_before) && (wrap_edge_last == wrap_at);
+      if (trace)
+        $display("[%0t] swap from %0d requested %0d cycles before the wrap at %0d, answered %0d after it, taken %0d",
+                 $realtime, from, wrap_at - swap_start_edge, wrap_at, answered - wrap_at, taken);
+
+      // the status bits must agree at every read, before and after the status of the wrap reaches pclk
+      for (int j = 0; j < 3; j++)
+        check_swap_status(from);
+      wait (swaps_done != swaps_before || cyc > wrap_at + 1000);
+      if (swaps_done == swaps_before)
+        fail("swap not taken");
+      pclk_wait(4);
+      check_swap_status(from);
+      reg_check(A_SEQ_CTRL, {22'b0, 1'b0, running[0], 8'd0});
+
+      // a wrap more than a pclk cycle ahead of the answer keeps the pending status from ever reaching pclk
+      if (taken && answered - wrap_at >= 23)
+        hits[from]++;
+    end
+    if (hits[0] == 0 || hits[1] == 0)
+      fail($sformatf("bench setup: %0d swaps from buffer A and %0d from B were taken a pclk cycle before their answer",
+                     hits[0], hits[1]));
+    seq_entry(1 - running, 0, seq_mem[1 - running][0], 0, accepted);
+    check_status_bits();
+    check_shadow_registers();
   endtask
 
 
@@ -2383,6 +2572,7 @@ module cymbal_rcb_tb;
       "sequence": run_sequence();
       "detector": run_detector();
       "delay": run_delay();
+      "swap_wrap": run_swap_wrap();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     traffic(50);
