@@ -461,6 +461,36 @@ own-check-cases:
 	done; \
 	exit $$status
 
+# seed sweep of every bench test, outside ci
+SWEEP_SEEDS ?= 50
+SWEEP_JOBS ?= 4
+SWEEP_LIMIT ?= 300
+SWEEP_BENCH ?= tb/cymbal_rcb_tb.sv
+SWEEP_DIR ?= build/sweep
+
+.PHONY: bench-sweep bench-sweep-case
+
+bench-sweep:
+	@SIMULATE=$(SIMULATE) SIMULATE_ROWS=$(SIMULATE_ROWS) SIM_LIMIT=$(SWEEP_LIMIT) \
+		sh scripts/bench_sweep.sh $(SWEEP_DIR) $(SWEEP_BENCH) $(SWEEP_SEEDS) $(SWEEP_JOBS)
+
+# a bench with the tuser check inverted and one that never gives its verdict; every run of each must fail
+bench-sweep-case:
+	@mkdir -p $(SWEEP_DIR)/cases
+	@status=0; \
+	for case in inverted_check:"tuser" no_verdict:"no verdict"; do \
+		name=$${case%%:*}; pattern=$${case#*:}; dir=$(SWEEP_DIR)/cases/$$name; bench=$$dir.sv; \
+		sed -f tests/cases/bench_sweep_$$name.sed $(SWEEP_BENCH) > $$bench; \
+		if cmp -s $(SWEEP_BENCH) $$bench; then echo "$$name: the edit changed nothing"; status=1; continue; fi; \
+		if $(MAKE) --no-print-directory bench-sweep SWEEP_DIR=$$dir SWEEP_BENCH=$$bench SWEEP_SEEDS=2 > $$dir.out 2>&1; then \
+			echo "bench-sweep passed $$bench"; status=1; continue; \
+		fi; \
+		runs=$$(wc -l < $$dir/results.txt); failed=$$(grep -c " FAIL .*$$pattern" $$dir/results.txt); \
+		echo "$$name: $$failed of $$runs runs failed with '$$pattern'"; grep -m1 " FAIL " $$dir/results.txt; \
+		[ $$runs -gt 0 ] && [ $$failed -eq $$runs ] || status=1; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.sum $(FLOW)/reports $(FLOW)/equiv \
 		$(FLOW)/*.gds $(FLOW)/final* $(VIEWS)

@@ -153,6 +153,10 @@ module cymbal_rcb_tb;
   bit rate_active = 0;
   wire core_clk = rate_active ? clk_ls : clk_hs;
 
+  // rst_n as it was before the current time step. The outputs are low from the first edge after the fall, and an
+  // edge at the same instant may see either value.
+  logic rst_n_before = 1'b0;
+
   // bench failure
   function automatic void fail(string msg);
     errors++;
@@ -526,9 +530,9 @@ module cymbal_rcb_tb;
       if (!reset_seen)
         reset_at = cyc;
       reset_seen = 1;
-      if (valid !== 1'b0)
+      if (rst_n_before === 1'b0 && valid !== 1'b0)
         fail("m_axis_tvalid high while rst_n is low");
-      if (hop !== 1'b0)
+      if (rst_n_before === 1'b0 && hop !== 1'b0)
         fail("lo_hop high while rst_n is low");
 
       // tuser may lag the asynchronous clear by one edge
@@ -692,7 +696,7 @@ module cymbal_rcb_tb;
 
   // rst_n clears these two outputs at once
   always @(posedge core_clk) begin
-    if (checking && rst_n === 1'b0) begin
+    if (checking && rst_n === 1'b0 && rst_n_before === 1'b0) begin
       if (m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid not cleared by rst_n");
       if (lo_hop !== 1'b0)
@@ -2142,8 +2146,22 @@ module cymbal_rcb_tb;
     swap_ack_edge = -1;
     reg_write(A_SEQ_CTRL, 32'h1_0003);
     swap_ack_edge = cyc;
-    reg_check(A_SEQ_CTRL, 32'h0000_0203, 32'h0001_03FF);
-    apb_expect(1, A_SEQ_CTRL, 32'h1_0003, 4'hF, 1, rdata, err);
+
+    // a wrap can take the request as soon as it is in the core, so the pending swap and the refusal of a
+    // second one are checked only when the next wrap is out of reach of both accesses
+    wrap_at = sched_next;
+    if (!sched_wrap)
+      for (int w = sched_word; w <= sched_last; w++)
+        for (int k = (w == sched_word) ? sched_index : 0; k < 4; k++)
+          wrap_at += dwell_length(seq_desc(running, w, k));
+    if (swaps_done == swaps_before && wrap_at > cyc + 60) begin
+      reg_check(A_SEQ_CTRL, 32'h0000_0203, 32'h0001_03FF);
+      apb_expect(1, A_SEQ_CTRL, 32'h1_0003, 4'hF, 1, rdata, err);
+    end else begin
+      reg_read(A_SEQ_CTRL, rdata);
+      if (rdata[9:0] !== 10'h203 && !(rdata[9:0] === 10'h103 && swaps_done != swaps_before))
+        fail($sformatf("SEQ_CTRL %08h with the swap request at a wrap", rdata));
+    end
 
     // the pending buffer refuses writes up to and after the wrap
     while (swaps_done == swaps_before) begin
@@ -2586,5 +2604,9 @@ module cymbal_rcb_tb;
       $display("BENCH FAIL");
     $finish;
   end
+
+  // last in the module, so that the threads above keep the random seeds they draw at start
+  always @(rst_n)
+    rst_n_before <= rst_n;
 
 endmodule

@@ -1,0 +1,1 @@
+s/if (user !== exp_user)/if (user === exp_user)/

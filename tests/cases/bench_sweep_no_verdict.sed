@@ -1,0 +1,1 @@
+s/\$display("BENCH PASS");/$display("run ended");/
