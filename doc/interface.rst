@@ -363,7 +363,11 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - table t (0 lo even, 1 lo odd, 2 hi even, 3 hi odd) at 0x4000 + 0x1000 t, entry e at + 16e, lanes 2j and 2j+1 in word j
 
 CFG_HS or CFG_LS written with a DELAY_LO or DELAY_HI above 248 ends with PSLVERR and the register keeps its value.
-IRQ_STATUS bits are set by events and cleared by writing 1. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART.
+IRQ_STATUS bits are set by events and cleared by writing 1. The core's events (SWAP_DONE, MISSED_BOUNDARY, WRAP_NO_SWAP,
+QUEUE_OVERFLOW and SEQ_WRITE_DROPPED) reach pclk through one four-phase handshake. An event raised while no other is in
+flight sets its bit, and raises irq if enabled, within 5 pclk cycles of the core cycle that raised it (for WRAP_NO_SWAP,
+of the lo_hop of the wrap). Events that follow each other closer than one handshake are merged into the next transfer
+and may take longer. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART.
 RATE.ACTIVE is the clock that the mux has enabled, synchronized to pclk. RATE.CORE_READY is 1 while the core runs with its
 configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART).
 

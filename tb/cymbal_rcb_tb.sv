@@ -30,6 +30,11 @@ module cymbal_rcb_tb;
 
   localparam int ERR_ANY = 2;
 
+  // bound on a core event reaching IRQ_STATUS: the four-phase handshake into pclk and back
+  localparam int EVENT_CROSSING_CYCLES = 10;
+  localparam realtime EVENT_CROSSING_NS = 40.0;
+  localparam realtime IRQ_LATENCY_NS = 50.0;
+
   // scoreboard states and window kinds
   localparam int LIVE = 0;
   localparam int PAUSED = 1;
@@ -246,6 +251,9 @@ module cymbal_rcb_tb;
   bit phase_known = 0;
   int phase_settle = 0;
   int beats_checked = 0;
+  realtime late_seen_at = 0;
+  realtime wrap_seen_at = 0;
+  realtime irq_rise_at = 0;
   int beats_unchecked = 0;
   int hops_seen = 0;
   int reset_edges = 0;
@@ -463,7 +471,11 @@ module cymbal_rcb_tb;
   function automatic void check_beat(int n, logic [31:0] data, logic [1:0] user);
     logic [31:0] exp_data;
     logic [1:0] exp_user;
+    int late_before;
+    late_before = model.late_outside;
     model.beat(n, 1, exp_data, exp_user);
+    if (model.late_outside != late_before)
+      late_seen_at = $realtime;
     if (user !== exp_user)
       fail($sformatf("beat %0d tuser %b, expected %b", n, user, exp_user));
     // the tables hold no known value until they are written
@@ -923,7 +935,16 @@ module cymbal_rcb_tb;
   // missed boundaries, queue overflow and dropped writes against the model
   task automatic check_status_bits(bit dropped_allowed = 0);
     logic [31:0] status;
+    logic [31:0] settled;
+    realtime asked;
+    asked = $realtime;
     irq_read(status);
+    // a boundary missed just before the read may still be crossing to pclk
+    if (!status[IRQ_MISSED] && model.late_outside != 0 && asked - late_seen_at < EVENT_CROSSING_NS) begin
+      pclk_wait(EVENT_CROSSING_CYCLES);
+      irq_read(settled);
+      status[IRQ_MISSED] = settled[IRQ_MISSED];
+    end
     if (status[IRQ_MISSED] !== (model.late_outside != 0)) begin
       if (model.late_outside != 0 || model.late_inside == 0)
         fail($sformatf("MISSED_BOUNDARY %b, model has %0d late boundaries outside windows and %0d inside",
@@ -2500,6 +2521,35 @@ module cymbal_rcb_tb;
   endtask
 
   // SWAP requests that reach the core a few cycles before the wrap, in both directions
+  // with no other event in flight, a wrap without a swap reaches irq within 5 pclk cycles
+  task automatic check_irq_latency();
+    int seen;
+    realtime latency;
+    irq_clear(7'h7F);
+    reg_write(A_IRQ_ENABLE, 32'(1 << IRQ_WRAP_NO_SWAP));
+    for (int k = 0; k < 6; k++) begin
+      seen = wraps_no_swap;
+      wait (wraps_no_swap != seen);
+      #100ns;
+      irq_clear(7'(1 << IRQ_WRAP_NO_SWAP));
+      if (irq !== 1'b0)
+        fail("irq still high after IRQ_STATUS was cleared");
+      seen = wraps_no_swap;
+      wait (wraps_no_swap != seen);
+      wrap_seen_at = $realtime;
+      for (int t = 0; t < 200 && irq !== 1'b1; t++)
+        #1ns;
+      latency = irq_rise_at - wrap_seen_at;
+      if (trace)
+        $display("[%0t] irq %0t after the wrap without a swap", $realtime, latency);
+      if (irq !== 1'b1 || latency > IRQ_LATENCY_NS)
+        fail($sformatf("irq %b, rose %0t after the wrap without a swap, at most %0t allowed", irq, latency,
+                       IRQ_LATENCY_NS));
+    end
+    reg_write(A_IRQ_ENABLE, 0);
+    irq_clear(7'h7F);
+  endtask
+
   task automatic run_swap_wrap();
     bit accepted;
     int hits[2];
@@ -2559,6 +2609,7 @@ module cymbal_rcb_tb;
                      hits[0], hits[1]));
     seq_entry(1 - running, 0, seq_mem[1 - running][0], 0, accepted);
     check_status_bits();
+    check_irq_latency();
     check_shadow_registers();
   endtask
 
@@ -2605,8 +2656,11 @@ module cymbal_rcb_tb;
     $finish;
   end
 
-  // last in the module, so that the threads above keep the random seeds they draw at start
+  // trackers stay last in the module, so that the threads above keep the random seeds they draw at start
   always @(rst_n)
     rst_n_before <= rst_n;
+
+  always @(posedge irq)
+    irq_rise_at = $realtime;
 
 endmodule
