@@ -24,3 +24,12 @@ export SIM_THREADS SIM_LIMIT
 
 # many runs of one testbench from a single compile
 SIMULATE_ROWS = tools/simulate_rows
+
+# netlist runs with SDF delays: Icarus Verilog, because the simulator above runs netlists with specify blocks off.
+# Without -compute_unused_arcs laypnr writes 0 for the arcs that case analysis or the clock gating check leave
+# unused, such as the enable pins of the clock root and the clears of the reset synchronizers
+ANNOTATED_SIMULATE = tools/simulate_annotated
+ANNOTATED_LIMIT ?= 5400
+SDF_OPTIONS = -compute_unused_arcs
+
+export ANNOTATED_LIMIT SDF_OPTIONS
