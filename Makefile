@@ -24,7 +24,7 @@ CTS_LIMIT := 3600
 ROUTE_LIMIT := 7200
 
 # the project's own sign-off scripts, run after the sign-off command
-OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck views-check
+OWN_CHECKS ?= clock-check utilization slvt scan-shift pointer-latency rate-switch rate-switch-annotated xcheck views-check
 
 export FLOW_DIR := $(FLOW)
 export FLOW_NETLIST := $(NETLIST)
@@ -242,7 +242,7 @@ $(CELL_MODELS): scripts/cell_models.sh
 	sh scripts/cell_models.sh $(@D)
 
 # gate-level file list: $(1) netlist, $(2) testbench
-netlist_list = printf -- "+define+NETLIST\n-f $(CELL_MODELS)\n%s\n$(1)\n$(2)\n" $(MACRO_MODELS)
+netlist_list = { printf -- "+define+NETLIST\n-f $(CELL_MODELS)\n"; printf -- "%s\n" $(MACRO_MODELS) $(1) $(2); }
 rtl_list = printf -- "-f rtl/files.f\n-f models/files.f\n$(1)\n"
 
 clock-check:
@@ -378,6 +378,69 @@ rate-switch-case:
 		fi; \
 	done; \
 	exit $$status
+
+# the rate switch on the routed netlist with the delays of each corner, from SDF that the layout tool writes
+# from the routed database and parasitics. Both corners run side by side
+.PHONY: sdf rate-switch-annotated rate-switch-annotated-case
+
+SDF_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).sdf)
+ANNOTATED := $(OWN)/rate_switch_annotated
+
+# the parasitics come with the Liberty views, whose rule would take the flow through routing again, so they
+# are only required here
+$(VIEWS)/cymbal_rcb_%.sdf: $(FINAL_DB) flow/sdf.tcl $(FLOW_LIBRARY) $(CONSTRAINTS)
+	@$(call require,$@,$(VIEWS)/cymbal_rcb_$*.spef)
+	FLOW_CORNERS=$* $(LAYOUT_CMD) -log $(VIEWS)/sdf_$*.log flow/sdf.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(VIEWS)/sdf_$*.log | tail -20; exit 1; }
+
+sdf: $(SDF_VIEWS)
+
+# fill, decap and taps have no pins and are left out, because the simulator finds each annotated instance
+# by a search through all instances of the block. It also splits names at dots, so the dots of escaped names
+# become underscores, as in its copy of the SDF
+$(ANNOTATED)/netlist.f: $(FINAL_NETLIST) scripts/cell_models.sh $(MACRO_MODELS) tests/rate_switch/rate_switch_tb.sv
+	@mkdir -p $(@D)
+	@sh scripts/cell_models.sh $(@D)/cells annotated
+	@grep -vE "^ (FILLER|DECAP|TAPCELL)[a-z0-9]*_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$" $(FINAL_NETLIST) \
+		| sed -e ':a' -e 's/\(\\[^ .]*\)\./\1_/' -e 'ta' > $(@D)/netlist.v
+	@{ cat $(@D)/cells/cells.f; printf "%s\n" $(MACRO_MODELS) $(@D)/netlist.v tests/rate_switch/rate_switch_tb.sv; } > $@
+
+# $(1) folder, $(2) corners, $(3) SDF file with CORNER in place of the corner's name
+define annotated_runs
+status=0; pids=; \
+for corner in $(2); do \
+	$(ANNOTATED_SIMULATE) --corner $$corner $(1)/$$corner.log rate_switch_tb $(ANNOTATED)/netlist.f \
+		$(subst CORNER,$$corner,$(3)) +seed=$(SEED) & \
+	pids="$$pids $$!"; \
+done; \
+set -- $(2); \
+for pid in $$pids; do \
+	wait $$pid; run=$$?; log=$(1)/$$1.log; \
+	echo "$$1, exit $$run:"; grep -E "^FIGURE|^ANNOTATE|^run time" $$log; \
+	$(call verdict,$$run,$$log,RATE SWITCH) || { grep -m5 "^ERROR" $$log; status=1; }; \
+	shift; \
+done
+endef
+
+rate-switch-annotated: $(SDF_VIEWS) $(ANNOTATED)/netlist.f
+	@$(call annotated_runs,$(ANNOTATED),$(CORNERS),$(VIEWS)/cymbal_rcb_CORNER.sdf); \
+	exit $$status
+
+# the enable of clk_hs reaches the root 600 ps after it leaves its synchronizer, inside the high phase of clk_hs
+rate-switch-annotated-case: $(VIEWS)/cymbal_rcb_slow.sdf $(ANNOTATED)/netlist.f
+	@mkdir -p $(ANNOTATED)/cases
+	@sed -f tests/cases/rate_switch_annotated_late_enable.sed $(VIEWS)/cymbal_rcb_slow.sdf > $(ANNOTATED)/cases/late_enable.sdf
+	@if cmp -s $(VIEWS)/cymbal_rcb_slow.sdf $(ANNOTATED)/cases/late_enable.sdf; then \
+		echo "$@: the edit found no enable wire at the root"; exit 1; fi
+	@$(call annotated_runs,$(ANNOTATED)/cases,slow,$(ANNOTATED)/cases/late_enable.sdf); \
+	log=$(ANNOTATED)/cases/slow.log; \
+	if [ $$status -eq 0 ]; then \
+		echo "rate-switch-annotated passed a late clk_hs enable"; exit 1; \
+	elif grep -q "^ANNOTATE FAIL" $$log || ! grep -Eq "root (high|low) phase of" $$log; then \
+		echo "the late enable failed without a root phase message"; exit 1; \
+	else \
+		grep -Em1 "root (high|low) phase of" $$log; \
+	fi
 
 # the lo_hop register of the routed netlist loses its asynchronous clear
 xcheck-case: $(CELL_MODELS)

@@ -498,7 +498,10 @@ was not parked by a switch, the state is RUN at once. Otherwise the state machin
 same timeout and fallback, and runs RESTART if the core was parked.
 
 At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
-clock has had one falling edge after power-up. Both resets together clear the first synchronizer stage at once, and each
+clock has had one falling edge after power-up. A phase is measured at the root output with each edge referred back to
+the clock pin that caused it, that is, less the delay of its own input and direction through the root cell. The cell
+delays a falling edge more than a rising one, as every buffer of the tree does, so the low phase at its output is
+shorter than at the pin with no switch at all (471 ps from a 500 ps low phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer stage at once, and each
 enable then falls at the next falling edge of its own clock.
 
 Old clock stopped during a switch

@@ -11,6 +11,15 @@ module rate_switch_tb;
   localparam int LATENCY = 13;
   localparam int HISTORY = 1 << 16;
   localparam int SAMPLE_DELAY = 100;
+`ifdef ANNOTATED
+  // with cell delays the converter inputs change 300 ps after a root edge, which is 120 to 230 ps after the
+  // clock reaches the registers at SS and FF, inside the input budget of 0 to 0.4 of a period. The outputs are
+  // read at 0.75 of a period, after the output budget of 0.5 of a period from the registers' clock. APB inputs
+  // change 2 ns after a pclk edge, inside their budget of 0 to 4.5 ns
+  localparam int ROOT_DRIVE = 300;
+  localparam int APB_DRIVE = 2000;
+  localparam int ROOT_WINDOW = 200;
+`endif
 
   localparam logic [15:0] CTRL = 16'h004;
   localparam logic [15:0] CFG_HS = 16'h008;
@@ -62,6 +71,16 @@ module rate_switch_tb;
 `endif
 
   int failures = 0;
+
+`ifdef ANNOTATED
+  string sdf_file;
+
+  initial begin
+    if (!$value$plusargs("sdf=%s", sdf_file))
+      $fatal(1, "no SDF file given with +sdf=");
+    $sdf_annotate(sdf_file, dut);
+  end
+`endif
 
   task automatic fail(input string what);
     failures++;
@@ -156,6 +175,7 @@ module rate_switch_tb;
     root_armed = 1'b1;
   end
 
+`ifndef ANNOTATED
   always @(root) begin
     if (!root_armed) begin
       root_last = $realtime;
@@ -179,6 +199,109 @@ module rate_switch_tb;
       root_value = root;
     end
   end
+`else
+  // the path from a clock port through the mux delays a fall more than a rise, which shifts the duty cycle at
+  // the root with no switch at all. Each root edge is therefore moved back to the port by the delay of its own
+  // leg and direction, the shortest seen from a source edge, and the phases are measured between those times
+  realtime hs_fall = -1;
+  realtime ls_fall = -1;
+  realtime leg_delay [4] = '{-1.0, -1.0, -1.0, -1.0};
+  realtime root_refer_last = 0;
+  realtime min_high = 1.0e9;
+  realtime min_low = 1.0e9;
+  wire     enable_hs = dut.\u_clock_mux/u_root .A2;
+  wire     enable_ls = dut.\u_clock_mux/u_root .B2;
+
+  always @(negedge clk_hs)
+    hs_fall = $realtime;
+
+  always @(negedge clk_ls)
+    ls_fall = $realtime;
+
+  // index 2 * leg + value, and an edge without exactly one enable on takes the shorter delay of its direction
+  function automatic realtime root_delay(input logic value);
+    realtime since [2];
+    realtime shortest;
+    int leg;
+    since[0] = $realtime - (value ? hs_rise : hs_fall);
+    since[1] = $realtime - (value ? ls_rise : ls_fall);
+    leg = ((enable_hs === 1'b1) == (enable_ls === 1'b1)) ? -1 : (enable_hs === 1'b1) ? 0 : 1;
+    if (leg >= 0 && since[leg] >= 0 && since[leg] <= ROOT_WINDOW &&
+        (leg_delay[2 * leg + value] < 0 || since[leg] < leg_delay[2 * leg + value]))
+      leg_delay[2 * leg + value] = since[leg];
+    if (leg >= 0 && leg_delay[2 * leg + value] >= 0)
+      return leg_delay[2 * leg + value];
+    shortest = -1;
+    for (int other = 0; other < 2; other++)
+      if (leg_delay[2 * other + value] >= 0 && (shortest < 0 || leg_delay[2 * other + value] < shortest))
+        shortest = leg_delay[2 * other + value];
+    return (shortest < 0) ? 0 : shortest;
+  endfunction
+
+  always @(root) begin
+    realtime refer;
+    if (!root_armed) begin
+      root_last = $realtime;
+      root_refer_last = $realtime;
+      root_value = 1'bx;
+    end else if (root !== 1'b0 && root !== 1'b1) begin
+      if (root_value !== 1'bx)
+        fail($sformatf("root went to %b", root));
+    end else begin
+      refer = $realtime - root_delay(root);
+      if (root_value !== 1'bx) begin
+        if (root === root_value) begin
+          min_phase = 0;
+          fail("root glitch of zero width");
+        end else begin
+          if (root_value === 1'b1 && $realtime - root_last < min_high)
+            min_high = $realtime - root_last;
+          if (root_value === 1'b0 && $realtime - root_last < min_low)
+            min_low = $realtime - root_last;
+          if (refer - root_refer_last < min_phase)
+            min_phase = refer - root_refer_last;
+          if (refer - root_refer_last < MIN_PHASE)
+            fail($sformatf("root %s phase of %0t ps at the ports (%0t ps at the root)", root_value ? "high" : "low",
+                           refer - root_refer_last, $realtime - root_last));
+        end
+      end
+      root_last = $realtime;
+      root_refer_last = refer;
+      root_value = root;
+    end
+  end
+
+  // outputs must settle before they are read, checked in the cycles that follow a valid beat
+  realtime root_rise = -1;
+  realtime settle_max = 0;
+  realtime sample_offset = 0;
+  bit      settle_watch = 1'b0;
+  logic    rst_n_at_edge = 1'b0;
+
+  always @(posedge root)
+    root_rise = $realtime;
+
+  always @(m_axis_tdata or m_axis_tuser or m_axis_tvalid or lo_hop or lo_phase)
+    if (settle_watch && rst_n === 1'b1) begin
+      if ($realtime - root_rise > settle_max)
+        settle_max = $realtime - root_rise;
+      if ($realtime - root_rise >= sample_offset)
+        fail($sformatf("outputs changed %0t ps after the root edge, after they were read", $realtime - root_rise));
+    end
+
+  // apb inputs change APB_DRIVE after a pclk edge
+  realtime pclk_rise = -1;
+
+  always @(posedge pclk)
+    pclk_rise = $realtime;
+
+  task automatic apb_align();
+    if ($realtime != pclk_rise + APB_DRIVE) begin
+      @(posedge pclk);
+      #(APB_DRIVE);
+    end
+  endtask
+`endif
 
   // configuration: what the APB registers hold, and the physical loop of each rate
   logic [7:0] cfg_delay_lo [2];
@@ -248,7 +371,12 @@ module rate_switch_tb;
       run_open = 1'b0;
       return;
     end
+`ifndef ANNOTATED
     if (rst_n !== 1'b1 || edges - release_edge < RESET_QUIET)
+`else
+    // the clear takes the reset path's delay, so the beat of an edge before rst_n fell may still be valid
+    if (rst_n_at_edge !== 1'b1 || edges - release_edge < RESET_QUIET)
+`endif
       fail($sformatf("valid beat %0d edges after rst_n", edges - release_edge));
     valid_beats++;
     even = m_axis_tdata[15:0];
@@ -290,22 +418,41 @@ module rate_switch_tb;
     if (root === 1'b1) begin
       k = edges;
       edges++;
+`ifndef ANNOTATED
       if (hs_rise == $realtime && ls_rise != $realtime)
         rate_now = 1'b0;
       else if (ls_rise == $realtime && hs_rise != $realtime)
         rate_now = 1'b1;
+`else
+      // the root follows its source by the mux delay
+      if ($realtime - hs_rise <= ROOT_WINDOW && $realtime - ls_rise > ROOT_WINDOW)
+        rate_now = 1'b0;
+      else if ($realtime - ls_rise <= ROOT_WINDOW && $realtime - hs_rise > ROOT_WINDOW)
+        rate_now = 1'b1;
+      rst_n_at_edge = rst_n;
+`endif
       if ($realtime - last_edge_time > 3000)
         stopped_phase = last_phase;
       last_edge_time = $realtime;
 
       // outputs after edge k are taken at edge k + 1
+`ifndef ANNOTATED
       #(SAMPLE_DELAY);
+`else
+      // the inputs of edge k + 1 change first, and the outputs of edge k are read once they have settled
+      #(ROOT_DRIVE);
+      drive_converter(k + 1);
+      sample_offset = 3 * (rate_now ? LS_HALF : HS_HALF) / 2;
+      #(sample_offset - ROOT_DRIVE);
+      settle_watch = (m_axis_tvalid === 1'b1 && rst_n === 1'b1);
+`endif
       phase_hist[(k + 1) % HISTORY] = lo_phase;
       hop_hist[(k + 1) % HISTORY] = lo_hop;
       last_phase = lo_phase;
       check_beat(k);
 
       // converter: the high band takes the LO phase that the capture side saw LOOP edges earlier
+`ifndef ANNOTATED
       m = k + 1;
       value = hi_value(m);
       adc_lo_data <= lo_value(m);
@@ -314,14 +461,33 @@ module rate_switch_tb;
         adc_hi_data <= -value;
       else
         adc_hi_data <= value;
+`endif
     end
   end
+
+`ifdef ANNOTATED
+  // the same converter, driven before this edge's outputs are read, so LOOP must be 1 or more
+  task automatic drive_converter(input int m);
+    logic [11:0] value;
+    value = hi_value(m);
+    adc_lo_data <= lo_value(m);
+    adc_sync <= (m % 16 == 0);
+    if (m - int'(phys_loop[rate_now]) >= 0 && phase_hist[(m - phys_loop[rate_now]) % HISTORY] === 1'b1)
+      adc_hi_data <= -value;
+    else
+      adc_hi_data <= value;
+  endtask
+`endif
 
   // apb master
   task automatic apb(input bit write, input logic [15:0] addr, input logic [31:0] data,
                      output logic [31:0] rdata, output bit err);
     int waits;
+`ifndef ANNOTATED
     #1;
+`else
+    apb_align();
+`endif
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -329,7 +495,11 @@ module rate_switch_tb;
     pwdata = data;
     pstrb = write ? 4'hF : 4'h0;
     @(posedge pclk);
+`ifndef ANNOTATED
     #1;
+`else
+    #(APB_DRIVE);
+`endif
     penable = 1'b1;
     waits = 0;
     do begin
@@ -342,7 +512,11 @@ module rate_switch_tb;
     end while (pready !== 1'b1);
     rdata = prdata;
     err = pslverr;
+`ifndef ANNOTATED
     #1;
+`else
+    #(APB_DRIVE);
+`endif
     psel = 1'b0;
     penable = 1'b0;
   endtask
@@ -634,6 +808,11 @@ module rate_switch_tb;
     apb_reset_at = 2 * draw(2, 18) + 1;
     both_at = 2 * draw(2, 18) + 1;
     skip_power_cycle = $test$plusargs("no_power_cycle");
+`ifdef ANNOTATED
+    // LOOP 0 takes lo_phase back into the converter within one cycle, sooner than the port budgets allow
+    if (phys_loop[0] == 0 || phys_loop[1] == 0)
+      fail("LOOP 0 drawn, which the annotated run cannot model: take another seed");
+`endif
 
     $display("seed %0d: clk_hs DELAY_LO %0d DELAY_HI %0d LOOP %0d STEP %0d, clk_ls DELAY_LO %0d DELAY_HI %0d LOOP %0d STEP %0d",
              seed, draw_delay_lo[0], draw_delay_hi[0], phys_loop[0], draw_step[0],
@@ -696,6 +875,16 @@ module rate_switch_tb;
     $display("FIGURE valid_beats %0d", valid_beats);
     $display("FIGURE core_cycles %0d", edges);
     $display("FIGURE min_root_phase_ps %0d", int'(min_phase));
+`ifdef ANNOTATED
+    $display("FIGURE min_root_high_ps %0d", int'(min_high));
+    $display("FIGURE min_root_low_ps %0d", int'(min_low));
+    $display("FIGURE root_delay_ps clk_hs rise %0d fall %0d, clk_ls rise %0d fall %0d",
+             int'(leg_delay[1]), int'(leg_delay[0]), int'(leg_delay[3]), int'(leg_delay[2]));
+    $display("FIGURE output_settle_ps %0d", int'(settle_max));
+    for (int index = 0; index < 4; index++)
+      if (leg_delay[index] <= 0)
+        fail("a clock reaches the root without delay, so the SDF did not reach the mux");
+`endif
 
     if (switches_up < SWITCHES_EACH_WAY || switches_down < SWITCHES_EACH_WAY)
       fail("switch count short");
