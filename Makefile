@@ -39,7 +39,7 @@ content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ &&
 	cts route eco gds views signoff cts-reports route-reports \
 	clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck \
 	clock-check-case utilization-case slvt-case scan-shift-case pointer-latency-case rate-switch-case xcheck-case \
-	own-check-cases worst-paths
+	own-check-cases worst-paths release
 
 all: ci-flow
 
@@ -165,12 +165,19 @@ views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
 # from a clean checkout to GDS, then the sign-off command and the project's own checks; every check runs,
 # and the target fails if any of them does
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/cymbal_rcb.toml || status=1; \
+	signoff run signoff/cymbal_rcb.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# the release bars on the layout that make signoff built; nothing may be open
+release:
+	@$(call require,release,$(FINAL_GDS) $(FINAL_DEF) $(NETLIST))
+	signoff run signoff/cymbal_rcb.toml --release
 
 ci-flow: place reports picture check-floorplan
 
