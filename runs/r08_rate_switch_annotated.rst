@@ -1,4 +1,4 @@
-R06 Rate switch with routed delays
+R08 Rate switch with routed delays
 ==================================
 
 The rate-switch testbench ran on the routed netlist (``final.v``) with the delays of the routed block, at SS and at FF,
@@ -34,8 +34,8 @@ beat, so the annotated run checks rst_n as it stood at the root edge. APB inputs
 The path from a clock port to the root delays a fall by 29 ps more than a rise at SS (59 ps against 88 ps) and by 10 ps
 at FF, so even a steady clock has a low phase of 471 ps at the root at SS. The testbench therefore refers each root edge
 back to the clock port by the delay of its own leg and direction before it measures a phase, and fails on any referred
-phase under 0.5 ns. The raw phases are reported beside it. The interface states the 0.5 ns rule for the muxed core clock
-itself, which with 50% port clocks holds only in this referred sense, and the statement should say so.
+phase under 0.5 ns. The raw phases are reported beside it. The interface stated the 0.5 ns rule for the muxed core clock
+itself, which with 50% port clocks holds only in this referred sense, and it now says so.
 
 Lines from the run::
 
@@ -112,4 +112,4 @@ conditions, so the root's A1 fall is 70 ps where the state of the mux gives 50 t
 10 to 20 ps shorter than it would be. The timer left out 25,942 arcs between outputs of full adders, which the cell
 models compute from the inputs. Delays are rounded to 1 ps. One seed was run, and a seed that draws LOOP 0 fails by
 design, because the converter would need lo_phase back within one cycle, sooner than the port budgets allow. The test is
-not yet among the project's own sign-off checks.
+among the project's own checks of ``make signoff`` from run R09 on.
