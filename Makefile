@@ -484,12 +484,12 @@ views-check:
 	exit $$status
 
 # copies of the views with one written SDC edited: a port renamed in func_hs, the pclk clock dropped in func_ls,
-# the sign-off helper sourced in scan_shift; each must fail its own line
+# an outside script sourced in scan_shift; each must fail its own line
 views-check-case:
 	@$(call require,views-check-case,$(HANDOFF_VIEWS))
 	@result=0; \
 	for case in port_renamed:func_hs:"ports constrained" clock_dropped:func_ls:"clocks" \
-			sourced_helper:scan_shift:"source a file"; do \
+			sourced_script:scan_shift:"source a file"; do \
 		name=$${case%%:*}; rest=$${case#*:}; mode=$${rest%%:*}; pattern=$${rest#*:}; \
 		dir=$(OWN)/cases/views_$$name; sdc=$$dir/cymbal_rcb_$$mode.sdc; \
 		rm -rf $$dir && mkdir -p $$dir; \
