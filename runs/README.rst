@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Slack is the worst of the three modes at the slow corner (setup) and the
-fast corner (hold). Area is the standard-cell area, taps included, fill and decap excluded. The sign-off figures of R05
+fast corner (hold). Area is the standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09
 are kept in ``signoff.csv`` (written by the sign-off command with --record). ``layout.png`` is the routed block of R05,
 written by ``flow/picture.tcl`` (make gds) without the supply grid and fill.
 
@@ -63,6 +63,52 @@ written by ``flow/picture.tcl`` (make gds) without the supply grid and fill.
      - 0
      - 5,500
      - r05_signoff.rst
+   * - R06
+     - bench, mutants and delay raises
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r06_mutants.rst
+   * - R07
+     - bench, races and seed sweep
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r07_bench_races.rst
+   * - R08
+     - rate switch with routed delays, SS and FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r08_rate_switch_annotated.rst
+   * - R09
+     - whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,500
+     - r09_closure.rst
+   * - R10
+     - release bars on the R09 layout (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,500
+     - r10_release.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
-and placement wire estimates.
+and placement wire estimates. The layout of R09 and R10 is that of R05, rebuilt from a clean
+checkout with the same DEF, so ``layout.png`` shows it too.
