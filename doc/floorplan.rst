@@ -162,7 +162,7 @@ The grid is fed from a bump array over the block, 43.2 um pitch in both directio
 checkerboard. Each pad is 20 um square and contacts the M9 straps of its own rail that lie wholly under it, two for
 every bump except the VDD bumps at x = 184.96 um, which have one. Sign-off feeds each of those straps at seven points
 2.8 um apart across the pad, 98 points per rail. The array is set so that a VDD bump stands over u_delay_lo and a VSS
-bump 11 um above u_delay_hi.
+bump over the top of u_delay_hi (bump centre at y = 61.2 um, macro from 36.19 to 64.19 um).
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,10 @@ model would otherwise count the port driver into every arc.
    * - ``cymbal_rcb_MODE.sdc``
      - constraints of each mode, with the tree in place
    * - ``cymbal_rcb_pins.txt``
-     - each port with its edge, its position along the edge and its layer
+     - each signal port once, with its edge, its position along the edge and its layer
+
+The written SDC keeps no comment and no library name, so it reads without the project's files, and ``make views-check``
+reads every view back in a fresh session. The integration notes say which model the chip uses in which mode.
 
 ``make gds`` writes ``final.odb``, ``final.def``, ``final.v``, ``final_power.v`` (with supply connections) and
 ``final.gds``. The GDS is streamed with the kit's layer map and takes each standard cell from the kit's cell GDS as an

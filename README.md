@@ -51,7 +51,7 @@ Status
 under the locked limits and gave SIGNOFF PASS in func_hs, func_ls and scan_shift at SS, TT and FF, and the project's own
 checks (make clock-check, utilization, slvt, scan-shift, pointer-latency, rate-switch, rate-switch-annotated, xcheck and
 views-check) passed on the same layout. `signoff run --release` (make release) then passed on that layout (run R10). No
-item is open and the signoff/pending list is empty. Documents committed after 4500d1e change no input of the build.
+item is open and the signoff/pending list is empty. The commits after 4500d1e change documents, records and the name of one views-check case, and no input of `make signoff`.
 
 Closed for this release: the five mutants that survived R05 and one more found on the way (R06, R07), three testbench
 races (R07), a directed test of delay raises (R06), a specified and tested IRQ_STATUS latency (R07), the rate switch with
