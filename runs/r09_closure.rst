@@ -42,6 +42,12 @@ same layout::
     PASS  cymbal_rcb_func_hs_slow.lib, cymbal_rcb_func_hs_fast.lib: fast clock-to-output at most 0.56 of slow
     PASS  cymbal_rcb_pins.txt has 177 lines, a header and each of 176 ports once
 
+``make views-check`` read each written SDC back into a fresh session of the layout tool with the LEFs, the written
+netlist and one corner's cell Liberty, at both corners. In func_hs, func_ls and scan_shift every command matched its
+objects (534, 534 and 416 commands, no message), all 176 ports were constrained as the project's constraints constrain
+them, and the clocks matched in name, period and source (clk_hs 1000 ps, clk_ls 1250 ps, and pclk 10000 ps in the
+functional modes or scan_clk 10000 ps in scan_shift). No written SDC sources a file or names a tool or path.
+
 .. list-table::
    :header-rows: 1
 
