@@ -1,8 +1,8 @@
 Cymbal-RCB interface
 ====================
 
-This is what the block shows at its ports and registers. Everything that a testbench needs to check the block from outside
-is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
+This is what the block shows at its ports and registers, in release 1.1. Where release 1.0 differs, the text says so.
+Everything that a testbench needs to check the block from outside is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
 Times on the APB side count rising edges of pclk.
 
 Ports
@@ -198,9 +198,12 @@ m_axis_tvalid is high on every beat outside a flushed window while the core runs
 * from the first edge after rst_n falls (the register clears asynchronously) until the end of the flushed window after
   the reset,
 * from the first beat of DRAIN until the end of the flushed window after RESTART,
+* from the pclk cycle in which the rate switch declares a clock lost (the register clears asynchronously) until the end
+  of the flushed window after RESTART,
 * inside the flushed window after each configuration update.
 
-m_axis_tuser is 00 on every beat with m_axis_tvalid low, and clears asynchronously with rst_n as m_axis_tvalid does.
+m_axis_tuser is 00 on every beat with m_axis_tvalid low, and clears asynchronously with rst_n and on a lost clock as
+m_axis_tvalid does.
 m_axis_tdata is not defined on such beats.
 
 A flushed window starts at the start cycle S, the core cycle in which new shadow values and coefficients take effect
@@ -227,7 +230,7 @@ While SEQ_EN is 1 the sequencer starts a dwell with descriptor 0 of word 0 at ev
 update restarts the sequence. A reset or RESTART also makes buffer A the running buffer and clears a pending swap. At each dwell start
 lo_hop is high for exactly one cycle, and lo_phase changes to the new phase in the same cycle. The next dwell starts
 exactly dwell-length cycles later. lo_phase holds between hops. While SEQ_EN is 0, during DRAIN and STOP, and in reset,
-lo_hop is low and lo_phase holds (0 after rst_n). lo_hop clears asynchronously with rst_n.
+lo_hop is low and lo_phase holds (0 after rst_n). lo_hop clears asynchronously with rst_n and when a clock is declared lost.
 
 At the wrap, a pending swap makes the other buffer the running one, clears SWAP_PENDING and sets IRQ_STATUS.SWAP_DONE.
 A wrap with no swap pending repeats the running buffer and sets IRQ_STATUS.WRAP_NO_SWAP.
@@ -289,8 +292,8 @@ strobe is high. Accesses outside the map end with PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x52430100
-     - block identifier
+     - 0x52430101
+     - block identifier, release 1.1 (0x52430100 in release 1.0)
    * - 0x004
      - CTRL
      - RW
@@ -320,12 +323,12 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - RATE
      - RW
      - 0
-     - 0 RATE_SEL (0 clk_hs, 1 clk_ls), read only: 1 ACTIVE, 6:4 STATE, 8 CORE_READY
+     - 0 RATE_SEL (0 clk_hs, 1 clk_ls), read only: 1 ACTIVE, 6:4 STATE, 8 CORE_READY, 9 LOST_HS, 10 LOST_LS
    * - 0x01C
      - SWITCH_TIMEOUT
      - RW
      - 200
-     - 15:0 pclk cycles allowed in SWITCH
+     - 15:0 pclk cycles allowed in SWITCH, and in DRAIN, STOP and RESTART with a floor of 256
    * - 0x020
      - SEQ_CTRL
      - RW
@@ -335,7 +338,8 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - IRQ_STATUS
      - W1C
      - 0
-     - 0 SWAP_DONE, 1 SWITCH_DONE, 2 SWITCH_FAIL, 3 MISSED_BOUNDARY, 4 WRAP_NO_SWAP, 5 QUEUE_OVERFLOW, 6 SEQ_WRITE_DROPPED
+     - 0 SWAP_DONE, 1 SWITCH_DONE, 2 SWITCH_FAIL, 3 MISSED_BOUNDARY, 4 WRAP_NO_SWAP, 5 QUEUE_OVERFLOW, 6 SEQ_WRITE_DROPPED,
+       7 CLOCK_LOST
    * - 0x028
      - IRQ_ENABLE
      - RW
@@ -369,7 +373,9 @@ flight sets its bit, and raises irq if enabled, within 5 pclk cycles of the core
 of the lo_hop of the wrap). Events that follow each other closer than one handshake are merged into the next transfer
 and may take longer. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART.
 RATE.ACTIVE is the clock that the mux has enabled, synchronized to pclk. RATE.CORE_READY is 1 while the core runs with its
-configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART).
+configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART) and no timed-out request is held (see Access
+timing). RATE.LOST_HS and RATE.LOST_LS are set when the rate switch declares that clock lost, together with
+IRQ_STATUS.CLOCK_LOST, and clear when a RESTART on that clock reaches RUN, or on presetn.
 
 Access timing
 -------------
@@ -383,6 +389,25 @@ core.
 A core resource, including a staged word of a memory window, is refused at once with PSLVERR while RATE.CORE_READY is
 0. An access that is already waiting when the
 core enters reset ends with PSLVERR when the reset status reaches pclk. A refused access changes nothing.
+
+No access holds PREADY low for more than 128 cycles of its access phase, in any state of the block, after any reset and
+with either converter clock stopped. An access to a core resource that the core has not answered by then ends with
+PREADY and PSLVERR in its 129th access cycle (a read returns 0). Its request to the core, if it was sent, stays held with
+its data, so that the crossing can never pair the late answer with a later access. From the timeout until every request
+to the core has been answered, or the core has been reset, RATE.CORE_READY reads 0 and every core resource is refused
+at once. A late answer changes no APB register. A timed-out write (a commit, UPDATE or SWAP) can therefore still take
+effect in the core if the core clock returns before the core is reset, and SEQ_CTRL.SEQ_LAST then keeps its old value
+after a late SWAP. A timed-out posted sequence write was never queued and writes nothing.
+
+presetn alone restarts the APB side but not a request in flight: a request that was held, or sent by an access that
+presetn ended, stays held in the same way until the core answers it or is reset. A sequence write accepted before
+presetn stays in the crossing if it had been sent, and is dropped if it was still queued.
+
+The longest wait with both clocks healthy is an access behind a transfer in flight and two queued sequence writes, four
+transfers in turn. A transfer takes at most 7 pclk edges (the request edge, then two synchronizer stages and a decision
+edge for each edge of the acknowledge) and 10 core edges (two stages and a take edge for each edge of the request, and up
+to four engine cycles). With a core clock of 800 MHz that is at most 9 pclk cycles, so such an access completes in about
+36 cycles. The limit holds for core clocks down to 40 MHz.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -434,7 +459,13 @@ Where requests meet
    * - UPDATE and a rate switch
      - refused with PSLVERR while the switch runs; RESTART loads the configuration of the new rate
    * - presetn and a waiting access
-     - the APB side restarts; the core finishes or drops the transfer, never repeats it
+     - the APB side restarts; the core finishes or drops the transfer, never repeats it. A request that was sent
+       stays held until it is answered or the core is reset
+   * - an access and a stopped core clock
+     - the access ends with PSLVERR after 128 wait cycles, and later core accesses are refused until the request is
+       answered or the core is reset
+   * - a late answer and a new access
+     - cannot meet: the new access is refused at once while the old request is held
    * - a configuration update and a boundary at the sign stage
      - the update starts a flushed window, so a changed delay never gives a beat with a wrong sign
    * - a correction and the hop now being compared
@@ -485,54 +516,111 @@ IRQ_STATUS.SWITCH_DONE.
 A RATE write in any other state changes nothing and ends without error. SWITCH_DONE is set only for switches that
 software requested.
 
-If the new clock has not been enabled within SWITCH_TIMEOUT pclk cycles, the request for it is withdrawn, its enable
-synchronizer is cleared, the old clock is requested again, and RESTART runs on the old clock. IRQ_STATUS.SWITCH_FAIL is set
-and RATE.RATE_SEL returns to the old value.
-
-The fallback itself takes 16 pclk cycles after the timeout (the request is dropped, the synchronizer is cleared and
-released, and the old clock is requested). If the old clock fails too, the state machine keeps trying the two clocks in
-turn, each with the same timeout.
-
-After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
-was not parked by a switch, the state is RUN at once. Otherwise the state machine waits in SWITCH for an enable, with the
-same timeout and fallback, and runs RESTART if the core was parked.
-
-At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
-clock has had one falling edge after power-up. A phase is measured at the root output with each edge referred back to
-the clock pin that caused it, that is, less the delay of its own input and direction through the root cell. The cell
-delays a falling edge more than a rising one, as every buffer of the tree does, so the low phase at its output is
-shorter than at the pin with no switch at all (471 ps from a 500 ps low phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer stage at once, and each
-enable then falls at the next falling edge of its own clock.
-
-Old clock stopped during a switch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The old clock must run until its enable has fallen. DRAIN waits for the core to halt, which takes a few cycles of the old
-clock, and STOP waits for the old clock's enable to fall, which takes two of its falling edges after its request is
-withdrawn. Neither state has a timeout, because SWITCH_TIMEOUT counts only in SWITCH, and neither sets an IRQ_STATUS bit.
-An old clock that stops before its enable has fallen therefore holds the state machine in DRAIN or STOP. While it is held
-in STOP, RATE reads RATE_SEL at the new value, ACTIVE at the old value, STATE 2 and CORE_READY 0, every core resource is
-refused with PSLVERR, and a RATE write changes nothing.
-
-The old clock's enable falls only at an edge of the old clock, because the timeout clear acts only on the new clock's
-side. No reset can take it low, so the core cannot be moved to the new clock while the old one is stopped:
+Every wait of the state machine on a converter clock is bounded in pclk cycles. SWITCH waits for the new clock's
+enable for SWITCH_TIMEOUT cycles. DRAIN (for the core to halt and the crossings to empty), STOP (for the old clock's
+enable to fall) and RESTART (for the core to leave reset and report ready) each wait for max(SWITCH_TIMEOUT, 256)
+cycles. A wait that lasts longer declares the clock that it waited on lost: the old clock in DRAIN and STOP, the new
+clock in SWITCH and RESTART.
 
 .. list-table::
    :header-rows: 1
 
-   * - event while held
-     - outcome
-   * - the old clock runs again
-     - the switch continues to the new clock, runs RESTART there and sets SWITCH_DONE
-   * - presetn, alone or with rst_n, while held in STOP
-     - RATE_SEL reloads to the old clock, whose enable is still high, and the parked core is restarted on it. STATE reads
-       4 (RESTART) and CORE_READY 0 until the old clock runs again. The core then runs on the old clock with the reset
-       values of the APB registers, and neither SWITCH_DONE nor SWITCH_FAIL is set.
-   * - presetn alone while held in DRAIN, before the core has halted
-     - the state returns to RUN at once and CORE_READY reads 1, but the core clock is still stopped, so an access to a
-       core resource holds PREADY low until the old clock runs again
+   * - wait
+     - bound (pclk cycles)
+     - clock declared lost
+     - the switch continues to
+   * - DRAIN, STOP
+     - max(SWITCH_TIMEOUT, 256)
+     - old
+     - the new clock, then SWITCH_DONE
+   * - SWITCH
+     - SWITCH_TIMEOUT
+     - new
+     - the old clock, then SWITCH_FAIL
+   * - RESTART, after the core reset is released
+     - max(SWITCH_TIMEOUT, 256)
+     - new
+     - the old clock, then SWITCH_FAIL
+   * - after presetn, for one enable
+     - SWITCH_TIMEOUT
+     - the one requested
+     - the other clock, then SWITCH_FAIL
 
-Software recovers by starting the old clock again, after which the switch completes by itself and raises SWITCH_DONE.
-Because no interrupt reports a held switch, software times the switch itself and reads RATE.STATE when SWITCH_DONE or
-SWITCH_FAIL is late. A switch held in DRAIN or STOP is recovered in the same way. presetn does not help: the block still
-waits for the old clock, and the APB registers must then be written again and the switch requested again.
+Lost clocks
+~~~~~~~~~~~
+
+When a clock is declared lost, in the same pclk cycle
+
+* the core is put into reset (RESTART asserted), which clears m_axis_tvalid, m_axis_tuser and lo_hop asynchronously,
+  so that the first edge of any clock can take no beat or hop that was frozen when the lost clock stopped,
+* the request for the lost clock is withdrawn, and
+* IRQ_STATUS.CLOCK_LOST and RATE.LOST_HS or RATE.LOST_LS are set.
+
+The core stays in reset until RESTART ends on the other clock, so every waiting access ends with PSLVERR and the posted
+queue is emptied. After a settle wait the lost clock's enable is cleared through the mux's asynchronous clear, the clear
+is released, and the other clock is requested in SWITCH. RATE.RATE_SEL then shows the other clock, and RESTART runs on
+it as after any switch. Counted from the edge that declares the loss, the clear rises 33 pclk cycles later, falls after
+37, and the other clock is requested after 38 (the fallback). In release 1.0 these were 5, 9 and 10 cycles.
+
+A clock that is in fact running drops its own enable within two of its falling edges of the withdrawn request, and the
+clear then finds it low. The settle wait of 33 cycles (330 ns) holds two periods of any clock of 6.1 MHz or faster (164
+ns), allowing 1 ns for the request to reach the first synchronizer stage, so a forced clear cannot cut a phase of such a
+clock. In release 1.0 the settle wait was 5 cycles (50 ns) and covered clocks of 41 MHz or faster. A slower running clock
+can have one phase cut at the root by the clear, while the core is held in reset. So can a clock that starts again less
+than two of its own periods before the clear. Once the clear is asserted, a clock that starts again gets no enable.
+
+The floor of 256 cycles lies above the longest healthy drain. A switch is requested by an APB write, so no access is
+waiting on the core then, and at most three transfers are still due: one in flight and two queued sequence writes.
+The configuration crossing runs beside them. With the transfer times of Access timing (7 pclk edges and 10 core edges
+each) and the halt status (two core stages, the halt edge and three pclk edges), DRAIN ends within 27 pclk cycles on an
+800 MHz core clock, and STOP within 4 more. The floor therefore covers a healthy drain on any core clock of 13 MHz or
+faster, whatever SWITCH_TIMEOUT holds, so no timeout value can make a healthy switch report a lost clock or drop posted
+writes that ended with OKAY.
+
+If both clocks are lost, the state machine keeps trying them in turn, SWITCH_TIMEOUT cycles on each followed by the
+fallback, for as long as neither runs. The core stays in reset, RATE.STATE reads 3, both LOST bits read 1 and
+CLOCK_LOST is set again at each timeout. The first clock that runs while it is requested is enabled, and RESTART runs on
+it.
+
+After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
+was not parked by a switch, the state is RUN at once. Otherwise the state machine waits for an enable, with
+SWITCH_TIMEOUT and the fallback, and runs RESTART if the core was parked.
+
+At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
+clock has had one falling edge after power-up, except for the cut phase of a forced clear described above. A phase is
+measured at the root output with each edge referred back to the clock pin that caused it, that is, less the delay of its
+own input and direction through the root cell. The cell delays a falling edge more than a rising one, as every buffer of
+the tree does, so the low phase at its output is shorter than at the pin with no switch at all (471 ps from a 500 ps low
+phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer stage at once, and each enable then
+falls at the next falling edge of its own clock.
+
+Events during a switch
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - the old clock stops in DRAIN or STOP
+     - the wait expires, the old clock is declared lost and the switch completes on the new clock with SWITCH_DONE and
+       CLOCK_LOST
+   * - the old clock runs again before the wait expires
+     - the switch continues as if it had not stopped
+   * - the old clock runs again after the wait expired
+     - its request is already withdrawn. A clock that runs through the settle wait drops its enable by itself, one that
+       starts after the clear gets no enable
+   * - the new clock stops in RESTART
+     - the wait expires, the new clock is declared lost, and the core restarts on the old clock with SWITCH_FAIL and
+       CLOCK_LOST
+   * - presetn alone while held in DRAIN or STOP
+     - the state machine reloads from the enables. The old clock's enable is still on, so a core that had halted is
+       restarted on it, and RESTART expires and declares it lost. The switch then goes on to the other clock with
+       SWITCH_FAIL and CLOCK_LOST, and the APB registers hold their reset values. A core that had not yet halted leaves
+       the state at RUN on the stopped clock. The first core access then ends with PSLVERR after 128 wait cycles and
+       later ones are refused at once, until software requests a switch, whose DRAIN or STOP then expires
+   * - presetn with rst_n while held in DRAIN or STOP
+     - as presetn alone, with the core reset held until a clock runs. The state is RUN with CORE_READY at 0 if the core
+       had not halted, and a switch request then expires in DRAIN or STOP
+   * - rst_n alone while held
+     - the core reset counts as halted, so DRAIN can end, but STOP still waits for the old enable and expires
