@@ -333,18 +333,13 @@
  
    // byte merges
    assign cfg_hs_merged = (cfg_hs_word & ~write_mask) | (pwdata & write_mask);
-@@ -233,15 +243,18 @@
+@@ -236,12 +246,15 @@
+   assign config_update = config_ready && !config_auto && (wait_kind == WAIT_UPDATE) && !issued && !core_reset_seen;
+   assign config_start = config_auto || config_update;
  
-   // a core that has left reset gets its configuration without software action
-   assign config_auto = config_ready && config_allowed && !core_loaded_seen && !core_reset_seen;
--  assign config_update = config_ready && !config_auto && (wait_kind == WAIT_UPDATE) && !issued && !core_reset_seen;
--  assign config_start = config_auto || config_update;
-+  assign config_update = config_ready && !config_auto && (wait_kind == WAIT_UPDATE) && !issued && !core_reset_seen && !wait_expired;
-+  assign config_start = !rst && (config_auto || config_update);
-+
 +  // presetn alone leaves a transfer in flight to finish, so that no new request can take its acknowledge
 +  assign channel_reset = rst && core_reset_seen;
- 
++
    rcb_handshake_src #(
      .REQ_W  (CONFIG_W),
      .RESP_W (1)
@@ -355,17 +350,7 @@
      .start        (config_start),
      .start_data   (config_now),
      .abort        (core_reset_seen),
-@@ -267,15 +280,15 @@
-       command_next = wait_command;
-   end
- 
--  assign queue_pop = command_ready && !core_reset_seen && (queue_count != 2'd0);
--  assign command_start = queue_pop || (command_ready && !core_reset_seen && (wait_kind == WAIT_COMMAND) && !issued);
-+  assign queue_pop = !rst && command_ready && !core_reset_seen && (queue_count != 2'd0);
-+  assign command_start = queue_pop || (!rst && command_ready && !core_reset_seen && (wait_kind == WAIT_COMMAND) && !issued && !wait_expired);
- 
-   rcb_handshake_src #(
-     .REQ_W  (COMMAND_W),
+@@ -275,7 +288,7 @@
      .RESP_W (32)
    ) u_command_src (
      .clk          (clk),
