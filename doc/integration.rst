@@ -135,8 +135,8 @@ scan_mode. Each clock pin has a BUFx6f buffer inside the block, and the trees ar
      - clk_ls, pclk
      - clk_hs, scan_clk
    * - rate switch, from the RATE write until RUN
-     - clk_hs, clk_ls, pclk
-     - scan_clk
+     - pclk, and the new clock for the switch to succeed
+     - the old clock (release 1.1; in release 1.0 it had to run until STOP ended), scan_clk
    * - scan shift
      - scan_clk
      - clk_hs, clk_ls, pclk
@@ -144,8 +144,8 @@ scan_mode. Each clock pin has a BUFx6f buffer inside the block, and the trees ar
 In the RTL each mux enable leaves its power-up value only at a falling edge of its own clock, so both converter clocks
 must toggle during the power-on reset. After power-on the block requests clk_hs. If clk_hs has not arrived within
 SWITCH_TIMEOUT pclk cycles (200 after reset, 2 us), the block falls back to clk_ls and sets IRQ_STATUS.SWITCH_FAIL. A
-converter clock may stop in the other functional mode only while no switch to it is requested. The old clock must run
-until a switch has left STOP (see Rate switch).
+converter clock may stop in the other functional mode only while no switch to it is requested. In release 1.0 the old
+clock had to run until a switch had left STOP. Release 1.1 declares a stopped old clock lost (see Rate switch).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -328,13 +328,14 @@ Rate switch
 
 Software switches the core between clk_hs and clk_ls through the RATE register:
 
-1. Write CFG_HS or CFG_LS for the new rate, and set IRQ_ENABLE bits 1 (SWITCH_DONE) and 2 (SWITCH_FAIL). SWITCH_TIMEOUT
-   (200 pclk cycles after reset) may be changed.
+1. Write CFG_HS or CFG_LS for the new rate, and set IRQ_ENABLE bits 1 (SWITCH_DONE), 2 (SWITCH_FAIL) and, from release
+   1.1, 7 (CLOCK_LOST). SWITCH_TIMEOUT (200 pclk cycles after reset) may be changed.
 2. Have the new clock running, and keep the old clock running.
 3. Write RATE.RATE_SEL with the new value while RATE.STATE reads 0 (RUN). A RATE write in any other state does nothing.
 4. Wait for irq, read IRQ_STATUS and clear it by writing the bits back. SWITCH_DONE means that the core runs on the new
    clock, and RATE.ACTIVE shows it. SWITCH_FAIL means that the new clock did not arrive, RATE_SEL has returned to the
-   old value, and the core runs on the old clock again.
+   old value, and the core runs on the old clock again. CLOCK_LOST (release 1.1) means that a clock was declared lost
+   on the way, and RATE.LOST_HS or RATE.LOST_LS names it.
 
 The state machine steps through DRAIN, STOP, SWITCH and RESTART. From the first beat of DRAIN, m_axis_tvalid and lo_hop
 are low and the converter inputs are ignored. RESTART resets the core on the new clock and loads the new rate's
@@ -349,13 +350,33 @@ rate-switch, on the RTL and the routed netlist of run R09) ran 41 switches and o
 phase under 500 ps and no sample lost. The same test with the routed delays of SS and FF (make rate-switch-annotated,
 run R08) gave the same result, with each root edge referred back to its clock pin. The length of a switch was not measured.
 
-DRAIN and STOP have no timeout and raise no interrupt. If the old clock stops before its enable has fallen, the state
-machine stays in DRAIN or STOP, with RATE reading STATE 1 or 2 and CORE_READY 0. The switch completes by itself, with
-SWITCH_DONE, once the old clock runs again. No reset can take the old clock's enable low, so presetn, alone or with
-rst_n, does not move the core to the new clock. From STOP it parks the core in RESTART on the old clock until that clock
-runs, and the registers must then be written again. The interface document gives each outcome. Software therefore times
-each switch itself, and when SWITCH_DONE or SWITCH_FAIL is late and STATE reads 1 or 2, it has the chip start the old
-clock again. The block keeps this behaviour in this release.
+In release 1.1 every wait on a converter clock is bounded (DRAIN, STOP and RESTART by max(SWITCH_TIMEOUT, 256) pclk
+cycles, SWITCH by SWITCH_TIMEOUT), and a wait that expires declares its clock lost. The block then resets the core at
+once, clears m_axis_tvalid, m_axis_tuser and lo_hop, withdraws the lost clock's request, clears its enable after a
+settle wait of 33 pclk cycles, and restarts the core on the other clock. It sets IRQ_STATUS.CLOCK_LOST and RATE.LOST_HS
+or RATE.LOST_LS. A lost old clock still ends in SWITCH_DONE, because the core reaches the requested rate. A lost new
+clock ends in SWITCH_FAIL on the old one.
+
+Recovery from a failed converter PLL therefore takes one RATE write. When the running clock stops, core accesses end
+with PSLVERR after 128 wait cycles and later ones are refused at once. Software writes RATE.RATE_SEL with the other
+clock, and DRAIN or STOP expires within max(SWITCH_TIMEOUT, 256) cycles, 2.56 us at the reset value. With the fallback
+of 38 cycles and a healthy RESTART, the core runs on the other clock about 3 us after the write, with SWITCH_DONE and
+CLOCK_LOST. Because the lost clock's request and enable are off, it may be restarted and relocked at any time, and a
+later switch back to it is an ordinary switch. RATE.LOST bits clear when a RESTART on that clock reaches RUN.
+
+If both clocks are lost, the block keeps trying them in turn, SWITCH_TIMEOUT cycles each plus the fallback, with the core
+held in reset and CORE_READY at 0, until one of them runs. Software needs to do nothing but start a clock.
+
+The forced clear cannot cut a phase of a clock that keeps running at 6.1 MHz or faster through the settle wait, because
+such a clock has dropped its own enable by then (the plan derives this). In release 1.0 the settle wait was 5 pclk
+cycles, which covered clocks of 41 MHz or faster, and DRAIN and STOP had no bound at all. A converter PLL that is slower
+than 6.1 MHz while still running, or that starts again within two of its periods before the clear, can lose part of
+one phase at the root while the core is held in reset.
+
+No APB access holds PREADY low for more than 128 access cycles. A core access that times out ends with PSLVERR, but its
+request stays held, so a timed-out commit, UPDATE or SWAP can still take effect if the clock returns before the core is
+reset. Software must treat such a write as of unknown outcome, and write it again after the switch or reset that
+follows. The interface document gives each outcome of a reset or a clock that stops during a switch.
 
 Scan
 ----

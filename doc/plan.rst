@@ -85,7 +85,7 @@ Resets
    * - rst_n, or RESTART from the rate switch
      - clk_core (``rcb_reset_sync``)
      - core control registers, as a synchronous reset
-   * - rst_n
+   * - rst_n, or RESTART from the rate switch (release 1.1)
      - none (asynchronous clear)
      - m_axis_tvalid, m_axis_tuser and lo_hop output registers
    * - presetn
@@ -99,7 +99,34 @@ Datapath registers have no reset. The reset synchronizers, the mux enable synchr
 asynchronous clear are not scanned. In scan_mode the synchronizer outputs are bypassed by the reset ports.
 
 m_axis_tvalid and lo_hop clear asynchronously with rst_n because the core clock stops while both resets are low, and
-a synchronous reset would then never act.
+a synchronous reset would then never act. From release 1.1 they also clear while RESTART is asserted, since a switch
+asserts it at once when it declares the core clock lost, and that clock gives no edge for a synchronous reset. Their
+release is safe for the reason that holds for rst_n: the core reset synchronizer releases two core edges later, and
+until then their next value is 0.
+
+Lost clocks
+-----------
+
+Release 1.1 bounds every wait of the rate-switch state machine on a converter clock (the interface document gives the
+bounds). A clock whose wait expires is disabled at the mux in three steps, all on the pclk side: its request is
+withdrawn, a settle wait of 33 pclk cycles passes, and its synchronizer pair is cleared asynchronously for 4 cycles.
+The clock mux cells, the core and the datapath are those of release 1.0.
+
+A forced clear can cut a phase only where it meets an enable that is still high while its clock runs. The withdrawn
+request reaches the first synchronizer stage within 1 ns, through one gate. A running clock then takes the low request
+into the first stage at its next falling edge that meets setup, and into the second stage one period later, so its
+enable falls within two periods of the request, whatever the phase. The clear comes 330 ns after the request falls. A
+clock whose two periods fit in the 329 ns left, that is any clock of 6.1 MHz or faster, has therefore dropped its enable
+itself when the clear arrives, and the clear finds both stages already in their cleared state. At the clear the clock
+may be high or low, and nothing at the root changes. A slower clock, or one that starts again within two of its periods
+before the clear, can meet the clear with its enable high and lose part of one phase. The core is held in reset from
+the expiry, so such a phase reaches only registers that are being reset. In release 1.0 the settle wait was 50 ns, which
+covered clocks of 41 MHz or faster.
+
+A clock that has stopped cannot drop its enable, so only the clear can. If it stopped high, the root output falls when
+the clear acts, which ends a long high phase. If it stopped low, the root does not change. The other clock is requested
+only after the clear has been released, and its enable rises at its own falling edge as in any switch, gated by the
+cleared enable.
 
 Datapath
 --------
