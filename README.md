@@ -35,7 +35,7 @@ setup and FF for hold, with extracted parasitics and 5% OCV.
 | throughput | 2 samples a cycle | 2.0 | bench workload |
 | pointer latency after the window | 4 cycles | 4 cycles | make pointer-latency |
 | rate switch, 20 each way under traffic | no phase under 0.5 ns, nothing lost | 41 switches and a timeout, 500 ps minimum phase | make rate-switch |
-| the same with routed delays, SS and FF | as above | 500 ps minimum phase at both, referred to the clock pins | make rate-switch-annotated |
+| the same with routed delays, SS and FF | as above | 500 ps minimum phase at both, referred to the clock pins; raw at the root 529 ps high and 471 ps low at SS, 510 and 490 at FF (run R08) | make rate-switch-annotated |
 | coverage, lines / branches | 90% | 98.6% / 97.9% | sign-off coverage |
 | mutants, all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | sign-off mutants |
 | bench over 50 seeds, each of the ten tests | every run passes | 500 of 500 | make bench-sweep |
@@ -66,6 +66,12 @@ Known limits:
   the cells' pins.
 - The rate switch with routed delays runs in Icarus Verilog with one seed, without timing checks and without memory
   delays, and conditional arcs take their worst value.
+- At the root output itself the low phase of a steady clk_hs is 471 ps at SS, 29 ps short of 0.5 ns, because the path
+  from the clock pin through the port buffer and the AO222 delays a fall 29 ps more than a rise (88 against 59 ps, run
+  R08; 10 ps at FF). The 0.5 ns rule holds only with each root edge referred back to its clock pin. A root built from
+  inverting stages whose rise and fall delays offset each other (a NAND-NAND pair in place of the AO222, or an inverting
+  port buffer), or a tree that restores the duty cycle, would reduce it. About 10 to 20 ps of the figure is the
+  simulation's worst-case choice among the root cell's conditional arcs.
 - A switch whose old clock stops in DRAIN or STOP is held until that clock runs again, since neither state has a
   timeout; presetn does not release it (doc/interface.rst).
 - The clock check leaves out the four mux-enable flops and the core reset synchronizer, which sit ahead of the root.
