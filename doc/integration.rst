@@ -344,14 +344,14 @@ m_axis_tvalid stays low until the end of the flushed window that starts at RESTA
 0 after a restart, the first valid beat has the index S + max(LOOP + D\ :sub:`hi`, D\ :sub:`lo`) + 7, where S is the
 start cycle and LOOP and the delays are those of the new rate.
 
-SWITCH_TIMEOUT counts pclk cycles in SWITCH only. When it expires, the block falls back to the old clock and sets
-SWITCH_FAIL, and if the old clock fails too it keeps trying the two clocks in turn. The rate-switch test (make
-rate-switch, on the RTL and the routed netlist of run R09) ran 41 switches and one timeout under traffic, with no root
+When the new clock does not arrive within SWITCH_TIMEOUT cycles, the block falls back to the old clock and sets
+SWITCH_FAIL, and if the old clock fails too it keeps trying the two clocks in turn. In release 1.0, SWITCH_TIMEOUT
+counted pclk cycles in SWITCH only. The rate-switch test (make rate-switch, on the RTL and the routed netlist of run R09) ran 41 switches and one timeout under traffic, with no root
 phase under 500 ps and no sample lost. The same test with the routed delays of SS and FF (make rate-switch-annotated,
 run R08) gave the same result, with each root edge referred back to its clock pin. The length of a switch was not measured.
 
 In release 1.1 every wait on a converter clock is bounded (DRAIN, STOP and RESTART by max(SWITCH_TIMEOUT, 256) pclk
-cycles, SWITCH by SWITCH_TIMEOUT), and a wait that expires declares its clock lost. The block then resets the core at
+cycles, SWITCH by max(SWITCH_TIMEOUT, 16)), and a wait that expires declares its clock lost. The block then resets the core at
 once, clears m_axis_tvalid, m_axis_tuser and lo_hop, withdraws the lost clock's request, clears its enable after a
 settle wait of 33 pclk cycles, and restarts the core on the other clock. It sets IRQ_STATUS.CLOCK_LOST and RATE.LOST_HS
 or RATE.LOST_LS. A lost old clock still ends in SWITCH_DONE, because the core reaches the requested rate. A lost new
@@ -360,11 +360,11 @@ clock ends in SWITCH_FAIL on the old one.
 Recovery from a failed converter PLL therefore takes one RATE write. When the running clock stops, core accesses end
 with PSLVERR after 128 wait cycles and later ones are refused at once. Software writes RATE.RATE_SEL with the other
 clock, and DRAIN or STOP expires within max(SWITCH_TIMEOUT, 256) cycles, 2.56 us at the reset value. With the fallback
-of 38 cycles and a healthy RESTART, the core runs on the other clock about 3 us after the write, with SWITCH_DONE and
+of 39 cycles and a healthy RESTART, the core runs on the other clock about 3 us after the write, with SWITCH_DONE and
 CLOCK_LOST. Because the lost clock's request and enable are off, it may be restarted and relocked at any time, and a
 later switch back to it is an ordinary switch. RATE.LOST bits clear when a RESTART on that clock reaches RUN.
 
-If both clocks are lost, the block keeps trying them in turn, SWITCH_TIMEOUT cycles each plus the fallback, with the core
+If both clocks are lost, the block keeps trying them in turn, max(SWITCH_TIMEOUT, 16) cycles each plus the fallback, with the core
 held in reset and CORE_READY at 0, until one of them runs. Software needs to do nothing but start a clock.
 
 The forced clear cannot cut a phase of a clock that keeps running at 6.1 MHz or faster through the settle wait, because

@@ -328,7 +328,7 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - SWITCH_TIMEOUT
      - RW
      - 200
-     - 15:0 pclk cycles allowed in SWITCH, and in DRAIN, STOP and RESTART with a floor of 256
+     - 15:0 pclk cycles allowed in SWITCH with a floor of 16, and in DRAIN, STOP and RESTART with a floor of 256
    * - 0x020
      - SEQ_CTRL
      - RW
@@ -517,7 +517,7 @@ A RATE write in any other state changes nothing and ends without error. SWITCH_D
 software requested.
 
 Every wait of the state machine on a converter clock is bounded in pclk cycles. SWITCH waits for the new clock's
-enable for SWITCH_TIMEOUT cycles. DRAIN (for the core to halt and the crossings to empty), STOP (for the old clock's
+enable for max(SWITCH_TIMEOUT, 16) cycles. DRAIN (for the core to halt and the crossings to empty), STOP (for the old clock's
 enable to fall) and RESTART (for the core to leave reset and report ready) each wait for max(SWITCH_TIMEOUT, 256)
 cycles. A wait that lasts longer declares the clock that it waited on lost: the old clock in DRAIN and STOP, the new
 clock in SWITCH and RESTART.
@@ -534,7 +534,7 @@ clock in SWITCH and RESTART.
      - old
      - the new clock, then SWITCH_DONE
    * - SWITCH
-     - SWITCH_TIMEOUT
+     - max(SWITCH_TIMEOUT, 16)
      - new
      - the old clock, then SWITCH_FAIL
    * - RESTART, after the core reset is released
@@ -542,7 +542,7 @@ clock in SWITCH and RESTART.
      - new
      - the old clock, then SWITCH_FAIL
    * - after presetn, for one enable
-     - SWITCH_TIMEOUT
+     - max(SWITCH_TIMEOUT, 16)
      - the one requested
      - the other clock, then SWITCH_FAIL
 
@@ -560,7 +560,7 @@ The core stays in reset until RESTART ends on the other clock, so every waiting 
 queue is emptied. After a settle wait the lost clock's enable is cleared through the mux's asynchronous clear, the clear
 is released, and the other clock is requested in SWITCH. RATE.RATE_SEL then shows the other clock, and RESTART runs on
 it as after any switch. Counted from the edge that declares the loss, the clear rises 33 pclk cycles later, falls after
-37, and the other clock is requested after 38 (the fallback). In release 1.0 these were 5, 9 and 10 cycles.
+38, and the other clock is requested after 39 (the fallback). In release 1.0 these were 5, 10 and 11 cycles.
 
 A clock that is in fact running drops its own enable within two of its falling edges of the withdrawn request, and the
 clear then finds it low. The settle wait of 33 cycles (330 ns) holds two periods of any clock of 6.1 MHz or faster (164
@@ -575,16 +575,18 @@ The configuration crossing runs beside them. With the transfer times of Access t
 each) and the halt status (two core stages, the halt edge and three pclk edges), DRAIN ends within 27 pclk cycles on an
 800 MHz core clock, and STOP within 4 more. The floor therefore covers a healthy drain on any core clock of 13 MHz or
 faster, whatever SWITCH_TIMEOUT holds, so no timeout value can make a healthy switch report a lost clock or drop posted
-writes that ended with OKAY.
+writes that ended with OKAY. SWITCH has a floor of its own for the same reason: a new clock's enable rises at its second
+falling edge after the request and is seen on pclk three edges later, so 16 cycles cover any new clock of 17 MHz or
+faster. In release 1.0 a SWITCH_TIMEOUT below about 4 made every switch fail.
 
-If both clocks are lost, the state machine keeps trying them in turn, SWITCH_TIMEOUT cycles on each followed by the
-fallback, for as long as neither runs. The core stays in reset, RATE.STATE reads 3, both LOST bits read 1 and
+If both clocks are lost, the state machine keeps trying them in turn, max(SWITCH_TIMEOUT, 16) cycles on each followed
+by the fallback, for as long as neither runs. The core stays in reset, RATE.STATE reads 3, both LOST bits read 1 and
 CLOCK_LOST is set again at each timeout. The first clock that runs while it is requested is enabled, and RESTART runs on
 it.
 
 After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
-was not parked by a switch, the state is RUN at once. Otherwise the state machine waits for an enable, with
-SWITCH_TIMEOUT and the fallback, and runs RESTART if the core was parked.
+was not parked by a switch, the state is RUN at once. Otherwise the state machine waits for an enable, with the bound
+of SWITCH and the fallback, and runs RESTART if the core was parked.
 
 At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
 clock has had one falling edge after power-up, except for the cut phase of a forced clear described above. A phase is

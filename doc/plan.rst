@@ -109,7 +109,7 @@ Lost clocks
 
 Release 1.1 bounds every wait of the rate-switch state machine on a converter clock (the interface document gives the
 bounds). A clock whose wait expires is disabled at the mux in three steps, all on the pclk side: its request is
-withdrawn, a settle wait of 33 pclk cycles passes, and its synchronizer pair is cleared asynchronously for 4 cycles.
+withdrawn, a settle wait of 33 pclk cycles passes, and its synchronizer pair is cleared asynchronously for 5 cycles.
 The clock mux cells, the core and the datapath are those of release 1.0.
 
 A forced clear can cut a phase only where it meets an enable that is still high while its clock runs. The withdrawn

@@ -69,7 +69,7 @@
  );
  
    typedef enum logic [3:0] {
-@@ -47,9 +50,10 @@
+@@ -47,9 +50,11 @@
      S_RECOVER
    } state_t;
  
@@ -78,15 +78,17 @@
    localparam logic [15:0] CLEAR_CYCLES = 16'd4;
    localparam logic [15:0] RESTART_CYCLES = 16'd4;
 +  localparam logic [15:0] WAIT_FLOOR = 16'd256;
++  localparam logic [15:0] SWITCH_FLOOR = 16'd16;
  
    state_t      state;
    logic        target;
-@@ -59,10 +63,15 @@
+@@ -59,10 +64,17 @@
    logic        en_target;
    logic        en_other;
    logic        ls_only;
 +  logic        lost_side;
 +  logic        wait_over;
++  logic        switch_over;
  
    assign en_target = target ? en_ls_seen : en_hs_seen;
    assign en_other = target ? en_hs_seen : en_ls_seen;
@@ -94,10 +96,11 @@
 +
 +  // DRAIN, STOP and RESTART wait on a converter clock for SWITCH_TIMEOUT, but never less than the floor
 +  assign wait_over = (count >= timeout) && (count >= WAIT_FLOOR);
++  assign switch_over = (count >= timeout) && (count >= SWITCH_FLOOR);
    assign active = en_ls_seen;
    assign running_state = (state == S_RUN);
    assign config_allowed = (state == S_RUN) || (state == S_RESTART_WAIT);
-@@ -95,9 +104,14 @@
+@@ -95,15 +107,21 @@
        count <= 16'd0;
        switch_done <= 1'b0;
        switch_fail <= 1'b0;
@@ -112,7 +115,14 @@
        count <= count + 16'd1;
  
        case (state)
-@@ -115,10 +129,24 @@
+         S_RUN: begin
+           if (rate_write && (rate_value != active)) begin
+             state <= S_DRAIN;
++            count <= 16'd0;
+             rate_sel <= rate_value;
+             target <= rate_value;
+             failed <= 1'b0;
+@@ -115,10 +133,24 @@
          S_DRAIN: begin
            if ((core_halted_seen || core_reset_seen) && channels_idle) begin
              state <= S_STOP;
@@ -137,7 +147,7 @@
            end
          end
  
-@@ -130,6 +158,16 @@
+@@ -130,6 +162,16 @@
                req_ls <= 1'b1;
              else
                req_hs <= 1'b1;
@@ -154,8 +164,12 @@
            end
          end
  
-@@ -143,25 +181,33 @@
-           end else if (count >= timeout) begin
+@@ -140,28 +182,36 @@
+             count <= 16'd0;
+             restart <= 1'b1;
+             drain <= 1'b0;
+-          end else if (count >= timeout) begin
++          end else if (switch_over) begin
              state <= S_BACKOFF;
              count <= 16'd0;
 -            if (target)
@@ -192,7 +206,7 @@
          S_CLEAR: begin
            if (count == CLEAR_CYCLES) begin
              clear_hs <= 1'b0;
-@@ -170,10 +216,10 @@
+@@ -170,10 +220,10 @@
            if (count == CLEAR_CYCLES + 16'd1) begin
              state <= S_SWITCH;
              count <= 16'd0;
@@ -207,7 +221,7 @@
                req_hs <= 1'b1;
              else
                req_ls <= 1'b1;
-@@ -183,6 +229,7 @@
+@@ -183,6 +233,7 @@
          S_RESTART: begin
            if (count == RESTART_CYCLES) begin
              state <= S_RESTART_WAIT;
@@ -215,7 +229,7 @@
              restart <= 1'b0;
            end
          end
-@@ -193,6 +240,23 @@
+@@ -193,6 +244,23 @@
              requested <= 1'b0;
              switch_done <= requested && !failed;
              switch_fail <= failed;
@@ -239,8 +253,12 @@
            end
          end
  
-@@ -209,10 +273,16 @@
-           end else if (count >= timeout) begin
+@@ -206,13 +274,19 @@
+             end else begin
+               state <= S_RUN;
+             end
+-          end else if (count >= timeout) begin
++          end else if (switch_over) begin
              state <= S_BACKOFF;
              count <= 16'd0;
 -            if (target)
