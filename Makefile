@@ -564,3 +564,142 @@ bench-sweep-case:
 clean:
 	rm -rf $(FLOW)/synth $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.sum $(FLOW)/reports $(FLOW)/equiv \
 		$(FLOW)/*.gds $(FLOW)/final* $(VIEWS)
+
+# functional ECO: release 1.1 made on the routed database of 1.0
+include tools/eco.mk
+
+# eco-rtl copies rtl/ to build/eco/rtl and applies ECO_PATCH; eco-synth synthesizes the copy as synth does;
+# eco-route (flow/eco_patch.tcl) brings the new netlist into build/flow/route.odb, which it requires but never
+# rebuilds, and writes build/eco/flow/route.odb; eco-gds and eco-views run the 1.0 recipes on that folder.
+# Nothing here writes into build/flow.
+ECO_PATCH ?= eco/rtl.patch
+ECO := build/eco
+ECO_FLOW := $(ECO)/flow
+ECO_RTL := $(ECO)/rtl
+ECO_NETLIST := $(ECO_FLOW)/synth/cymbal_rcb.v
+ECO_ROUTED := $(ECO_FLOW)/route.odb
+ECO_GDS := $(ECO_FLOW)/final.gds
+ECO_VIEWS := $(ECO_FLOW)/views
+ECO_LIMIT := 7200
+ECO_FINAL_DB := $(ECO_FLOW)/final.odb
+ECO_FINAL_NETLIST := $(ECO_FLOW)/final.v
+eco_views = $(subst $(VIEWS)/,$(ECO_VIEWS)/,$(1))
+ECO_BLOCK_VIEWS := $(call eco_views,$(BLOCK_VIEWS))
+ECO_HANDOFF_VIEWS := $(call eco_views,$(HANDOFF_VIEWS))
+ECO_SDF_VIEWS := $(call eco_views,$(SDF_VIEWS))
+
+# the patched copy's files in the order of RTL_FILES, package first; a file that the patch adds takes its place
+# in that order too
+eco_rtl_files = $(ECO_RTL)/$(notdir $(RTL_PACKAGE)) \
+	$$(LC_ALL=C ls $(ECO_RTL)/*.sv | LC_ALL=C sort | grep -vxF $(ECO_RTL)/$(notdir $(RTL_PACKAGE)))
+
+.PHONY: eco-rtl eco-synth eco-route eco-gds eco-views eco-sdf eco-equiv
+
+# a make that runs the 1.0 targets on the ECO's folder (FLOW=build/eco/flow) takes the 1.0 rules alone
+ifneq ($(abspath $(FLOW)),$(abspath $(ECO_FLOW)))
+
+$(ECO)/rtl.sum: FORCE
+	@$(call require,eco-rtl,$(ECO_PATCH))
+	@$(call content_sum,$(ECO_PATCH) rtl/*)
+
+$(ECO_RTL)/applied: $(ECO)/rtl.sum
+	@rm -rf $(ECO_RTL) && mkdir -p $(ECO) && cp -r rtl $(ECO_RTL)
+	@level=$$(sed -n 's/^+++ \([^ \t]*\).*/\1/p' $(ECO_PATCH) | head -1); \
+	case $$level in rtl/*) level=0;; */rtl/*) level=1;; *) echo "eco-rtl: $(ECO_PATCH) names no rtl/ file"; exit 1;; esac; \
+	$(ECO_PATCH_CMD) -p$$level -d $(ECO) < $(ECO_PATCH) > $(ECO)/patch.log 2>&1 \
+		|| { cat $(ECO)/patch.log; echo "eco-rtl: $(ECO_PATCH) does not apply"; rm -rf $(ECO_RTL); exit 1; }
+	@cat $(ECO)/patch.log
+	@sha256sum $(ECO_PATCH) > $@
+
+eco-rtl: $(ECO_RTL)/applied
+
+$(ECO)/synth.sum: $(ECO_RTL)/applied FORCE
+	@$(call content_sum,$(ECO_RTL)/*.sv $(CONSTRAINTS) tools/synth.tcl tools/tools.mk)
+
+$(ECO_NETLIST): $(ECO)/synth.sum
+	@mkdir -p $(ECO_FLOW)/synth
+	$(SYNTH_CMD) $(ECO_FLOW)/synth constraints/func_hs.sdc $(eco_rtl_files) > $(ECO_FLOW)/synth/synth.log 2>&1 \
+		|| { tail -30 $(ECO_FLOW)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(ECO_FLOW)/synth/synth.log || true
+
+eco-synth: $(ECO_NETLIST)
+
+# the layout stage reads the routed 1.0 database in place; that database is only required, because a rule
+# dependency would let the 1.0 stages run again
+$(ECO)/route.sum: $(ECO_NETLIST) FORCE
+	@$(call require,eco-route,$(ROUTED))
+	@$(call content_sum,$(ROUTED) $(ECO_NETLIST) $(CONSTRAINTS) $(FLOW_LIBRARY) $(TIMING_LIBRARY) \
+		flow/scan.tcl flow/eco_scan.tcl flow/eco_patch.tcl tools/tools.mk tools/eco.mk tools/eco_netlist.tcl)
+
+$(ECO_ROUTED): $(ECO)/route.sum
+	@mkdir -p $(ECO_FLOW)/reports
+	FLOW_DIR=$(ECO_FLOW) FLOW_NETLIST=$(ECO_NETLIST) ECO_START_DB=$(ROUTED) timeout $(ECO_LIMIT) \
+		$(ECO_LAYOUT_CMD) -log $(ECO_FLOW)/route.log flow/eco_patch.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(ECO_FLOW)/route.log | tail -20; rm -f $(ECO_FLOW)/route.def; exit 1; }
+	@grep -E "^eco: (cells|nets|clock|new reg|scan links|[0-9]+ routing)" $(ECO_FLOW)/route.log
+
+eco-route: $(ECO_ROUTED)
+
+# the 1.0 recipes of gds, views and sdf, on the ECO's folder: flow/finish.tcl, flow/stream.py, flow/views.tcl and
+# flow/sdf.tcl read FLOW_DIR and FLOW_NETLIST, which these targets and their inputs export
+$(ECO_ROUTED) $(ECO_GDS) $(ECO_FLOW)/final.png $(ECO_HANDOFF_VIEWS) $(ECO_SDF_VIEWS): export FLOW_DIR := $(ECO_FLOW)
+$(ECO_ROUTED) $(ECO_GDS) $(ECO_FLOW)/final.png $(ECO_HANDOFF_VIEWS) $(ECO_SDF_VIEWS): export FLOW_NETLIST := $(ECO_NETLIST)
+
+$(ECO)/gds.sum: $(ECO_ROUTED) FORCE
+	@$(call content_sum,$(ECO_ROUTED) $(FLOW_LIBRARY) flow/finish.tcl flow/stream.py tools/tools.mk)
+
+$(ECO_GDS): $(ECO)/gds.sum
+	$(LAYOUT_CMD) -log $(ECO_FLOW)/finish.log flow/finish.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(ECO_FLOW)/finish.log | tail -20; exit 1; }
+	$(STREAM_CMD) -rd def_file=$(ECO_FLOW)/final.def -rd gds_file=$(ECO_GDS) -r flow/stream.py > $(ECO_FLOW)/stream.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/stream.log; exit 1; }
+
+$(ECO_FLOW)/final.png: $(ECO_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final $(VIEW_CMD) flow/picture.tcl > $(ECO_FLOW)/final_picture.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/final_picture.log; exit 1; }
+
+eco-gds: $(ECO_GDS) $(ECO_FLOW)/final.png
+
+# the views come after the final database, as in make gds views, since the project's checks want the parasitics
+# newer than final.odb
+$(ECO)/views.sum: $(ECO_ROUTED) FORCE | $(ECO_GDS)
+	@$(call content_sum,$(ECO_ROUTED) $(FLOW_LIBRARY) $(CONSTRAINTS) flow/views.tcl flow/pin_order.tcl tools/tools.mk)
+
+define eco_corner_rule
+$(call eco_views,$(call corner_views,$(1))) &: $(ECO)/views.sum
+	@mkdir -p $(ECO_VIEWS)
+	FLOW_CORNERS=$(1) $(LAYOUT_CMD) -log $(ECO_VIEWS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(ECO_VIEWS)/views_$(1).log | tail -20; exit 1; }
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call eco_corner_rule,$(corner))))
+
+$(ECO_BLOCK_VIEWS) &: $(ECO)/views.sum
+	@mkdir -p $(ECO_VIEWS)
+	$(LAYOUT_CMD) -log $(ECO_VIEWS)/views.log flow/views.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(ECO_VIEWS)/views.log | tail -20; exit 1; }
+
+eco-views: $(ECO_GDS) $(ECO_HANDOFF_VIEWS)
+
+$(ECO)/sdf.sum: $(ECO_GDS) $(ECO_HANDOFF_VIEWS) FORCE
+	@$(call content_sum,$(ECO_FINAL_DB) $(call eco_views,$(foreach corner,$(CORNERS),$(VIEWS)/cymbal_rcb_$(corner).spef)) \
+		$(FLOW_LIBRARY) $(CONSTRAINTS) flow/sdf.tcl tools/tools.mk)
+
+$(ECO_VIEWS)/cymbal_rcb_%.sdf: $(ECO)/sdf.sum
+	FLOW_CORNERS=$* $(LAYOUT_CMD) -log $(ECO_VIEWS)/sdf_$*.log flow/sdf.tcl > /dev/null 2>&1 \
+		|| { grep -E "Error|ERROR" $(ECO_VIEWS)/sdf_$*.log | tail -20; exit 1; }
+
+eco-sdf: $(ECO_SDF_VIEWS)
+
+# the netlist written from the ECO's database, fill and taps left out, proved equal to the patched RTL with scan
+# held off, as make equiv does for 1.0
+eco-equiv: $(ECO_GDS)
+	@mkdir -p $(ECO)/equiv_in
+	@grep -vE "^ *(FILLER|DECAP|TAPCELL)[a-z0-9]*_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$" $(ECO_FINAL_NETLIST) > $(ECO)/equiv_in/final.v
+	$(EQUIV_CMD) $(ECO)/equiv $(ECO)/equiv_in/final.v $(ECO_FLOW)/synth/stages $(eco_rtl_files)
+
+endif
+
+# tests, sign-off and own checks of release 1.1
+include eco/tests.mk
+include eco/signoff.mk
