@@ -170,6 +170,82 @@ Second review
      - the flow's timing reports after routing (gated-clock group ending at u_clock_mux/u_root, met in func_hs and
        func_ls)
 
+Review of release 1.1
+---------------------
+
+Release 1.1 bounds every wait of the rate switch on a converter clock, disables a lost clock through the mux's clear
+and bounds every APB access (the interface document, Rate switch and Access timing). Its plan was read against the
+requirements, the 1.0 RTL and the interface, and the cases below were worked through it before the RTL changed. The
+bench runs are those of the 1.1 bench (``make eco-bench``) and the cases are those of ``make lost-clock``, on the RTL
+and on the ECO'd netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - clk_hs stops in RUN with m_axis_tvalid high, and a switch whose DRAIN expires enables clk_ls. The core leaves
+       reset on clk_ls before RESTART, so the capture block takes the frozen beat again and lo_hop can strobe.
+     - serious
+     - The expiry asserts RESTART at once and holds it through the clear, SWITCH and RESTART. RESTART also clears
+       m_axis_tvalid, m_axis_tuser and lo_hop asynchronously.
+     - lost-clock case outputs_clear (low in the cycle of the loss with no clock edge); bench test=lost_clock (both
+       directions, stream checked after the restart); make lost-clock-case (the clear removed fails)
+   * - E2
+     - A PREADY timeout that resets the crossing's source lets the frozen core finish the old command with the next
+       access's data and answer that access. One that keeps the source lets a refused write take effect later.
+     - serious
+     - An access ends with PSLVERR after 128 wait cycles, its request and data stay held (also through presetn alone),
+       and core accesses are refused at once until the request is answered or the core is reset. The late effect of a
+       timed-out write is stated.
+     - bench test=core_stopped (each kind of core access with the core clock stopped, the access after it, the clock
+       returning, presetn then rst_n); lost-clock case stopped_access
+   * - E3
+     - presetn while held in STOP restarts the core on the dead clock and waits in RESTART with no bound. A new clock
+       that dies in RESTART hangs there too.
+     - serious
+     - RESTART and the waits after presetn are bounded like DRAIN and STOP and take the lost-clock path.
+     - lost-clock cases presetn_stop, presetn_drain, presetn_rst_stop, presetn_rst_drain, new_restart; bench
+       test=lost_clock (new clock lost in RESTART, each direction)
+   * - E4
+     - The settle wait of 1.0 protects only clocks of about 40 MHz and faster. A converter PLL still running at 10 MHz
+       has its enable high at the clear, which can cut its high phase.
+     - serious
+     - A settle wait of 33 pclk cycles, derived in the plan, so that the clear cannot cut a phase of a running clock of
+       6.1 MHz or faster. 1.0 covers 41 MHz and faster. Both are stated as known limits.
+     - lost-clock case slow_old (6.1 MHz old clock through the clear, no cut phase); make lost-clock-case (a settle
+       wait of 8 cycles fails)
+   * - E5
+     - A DRAIN bound equal to SWITCH_TIMEOUT (8 is legal) expires during a healthy drain behind two posted sequence
+       writes, reports a false lost clock and drops writes that ended with OKAY.
+     - serious
+     - DRAIN, STOP and RESTART wait max(SWITCH_TIMEOUT, 256) cycles, above the derived longest healthy drain, and
+       SWITCH waits at least 16.
+     - lost-clock case busy_switch (full posted queue and a command in flight at SWITCH_TIMEOUT 0, no loss, every OKAY
+       write read back)
+   * - E6
+     - The interface of 1.0 gives the fallback as 16 pclk cycles, where the RTL takes 11.
+     - minor
+     - The interface gives the fallback as the RTL takes it: clear at 33, released at 38, other clock requested at 39
+       (5, 10 and 11 in 1.0).
+     - lost-clock case fallback, on the 1.1 RTL and the ECO'd netlist; make fallback-1.0 on the frozen RTL
+   * - E7
+     - The README gives the rate-switch phases only as referred to the clock pins, so the 471 ps low phase at the root
+       at SS is not visible to a reader.
+     - minor
+     - The raw root phases of run R08 stand beside the referred ones, and the short low phase is a known limit.
+     - runs R08 and R12 (make rate-switch-annotated)
+
+A first version of the 1.1 RTL kept the count of RUN when DRAIN began, so a switch requested more than 256 pclk cycles
+after the last restart declared the healthy old clock lost at once. The 1.1 bench (test=rate_ls and test=lost_clock)
+failed on it, and the count now starts at the RATE write. The same bench found that a SWITCH_TIMEOUT of 0 made every
+switch declare both clocks lost, which led to the floor of 16 on SWITCH.
+
 Not reached
 -----------
 

@@ -10,7 +10,7 @@ ECO_ANNOTATED := $(ECO_OWN)/rate_switch_annotated
 # the 1.0 recipes on the ECO's layout; its routed database is never rebuilt by them
 eco_make = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) -o $(ECO_ROUTED)
 
-.PHONY: eco-signoff eco-release eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
+.PHONY: eco-signoff eco-release eco-picture eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
 	eco-rate-switch eco-rate-switch-annotated eco-xcheck eco-views-check eco-lost-clock
 
 eco-clock-check eco-utilization eco-slvt eco-pointer-latency eco-views-check:
@@ -61,7 +61,7 @@ eco-rate-switch-annotated: $(ECO_ANNOTATED)/netlist.f $(ECO_SDF_VIEWS)
 # the own checks; every check runs, and the target fails if any of them does
 eco-signoff:
 	$(MAKE) gds
-	$(MAKE) eco-sources eco-gds eco-views
+	$(MAKE) eco-sources eco-gds eco-views eco-picture
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -71,3 +71,11 @@ eco-signoff:
 eco-release:
 	@$(call require,eco-release,$(ECO_GDS) $(ECO_FLOW)/final.def $(ECO_NETLIST))
 	signoff run $(ECO_SIGNOFF) --release
+
+# the 1.1 layout with every cell that the ECO added marked, for the run record
+$(ECO_FLOW)/eco_marked.png: $(ECO_GDS) flow/eco_picture.py
+	$(STREAM_CMD) -rd gds_file=$(ECO_GDS) -rd changes_file=$(ECO_FLOW)/reports/eco_changes.txt -rd units=1000 \
+		-rd png_file=$@ -rd width=1200 -r flow/eco_picture.py > $(ECO_FLOW)/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/eco_picture.log; exit 1; }
+
+eco-picture: $(ECO_FLOW)/eco_marked.png
