@@ -208,6 +208,7 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan-case
+	$(MAKE) eco-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own

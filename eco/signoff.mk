@@ -10,7 +10,7 @@ ECO_ANNOTATED := $(ECO_OWN)/rate_switch_annotated
 # the 1.0 recipes on the ECO's layout; its routed database is never rebuilt by them
 eco_make = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) -o $(ECO_ROUTED)
 
-.PHONY: eco-signoff eco-release eco-picture eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
+.PHONY: eco-signoff eco-release eco-picture eco-ci eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
 	eco-rate-switch eco-rate-switch-annotated eco-xcheck eco-views-check eco-lost-clock
 
 eco-clock-check eco-utilization eco-slvt eco-pointer-latency eco-views-check:
@@ -79,3 +79,9 @@ $(ECO_FLOW)/eco_marked.png: $(ECO_GDS) flow/eco_picture.py
 		|| { tail -20 $(ECO_FLOW)/eco_picture.log; exit 1; }
 
 eco-picture: $(ECO_FLOW)/eco_marked.png
+
+# the source-only checks of 1.1 in CI: its bench, coverage and mutants under the sign-off command, and the
+# lost-clock cases on the patched RTL
+eco-ci: $(ECO_SRC)/applied
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO)/signoff_ci
+	$(MAKE) lost-clock
