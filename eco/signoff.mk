@@ -7,13 +7,13 @@ ECO_OWN_CHECKS ?= eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-po
 	eco-rate-switch-annotated eco-xcheck eco-views-check eco-lost-clock
 ECO_ANNOTATED := $(ECO_OWN)/rate_switch_annotated
 
-# the 1.0 recipes on the ECO's layout; its routed database is never rebuilt by them
-eco_make = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) -o $(ECO_ROUTED)
+# the 1.0 recipes on the ECO's layout, in a folder of their own; its routed database is never rebuilt by them
+eco_make = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) OWN=$(ECO_OWN)/layout NETLIST=$(ECO_NETLIST) -o $(ECO_ROUTED)
 
-.PHONY: eco-signoff eco-release eco-picture eco-ci eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
+.PHONY: eco-signoff eco-release eco-picture eco-ci eco-worst-paths eco-clock-check eco-utilization eco-slvt eco-scan-shift eco-pointer-latency \
 	eco-rate-switch eco-rate-switch-annotated eco-xcheck eco-views-check eco-lost-clock
 
-eco-clock-check eco-utilization eco-slvt eco-pointer-latency eco-views-check:
+eco-clock-check eco-utilization eco-slvt eco-pointer-latency eco-views-check eco-worst-paths:
 	@$(eco_make) $(@:eco-%=%)
 
 # the chains are those of 1.0, so the stitching log of the 1.0 placement is the reference
