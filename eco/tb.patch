@@ -1,4 +1,3 @@
-diff -ru a/tb/cymbal_rcb_tb.sv b/tb/cymbal_rcb_tb.sv
 --- a/tb/cymbal_rcb_tb.sv
 +++ b/tb/cymbal_rcb_tb.sv
 @@ -27,6 +27,18 @@
@@ -389,7 +388,7 @@ diff -ru a/tb/cymbal_rcb_tb.sv b/tb/cymbal_rcb_tb.sv
        if (irq !== 1'b0)
          fail("irq still high after IRQ_STATUS was cleared");
        seen = wraps_no_swap;
-@@ -2547,7 +2619,460 @@
+@@ -2547,7 +2619,509 @@
                         IRQ_LATENCY_NS));
      end
      reg_write(A_IRQ_ENABLE, 0);
@@ -662,6 +661,13 @@ diff -ru a/tb/cymbal_rcb_tb.sv b/tb/cymbal_rcb_tb.sv
 +    core_wait(50);
 +    rate_switch(1);
 +    traffic(300);
++
++    // clk_hs held still as the new clock: SWITCH expires, clk_hs is lost and clk_ls runs again
++    clock_stop(0, $urandom_range(1));
++    rate_switch_timed(0, 40, 1);
++    traffic(300);
++    clock_start(0);
++    core_wait(50);
 +    rate_switch(0);
 +    traffic(300);
 +    check_rate_idle();
@@ -833,6 +839,48 @@ diff -ru a/tb/cymbal_rcb_tb.sv b/tb/cymbal_rcb_tb.sv
 +      seq_readback(1, e);
 +    traffic(200);
 +
++    // a sequence commit that waits for room in the queue ends with PSLVERR once rst_n has reset the core
++    clock_stop(0, !level);
++    pclk_wait(2);
++    entry = -1;
++    for (int e = 50; e < 56 && entry < 0; e++) begin
++      logic [63:0] value;
++      bit reset_in_wait;
++      value = {$urandom(), $urandom()};
++      reset_in_wait = 0;
++      apb_expect(1, seq_addr(1, e, 0), value[31:0], 4'hF, 0, rdata, err);
++      fork
++        apb_expect(1, seq_addr(1, e, 1), value[63:32], 4'hF, ERR_ANY, rdata, err);
++        begin
++          pclk_wait(20);
++          if (psel && !pready) begin
++            reset_in_wait = 1;
++            expect_window(KIND_RESET);
++            reset_seen = 1;
++            reset_at = cyc;
++            phase_known = 0;
++            rst_n = 0;
++            pclk_wait(4);
++            rst_n = 1;
++            phase_settle = 8;
++          end
++        end
++      join
++      if (reset_in_wait) begin
++        entry = e;
++        if (!err || apb_waits >= APB_WAIT_LIMIT)
++          fail($sformatf("sequence commit waiting for room through rst_n: pslverr %b after %0d wait cycles", err,
++                         apb_waits));
++      end else if (err) begin
++        fail("sequence commit refused while the queue had room");
++      end
++    end
++    if (entry < 0)
++      fail("no sequence commit waited for room with the core clock stopped");
++    clock_start(0);
++    wait_live();
++    traffic(200);
++
 +    // a SWAP on a stopped clock times out with SEQ_LAST unchanged; its held request may still swap at a wrap
 +    clock_stop(0, level);
 +    pclk_wait(2);
@@ -851,7 +899,7 @@ diff -ru a/tb/cymbal_rcb_tb.sv b/tb/cymbal_rcb_tb.sv
    endtask
  
    task automatic run_swap_wrap();
-@@ -2642,6 +3167,8 @@
+@@ -2642,6 +3216,8 @@
        "detector": run_detector();
        "delay": run_delay();
        "swap_wrap": run_swap_wrap();
