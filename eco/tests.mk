@@ -14,7 +14,7 @@ LOST_CLOCK_CASES := drain_stop old_restart slow_old presetn_drain presetn_stop p
 # the two bench runs of 1.1, after the ten that design.json lists
 ECO_BENCH_NEW_RUNS := "+test=lost_clock +seed=11" "+test=core_stopped +seed=12"
 
-.PHONY: eco-sources lost-clock lost-clock-netlist fallback-1.0 eco-bench lost-clock-case
+.PHONY: eco-sources lost-clock lost-clock-netlist fallback-1.0 eco-bench lost-clock-case eco-bench-sweep
 
 # a copy holds the files of its list in the order of rtl/files.f, and a file that a patch adds after them
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/* tests/rate_switch/*)
@@ -114,3 +114,8 @@ lost-clock-case: $(ECO_SRC)/applied
 		fi; \
 	done; \
 	exit $$status
+
+# every run of the 1.1 bench over SWEEP_SEEDS seeds, as make bench-sweep does for 1.0
+eco-bench-sweep: $(ECO_SRC)/applied
+	@SWEEP_DESIGN=eco/design.json SWEEP_RTL_LIST=$(ECO_SRC)/rtl.f SWEEP_MODEL=$(ECO_SRC)/tb/rcb_model_pkg.sv \
+		$(MAKE) --no-print-directory bench-sweep SWEEP_DIR=$(ECO)/sweep SWEEP_BENCH=$(ECO_SRC)/tb/cymbal_rcb_tb.sv

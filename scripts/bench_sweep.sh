@@ -8,20 +8,24 @@ seeds=$3
 jobs=$4
 simulate=${SIMULATE:-tools/simulate}
 rows_runner=${SIMULATE_ROWS:-}
+design=${SWEEP_DESIGN:-design.json}
+rtl_list=${SWEEP_RTL_LIST:-rtl/files.f}
+model=${SWEEP_MODEL:-tb/rcb_model_pkg.sv}
 
 case $seeds in
     '' | *[!0-9]* | 0) echo "bench-sweep: the seed count must be a positive number, not '$seeds'"; exit 1 ;;
 esac
 [ -f "$bench" ] || { echo "bench-sweep: no bench at $bench"; exit 1; }
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') || exit 1
-tests=$(python3 -c 'import json
-for args in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(args.split()[0].split("=", 1)[1])') || exit 1
+[ -f "$design" ] || { echo "bench-sweep: no design description at $design"; exit 1; }
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design") || exit 1
+tests=$(python3 -c 'import json, sys
+for args in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(args.split()[0].split("=", 1)[1])' "$design") || exit 1
 [ -n "$tests" ] || { echo "bench-sweep: design.json names no bench test"; exit 1; }
 
 rm -rf "$dir/runs"
 mkdir -p "$dir/runs"
-printf -- '-f rtl/files.f\n-f models/files.f\ntb/rcb_model_pkg.sv\n%s\n' "$bench" > "$dir/bench.f"
+printf -- '-f %s\n-f models/files.f\n%s\n%s\n' "$rtl_list" "$model" "$bench" > "$dir/bench.f"
 
 # one line a run: test and seed
 for test in $tests; do
