@@ -11,9 +11,6 @@ LOST_CLOCK_NETLIST ?= build/eco/flow/final.v
 LOST_CLOCK_CASES := drain_stop old_restart slow_old presetn_drain presetn_stop presetn_rst_drain presetn_rst_stop \
 	rst_drain rst_stop new_restart stopped_access busy_switch outputs_clear fallback both_lost
 
-# the two bench runs of 1.1, after the ten that design.json lists
-ECO_BENCH_NEW_RUNS := "+test=lost_clock +seed=11" "+test=core_stopped +seed=12"
-
 .PHONY: eco-sources lost-clock lost-clock-netlist fallback-1.0 eco-bench lost-clock-case eco-bench-sweep
 
 # a copy holds the files of its list in the order of rtl/files.f, and a file that a patch adds after them
@@ -69,14 +66,13 @@ fallback-1.0:
 	@$(call lost_clock_runs,$(ECO_OWN)/lost_clock/release_1_0,$(ECO_OWN)/lost_clock/release_1_0.f,,fallback,+release=1.0); \
 	exit $$status
 
-# the runs of design.json and the two of 1.1, each as the sign-off command runs it
+# the twelve runs of the 1.1 design description, each as the sign-off command runs it
 eco-bench: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_OWN)/bench
 	@printf -- "-f $(ECO_SRC)/rtl.f\n-f models/files.f\n$(ECO_SRC)/tb/rcb_model_pkg.sv\n$(ECO_SRC)/tb/cymbal_rcb_tb.sv\n" \
 		> $(ECO_OWN)/bench/bench.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
 		> $(ECO_OWN)/bench/runs.txt
-	@printf "%s\n" $(ECO_BENCH_NEW_RUNS) >> $(ECO_OWN)/bench/runs.txt
 	@status=0; run=0; \
 	while read -r plusargs; do \
 		run=$$((run + 1)); log=$(ECO_OWN)/bench/$$run.log; \
