@@ -1,4 +1,3 @@
-diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_tb.sv
 --- a/tests/rate_switch/rate_switch_tb.sv
 +++ b/tests/rate_switch/rate_switch_tb.sv
 @@ -111,6 +111,8 @@
@@ -34,7 +33,36 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      end
    end
  
-@@ -623,15 +630,18 @@
+@@ -221,12 +228,17 @@
+   // index 2 * leg + value, and an edge without exactly one enable on takes the shorter delay of its direction
+   function automatic realtime root_delay(input logic value);
+     realtime since [2];
++    realtime moved [2];
+     realtime shortest;
+     int leg;
+     since[0] = $realtime - (value ? hs_rise : hs_fall);
+     since[1] = $realtime - (value ? ls_rise : ls_fall);
++    moved[0] = $realtime - ((hs_rise > hs_fall) ? hs_rise : hs_fall);
++    moved[1] = $realtime - ((ls_rise > ls_fall) ? ls_rise : ls_fall);
+     leg = ((enable_hs === 1'b1) == (enable_ls === 1'b1)) ? -1 : (enable_hs === 1'b1) ? 0 : 1;
+-    if (leg >= 0 && since[leg] >= 0 && since[leg] <= ROOT_WINDOW &&
++    // the simulator gives the root the delay of the input that changed last, so a leg's delay is learned only
++    // from an edge after which the other clock has not moved
++    if (leg >= 0 && since[leg] >= 0 && since[leg] <= ROOT_WINDOW && moved[1 - leg] > since[leg] &&
+         (leg_delay[2 * leg + value] < 0 || since[leg] < leg_delay[2 * leg + value]))
+       leg_delay[2 * leg + value] = since[leg];
+     if (leg >= 0 && leg_delay[2 * leg + value] >= 0)
+@@ -285,7 +297,8 @@
+     if (settle_watch && rst_n === 1'b1) begin
+       if ($realtime - root_rise > settle_max)
+         settle_max = $realtime - root_rise;
+-      if ($realtime - root_rise >= sample_offset)
++      // a change with the root still for two periods is the asynchronous clear of a lost clock
++      if ($realtime - root_rise >= sample_offset && $realtime - root_rise < 4 * LS_HALF)
+         fail($sformatf("outputs changed %0t ps after the root edge, after they were read", $realtime - root_rise));
+     end
+ 
+@@ -623,15 +636,18 @@
    int switches_down = 0;
    int switches_at_180 = 0;
    int timeouts = 0;
@@ -56,7 +84,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      #1;
      if (irq !== 1'b0)
        fail("irq still high after the status was cleared");
-@@ -657,7 +667,8 @@
+@@ -657,7 +673,8 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -66,7 +94,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
        fail($sformatf("RATE %h after a switch to %0d", data, target));
      check_irq(32'h2);
      wait_edges(4);
-@@ -682,9 +693,10 @@
+@@ -682,9 +699,10 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -79,7 +107,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      wait_edges(4);
      if (rate_now !== 1'b0)
        fail("core clock is not clk_hs after the timeout");
-@@ -694,6 +706,74 @@
+@@ -694,6 +712,74 @@
      ls_run = 1'b1;
    endtask
  
@@ -154,7 +182,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
    task automatic reset_core_alone();
      @(posedge pclk);
      #(draw(1, 2 * PCLK_HALF - 1));
-@@ -715,6 +795,7 @@
+@@ -715,6 +801,7 @@
      repeat (4) @(posedge pclk);
      #1;
      presetn = 1'b1;
@@ -162,7 +190,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      @(posedge pclk);
      rd(RATE, data);
      if (data[1:0] !== {rate, rate})
-@@ -742,6 +823,7 @@
+@@ -742,6 +829,7 @@
      #1;
      rst_n = 1'b1;
      presetn = 1'b1;
@@ -170,7 +198,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      wait_ready();
      $display("%0t both resets", $time);
      wait_traffic(50, 100);
-@@ -769,6 +851,7 @@
+@@ -769,6 +857,7 @@
      int core_reset_at [2];
      int apb_reset_at;
      int both_at;
@@ -178,7 +206,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      int index;
      bit skip_power_cycle;
      bit timeout_done;
-@@ -807,6 +890,8 @@
+@@ -807,6 +896,8 @@
      core_reset_at[1] = 2 * draw(2, 18) + 1;
      apb_reset_at = 2 * draw(2, 18) + 1;
      both_at = 2 * draw(2, 18) + 1;
@@ -187,7 +215,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      skip_power_cycle = $test$plusargs("no_power_cycle");
  `ifdef ANNOTATED
      // LOOP 0 takes lo_phase back into the converter within one cycle, sooner than the port budgets allow
-@@ -855,6 +940,10 @@
+@@ -855,6 +946,10 @@
          reset_apb_alone();
          apb_reset_done = 1'b1;
        end
@@ -198,7 +226,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
        if (index == both_at && !skip_power_cycle) begin
          reset_both();
          restore_registers();
-@@ -871,6 +960,8 @@
+@@ -871,6 +966,8 @@
      $display("FIGURE switches_to_hs %0d", switches_down);
      $display("FIGURE switches_at_180 %0d", switches_at_180);
      $display("FIGURE switch_timeouts %0d", timeouts);
@@ -207,7 +235,7 @@ diff -ru a/tests/rate_switch/rate_switch_tb.sv b/tests/rate_switch/rate_switch_t
      $display("FIGURE valid_runs %0d", runs);
      $display("FIGURE valid_beats %0d", valid_beats);
      $display("FIGURE core_cycles %0d", edges);
-@@ -890,6 +981,8 @@
+@@ -890,6 +987,8 @@
        fail("switch count short");
      if (timeouts != 1)
        fail("timeout case not run");

@@ -42,7 +42,7 @@ eco-rate-switch: $(ECO_SRC)/applied $(ECO_CELL_MODELS)
 	$(call eco_simulate_both,rate_switch,rate_switch_tb,RATE SWITCH,$(ECO_SRC)/tests/rate_switch/rate_switch_tb.sv)
 
 eco-xcheck: $(ECO_SRC)/applied $(ECO_CELL_MODELS)
-	$(call eco_simulate_both,xcheck,xcheck_tb,XCHECK,tests/xcheck/xcheck_tb.sv)
+	$(call eco_simulate_both,xcheck,xcheck_tb,XCHECK,$(ECO_SRC)/tests/xcheck/xcheck_tb.sv)
 
 # the routed netlist of 1.1 with the SDF of each corner, as for 1.0
 $(ECO_ANNOTATED)/netlist.f: $(ECO_FINAL_NETLIST) scripts/cell_models.sh $(MACRO_MODELS) $(ECO_SRC)/applied

@@ -1,9 +1,9 @@
-# release 1.1 tests: the frozen rtl/, tb/ and tests/rate_switch/ are copied to ECO_SRC and patched there, and every
-# run writes under ECO_OWN
+# release 1.1 tests: the frozen rtl/, tb/, tests/rate_switch/ and tests/xcheck/ are copied to ECO_SRC and patched
+# there, and every run writes under ECO_OWN
 
 ECO_SRC := build/eco/src
 ECO_OWN := build/eco/own
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/rate_switch_tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/rate_switch_tb.patch eco/xcheck_tb.patch
 ECO_PATCH_CMD ?= patch --batch --forward --no-backup-if-mismatch
 ECO_CELL_MODELS := $(ECO_OWN)/cells/cells.f
 LOST_CLOCK_NETLIST ?= build/eco/flow/final.v
@@ -14,9 +14,9 @@ LOST_CLOCK_CASES := drain_stop old_restart slow_old presetn_drain presetn_stop p
 .PHONY: eco-sources lost-clock lost-clock-netlist fallback-1.0 eco-bench lost-clock-case eco-bench-sweep
 
 # a copy holds the files of its list in the order of rtl/files.f, and a file that a patch adds after them
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/* tests/rate_switch/*)
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/* tb/* tests/rate_switch/* tests/xcheck/*)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	@cp -r rtl tb $(ECO_SRC)/ && cp -r tests/rate_switch $(ECO_SRC)/tests/
+	@cp -r rtl tb $(ECO_SRC)/ && cp -r tests/rate_switch tests/xcheck $(ECO_SRC)/tests/
 	@for file in $(ECO_PATCHES); do \
 		$(ECO_PATCH_CMD) -p1 -d $(ECO_SRC) < $$file >> $(ECO_SRC)/patch.log 2>&1 \
 			|| { cat $(ECO_SRC)/patch.log; echo "eco-sources: $$file does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
