@@ -1,10 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is the worst of the three modes at the slow corner (setup) and the
-fast corner (hold). Area is the standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09
-are kept in ``signoff.csv`` (written by the sign-off command with --record). ``layout.png`` is the routed block of R05,
-written by ``flow/picture.tcl`` (make gds) without the supply grid and fill.
+One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0
+beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
+standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``) and of R13
+(``cymbal_rcb_1_1``) are kept in ``signoff.csv`` (written by the sign-off command with --record). ``layout.png`` is the
+routed block of release 1.1 from R13, written by ``flow/picture.tcl`` (make eco-gds) without the supply grid and fill,
+and ``r12_eco.png`` marks the cells that the ECO added.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +110,43 @@ written by ``flow/picture.tcl`` (make gds) without the supply grid and fill.
      - 0
      - 5,500
      - r10_release.rst
+   * - R11
+     - 1.0 rebuilt from a clean checkout, whole sign-off (SIGNOFF PASS, DEF of R09)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,500
+     - r11_rebuild_1_0.rst
+   * - R12
+     - 1.1 as an ECO on the 1.0 database, whole sign-off (SIGNOFF PASS; two own checks failed)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,515
+     - r12_eco.rst
+   * - R13
+     - 1.1 whole sign-off from a clean checkout (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,515
+     - r13_signoff_1_1.rst
+   * - R14
+     - release bars and own checks of 1.1 on the R13 layout
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,515
+     - r14_release_1_1.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
-and placement wire estimates. The layout of R09 and R10 is that of R05, rebuilt from a clean
-checkout with the same DEF, so ``layout.png`` shows it too.
+and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
+DEF. The 1.1 layout of R12, R13 and R14 is the same in each run, byte for byte in its DEF.

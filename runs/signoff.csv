@@ -15,3 +15,19 @@ cymbal_rcb,setup_slack_ns,0.037947
 cymbal_rcb,synth_cells,32540
 cymbal_rcb,timed_endpoints,38584
 cymbal_rcb,wire_length_um,253431
+cymbal_rcb_1_1,bench_cycles,69599
+cymbal_rcb_1_1,bench_latency_cycles,13
+cymbal_rcb_1_1,bench_samples_per_cycle,2
+cymbal_rcb_1_1,cell_area_um2,5514.86
+cymbal_rcb_1_1,core_area_um2,23340.1
+cymbal_rcb_1_1,die_area_um2,24706
+cymbal_rcb_1_1,excepted_endpoints,5844
+cymbal_rcb_1_1,exceptions,20
+cymbal_rcb_1_1,hold_slack_ns,0.010006
+cymbal_rcb_1_1,max_delays_ns,12.25
+cymbal_rcb_1_1,period_ns,1
+cymbal_rcb_1_1,power_mw,47.7416
+cymbal_rcb_1_1,setup_slack_ns,0.037947
+cymbal_rcb_1_1,synth_cells,32863
+cymbal_rcb_1_1,timed_endpoints,38626
+cymbal_rcb_1_1,wire_length_um,254625
