@@ -131,8 +131,35 @@ Sign-off
     SIGNOFF PASS cymbal_rcb_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup slack was +37.9, +228.7 and +763.4 ps in func_hs, func_ls and scan_shift at SS, and hold +10.0 ps at FF, as in
-1.0. Of the 50 mutants drawn, 21 fell in the changed modules (rcb_rate_switch, rcb_regs, rcb_apb_read and the top), and 20 were caught and one was proved to change no output. Coverage
-was 98.39% of lines and 97.99% of branches, under the 98.6% of lines of 1.0, because the two branches that no run had
-reached in 1.0 (a SWITCH timeout on clk_hs, a posted write waiting through rst_n) grew with the patch. Two bench cases
-were added for them (commit e26b3c2), and the sign-off of R13 was run on that bench. The own checks of this run passed on
-the layout and the rate switch (41 switches, one timeout and a dead old clock each way, 500 ps minimum referred phase).
+1.0. Of the 50 mutants drawn, 21 fell in the changed modules (rcb_rate_switch, rcb_regs, rcb_apb_read and the top), and
+20 were caught while one was proved to change no output. Coverage was 98.39% of lines and 97.99% of branches, under the
+98.6% of lines of 1.0, because the two branches that no run had reached in 1.0 (a SWITCH timeout on clk_hs, a posted
+write waiting through rst_n) grew with the patch. Two bench cases were added for them (commit e26b3c2), and R13 ran the
+sign-off on that bench.
+
+Own checks
+----------
+
+Clock check, utilization (56.32%), SLVT (7.81%), scan shift through all eight chains, pointer latency (4), the rate
+switch on the 1.1 RTL and the routed netlist without delays (41 switches, one timeout and a dead old clock each way,
+500 ps minimum referred phase), the read-back of the 1.1 views and the fifteen lost-clock cases on the RTL and the
+routed netlist passed. Two failed::
+
+    ERROR: tests/xcheck/xcheck_tb.sv:64: 133361 ID 52430101
+    XCHECK FAIL 1
+
+    ERROR: build/eco/src/tests/rate_switch/rate_switch_tb.sv:87: 8836277 outputs changed 2600813 ps after the root edge, after they were read
+    ERROR: build/eco/src/tests/rate_switch/rate_switch_tb.sv:87: 48131276 root  low phase of 498 ps at the ports (471 ps at the root)
+    FIGURE root_delay_ps clk_hs rise 59 fall 86, clk_ls rise 57 fall 86
+    RATE SWITCH FAIL 66
+
+The four-state check still expected the ID of 1.0, and now reads the 1.1 copy of its testbench, which expects
+0x52430101. The rate-switch run with routed delays failed in two ways, both in the testbench. The loss of the old clock
+clears the outputs asynchronously 2.6 us after the last root edge, which the settle check took for a late output. It
+now ignores a change after the root has been still for two periods. The testbench refers each root edge back to the
+clock pin by the shortest delay that it has seen for that leg and direction. The simulator gives the root cell the
+delay of the input that changed last, so a clk_hs fall that came just after a clk_ls edge took the clk_ls arc (86 ps
+against 88). From then on every steady clk_hs low phase, 471 ps at the root as in R08, was referred as 498 ps. A leg's
+delay is now learned only from edges after which the other clock has not moved. The 1.0 copy of the testbench has the
+same way of learning, and passed in R08 and R11 because no such edge pair came up there. R14 ran the fixed tests on the
+same layout.
