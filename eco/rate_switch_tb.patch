@@ -33,7 +33,7 @@
      end
    end
  
-@@ -221,12 +228,17 @@
+@@ -221,20 +228,30 @@
    // index 2 * leg + value, and an edge without exactly one enable on takes the shorter delay of its direction
    function automatic realtime root_delay(input logic value);
      realtime since [2];
@@ -46,13 +46,30 @@
 +    moved[1] = $realtime - ((ls_rise > ls_fall) ? ls_rise : ls_fall);
      leg = ((enable_hs === 1'b1) == (enable_ls === 1'b1)) ? -1 : (enable_hs === 1'b1) ? 0 : 1;
 -    if (leg >= 0 && since[leg] >= 0 && since[leg] <= ROOT_WINDOW &&
-+    // the simulator gives the root the delay of the input that changed last, so a leg's delay is learned only
-+    // from an edge after which the other clock has not moved
+-        (leg_delay[2 * leg + value] < 0 || since[leg] < leg_delay[2 * leg + value]))
+-      leg_delay[2 * leg + value] = since[leg];
+-    if (leg >= 0 && leg_delay[2 * leg + value] >= 0)
+-      return leg_delay[2 * leg + value];
+     shortest = -1;
+     for (int other = 0; other < 2; other++)
+       if (leg_delay[2 * other + value] >= 0 && (shortest < 0 || leg_delay[2 * other + value] < shortest))
+         shortest = leg_delay[2 * other + value];
++
++    // the root cell takes the arc of the input that changed last, so a leg's delay is learned only from an edge
++    // after which the other clock has not moved. An edge of its own leg that the other clock's later edge has
++    // made earlier, by no more than down to the other leg's arc, keeps its own delay
 +    if (leg >= 0 && since[leg] >= 0 && since[leg] <= ROOT_WINDOW && moved[1 - leg] > since[leg] &&
-         (leg_delay[2 * leg + value] < 0 || since[leg] < leg_delay[2 * leg + value]))
-       leg_delay[2 * leg + value] = since[leg];
-     if (leg >= 0 && leg_delay[2 * leg + value] >= 0)
-@@ -285,7 +297,8 @@
++        (leg_delay[2 * leg + value] < 0 || since[leg] < leg_delay[2 * leg + value]))
++      leg_delay[2 * leg + value] = since[leg];
++    if (leg >= 0 && leg_delay[2 * leg + value] >= 0 && since[leg] >= 0 && moved[1 - leg] <= since[leg] &&
++        since[leg] >= shortest && since[leg] < leg_delay[2 * leg + value])
++      return since[leg];
++    if (leg >= 0 && leg_delay[2 * leg + value] >= 0)
++      return leg_delay[2 * leg + value];
+     return (shortest < 0) ? 0 : shortest;
+   endfunction
+ 
+@@ -285,7 +302,8 @@
      if (settle_watch && rst_n === 1'b1) begin
        if ($realtime - root_rise > settle_max)
          settle_max = $realtime - root_rise;
@@ -62,7 +79,7 @@
          fail($sformatf("outputs changed %0t ps after the root edge, after they were read", $realtime - root_rise));
      end
  
-@@ -623,15 +636,18 @@
+@@ -623,15 +641,18 @@
    int switches_down = 0;
    int switches_at_180 = 0;
    int timeouts = 0;
@@ -84,7 +101,7 @@
      #1;
      if (irq !== 1'b0)
        fail("irq still high after the status was cleared");
-@@ -657,7 +673,8 @@
+@@ -657,7 +678,8 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -94,7 +111,7 @@
        fail($sformatf("RATE %h after a switch to %0d", data, target));
      check_irq(32'h2);
      wait_edges(4);
-@@ -682,9 +699,10 @@
+@@ -682,9 +704,10 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -107,7 +124,7 @@
      wait_edges(4);
      if (rate_now !== 1'b0)
        fail("core clock is not clk_hs after the timeout");
-@@ -694,6 +712,74 @@
+@@ -694,6 +717,74 @@
      ls_run = 1'b1;
    endtask
  
@@ -182,7 +199,7 @@
    task automatic reset_core_alone();
      @(posedge pclk);
      #(draw(1, 2 * PCLK_HALF - 1));
-@@ -715,6 +801,7 @@
+@@ -715,6 +806,7 @@
      repeat (4) @(posedge pclk);
      #1;
      presetn = 1'b1;
@@ -190,7 +207,7 @@
      @(posedge pclk);
      rd(RATE, data);
      if (data[1:0] !== {rate, rate})
-@@ -742,6 +829,7 @@
+@@ -742,6 +834,7 @@
      #1;
      rst_n = 1'b1;
      presetn = 1'b1;
@@ -198,7 +215,7 @@
      wait_ready();
      $display("%0t both resets", $time);
      wait_traffic(50, 100);
-@@ -769,6 +857,7 @@
+@@ -769,6 +862,7 @@
      int core_reset_at [2];
      int apb_reset_at;
      int both_at;
@@ -206,7 +223,7 @@
      int index;
      bit skip_power_cycle;
      bit timeout_done;
-@@ -807,6 +896,8 @@
+@@ -807,6 +901,8 @@
      core_reset_at[1] = 2 * draw(2, 18) + 1;
      apb_reset_at = 2 * draw(2, 18) + 1;
      both_at = 2 * draw(2, 18) + 1;
@@ -215,7 +232,7 @@
      skip_power_cycle = $test$plusargs("no_power_cycle");
  `ifdef ANNOTATED
      // LOOP 0 takes lo_phase back into the converter within one cycle, sooner than the port budgets allow
-@@ -855,6 +946,10 @@
+@@ -855,6 +951,10 @@
          reset_apb_alone();
          apb_reset_done = 1'b1;
        end
@@ -226,7 +243,7 @@
        if (index == both_at && !skip_power_cycle) begin
          reset_both();
          restore_registers();
-@@ -871,6 +966,8 @@
+@@ -871,6 +971,8 @@
      $display("FIGURE switches_to_hs %0d", switches_down);
      $display("FIGURE switches_at_180 %0d", switches_at_180);
      $display("FIGURE switch_timeouts %0d", timeouts);
@@ -235,7 +252,7 @@
      $display("FIGURE valid_runs %0d", runs);
      $display("FIGURE valid_beats %0d", valid_beats);
      $display("FIGURE core_cycles %0d", edges);
-@@ -890,6 +987,8 @@
+@@ -890,6 +992,8 @@
        fail("switch count short");
      if (timeouts != 1)
        fail("timeout case not run");
