@@ -287,15 +287,18 @@
      wait_live();
    endtask
  
-@@ -1441,6 +1499,19 @@
+@@ -1441,6 +1499,22 @@
      if (rate_active == target)
        fail("RATE.ACTIVE is the held clock after presetn in SWITCH");
      reg_rate_sel = {31'b0, rate_active};
 +
-+    // with neither enable on, the clock requested first may be the held one, which is then declared lost
-+    lost[target] = rdata[9 + target];
-+    if (rdata[10 - target])
-+      fail($sformatf("RATE %08h after presetn in SWITCH: the running clock declared lost", rdata));
++    // with neither enable on, clk_hs is requested first: a held clk_hs is declared lost, a running one restarts the
++    // parked core at once
++    lost[target] = (target == 0);
++    if (rdata[10:9] !== {1'b0, lost[0]})
++      fail($sformatf("RATE %08h after presetn in SWITCH with clk_%s held", rdata, target ? "ls" : "hs"));
++    if (target && polls > 60)
++      fail($sformatf("%0d polls of RATE before RUN after presetn in SWITCH with clk_hs running", polls));
 +    begin
 +      logic [31:0] status;
 +      irq_read(status);
@@ -307,7 +310,7 @@
      check_rate_idle();
      ls_hold = 0;
      hs_hold = 0;
-@@ -1906,6 +1977,7 @@
+@@ -1906,6 +1980,7 @@
          join
          shadow_apb_reset();
          pclk_wait(2);
@@ -315,7 +318,7 @@
          if (kind == 0) begin
            // the core either loads the held values or drops the update
            core_wait(600);
-@@ -1980,7 +2052,7 @@
+@@ -1980,7 +2055,7 @@
  
      // read-only and write-only
      apb(1, A_ID, 32'h0, 4'hF, rdata, err);
@@ -324,7 +327,7 @@
      apb(1, A_CORE_STATUS, 32'hFFFF_FFFF, 4'hF, rdata, err);
      reg_write(A_SEQ_CTRL, 32'h0000_0003);
      reg_check(A_SEQ_CTRL, 32'h0000_0003);
-@@ -2101,15 +2173,15 @@
+@@ -2101,15 +2176,15 @@
      check_rate_idle();
  
      // interrupt output follows status and enable
@@ -343,7 +346,7 @@
        irq_read(status);
        if (status != 0)
          fail($sformatf("IRQ_STATUS %02h after clearing every bit", status));
-@@ -2140,8 +2212,8 @@
+@@ -2140,8 +2215,8 @@
      pclk_align();
      irq_read(status);
      if (!status[IRQ_WRAP_NO_SWAP] || status[IRQ_SWAP_DONE])
@@ -354,7 +357,7 @@
  
      // the running buffer refuses writes, also while the posted queue is full
      seq_entry(0, 1, 64'h1, 1, accepted);
-@@ -2201,7 +2273,7 @@
+@@ -2201,7 +2276,7 @@
      irq_read(status);
      if (!status[IRQ_SWAP_DONE])
        fail("SWAP_DONE not set");
@@ -363,7 +366,7 @@
      reg_check(A_SEQ_CTRL, 32'h0000_0103, 32'h0001_03FF);
  
      // reload the idle buffer and swap back, with the swap request near a wrap
-@@ -2254,7 +2326,7 @@
+@@ -2254,7 +2329,7 @@
          fail("write accepted around the wrap neither landed nor was reported dropped");
        if (rdata !== 32'h8008_0010)
          seq_known[0][1] = 0;
@@ -372,7 +375,7 @@
      end
      check_status_bits();
      check_shadow_registers();
-@@ -2525,13 +2597,13 @@
+@@ -2525,13 +2600,13 @@
    task automatic check_irq_latency();
      int seen;
      realtime latency;
@@ -388,7 +391,7 @@
        if (irq !== 1'b0)
          fail("irq still high after IRQ_STATUS was cleared");
        seen = wraps_no_swap;
-@@ -2547,7 +2619,509 @@
+@@ -2547,7 +2622,543 @@
                         IRQ_LATENCY_NS));
      end
      reg_write(A_IRQ_ENABLE, 0);
@@ -557,7 +560,7 @@
 +  endtask
 +
 +  // the new clock stops in RESTART: it is declared lost and the core restarts on the old one
-+  task automatic restart_loss(bit target, bit level, int timeout);
++  task automatic restart_loss(bit target, bit level, int timeout, int after = 0);
 +    watch_t watch;
 +    logic [31:0] rdata;
 +    logic [31:0] status;
@@ -585,6 +588,8 @@
 +      return;
 +    end
 +    restart_edge = rs_edge;
++    if (after > 0)
++      pclk_wait(after);
 +    #($urandom_range(2000) / 1000.0);
 +    clock_stop(target, level);
 +    switch_watch(watch, 2000);
@@ -659,6 +664,16 @@
 +    traffic(300);
 +    clock_start(1);
 +    core_wait(50);
++
++    // the new clock stops once the core has left reset but before it reports ready
++    rate_switch(1);
++    traffic(300);
++    restart_loss(0, $urandom_range(1), 100, 3);
++    traffic(300);
++    clock_start(0);
++    core_wait(50);
++    rate_switch(0);
++    traffic(300);
 +    rate_switch(1);
 +    traffic(300);
 +
@@ -765,6 +780,28 @@
 +    clock_stop(0, !level);
 +    pclk_wait(2);
 +    access_timed_out(0, seq_addr(1, 2, 1));
++    check_refused();
++    clock_start(0);
++    wait_core_ready(ANSWER_CYCLES);
++    traffic(200);
++
++    // presetn while a core read still waits on the stopped clock: its request stays held, so core accesses are
++    // refused at once until the clock returns and answers it
++    clock_stop(0, !level);
++    pclk_wait(2);
++    fork
++      apb(0, A_CORE_STATUS, 0, 0, rdata, err);
++      begin
++        pclk_wait(40);
++        #($urandom_range(9000) / 1000.0);
++        presetn = 0;
++        repeat (4) @(posedge pclk);
++        #0.5;
++        presetn = 1;
++      end
++    join
++    shadow_apb_reset();
++    pclk_wait(2);
 +    check_refused();
 +    clock_start(0);
 +    wait_core_ready(ANSWER_CYCLES);
@@ -899,7 +936,7 @@
    endtask
  
    task automatic run_swap_wrap();
-@@ -2642,6 +3216,8 @@
+@@ -2642,6 +3253,8 @@
        "detector": run_detector();
        "delay": run_delay();
        "swap_wrap": run_swap_wrap();
