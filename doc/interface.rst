@@ -586,7 +586,7 @@ it.
 
 After presetn alone, RATE_SEL and the clock requests reload from the enables. If exactly one enable is on and the core
 was not parked by a switch, the state is RUN at once. Otherwise the state machine waits for an enable, with the bound
-of SWITCH and the fallback, and runs RESTART if the core was parked.
+of SWITCH and the fallback, and runs RESTART if the core was parked. With no enable on, it requests clk_hs first.
 
 At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
 clock has had one falling edge after power-up, except for the cut phase of a forced clear described above. A phase is
