@@ -107,6 +107,12 @@ Known limits of 1.1 (those of 1.0 hold too, but where noted):
   cell's conditional arcs.
 - In 1.0 only: a switch whose old clock stops in DRAIN or STOP is held until that clock runs again, and presetn does not
   release it. Release 1.1 removes this.
+- The referred root phase counts on the testbench learning each leg's delay. The 1.0 copy of the rate-switch test learns
+  it from any edge, which the simulator's choice of arc can shorten by 2 ps when the other clock has just moved; it
+  passed in R08 and R11 only because no such edge pair came up. The 1.1 copy learns from clean edges and refers such an
+  edge by its own delay (runs R12 and R14).
+- Review draws of mutants (--seed 2 and 3) leave four mutants in the changed modules that no test was found to reach,
+  and eight in modules of 1.0. Seed 3 fails the bar of 26 of 30 on them (run R14). The sign-off draw catches all.
 - The clock check leaves out the four mux-enable flops and the core reset synchronizer, which sit ahead of the root.
 - The SDC sets no clock slew limit, so the tree's slew is judged only by the sign-off clocks check.
 - Scan capture (scan_mode 1, scan_en 0) is not timed, and scan_mode entry and exit with live clocks were not analysed.
