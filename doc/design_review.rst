@@ -239,7 +239,7 @@ and on the ECO'd netlist.
        at SS is not visible to a reader.
      - minor
      - The raw root phases of run R08 stand beside the referred ones, and the short low phase is a known limit.
-     - runs R08 and R12 (make rate-switch-annotated)
+     - runs R08 and R14 (make rate-switch-annotated, make eco-rate-switch-annotated)
 
 A first version of the 1.1 RTL kept the count of RUN when DRAIN began, so a switch requested more than 256 pclk cycles
 after the last restart declared the healthy old clock lost at once. The 1.1 bench (test=rate_ls and test=lost_clock)

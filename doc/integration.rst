@@ -7,9 +7,9 @@ runs, and each table names the run that gave it. Run R09 is the whole sign-off o
 whose layout is the same as that of run R05, byte for byte in its DEF. The behaviour at the ports and registers is specified in
 ``doc/interface.rst``.
 
-Release 1.1 is the layout of 1.0 with a functional ECO in the APB-side logic (run R12, signed off in run R13). Its
-outline, pins, macros, supply grid, clock trees and every placement of 1.0 are unchanged, so the tables below, taken
-from R09, hold for both releases but where this one says otherwise.
+Release 1.1 is the layout of 1.0 with a functional ECO in the APB-side logic (run R12, signed off in runs R13 and
+R14). Its outline, pins, macros, supply grid, clock trees and every placement of 1.0 are unchanged, so the tables
+below, taken from R09, hold for both releases but where this one says otherwise.
 
 .. list-table:: Figures that the ECO moved, 1.0 (run R09) and 1.1 (run R13)
    :header-rows: 1
