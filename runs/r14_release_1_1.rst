@@ -23,7 +23,8 @@ with those of R13 in ``runs/signoff.csv`` and allows nothing open. It passed in 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS cymbal_rcb_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The report marks the run as a release with nothing left out. Coverage was 99.19% of lines and 98.49% of branches, and
+The report marks the run as a release with nothing left out. ``make eco-bench-sweep`` ran the twelve tests of the final
+bench over seeds 1 to 50 in the simulator: 600 of 600 passed. Coverage was 99.19% of lines and 98.49% of branches, and
 30 of 30 and 20 of 20 mutants were caught, 21 of them in the changed modules.
 
 Review draws of mutants
