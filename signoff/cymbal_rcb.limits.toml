@@ -38,6 +38,35 @@ modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.250]
 
+# scan capture binds the same clocks; optional, since a configuration without a scan_capture mode has none to bind
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.250]
+optional = true
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["scan_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.250]
+optional = true
+
+[[timing.clock]]
+name = ["clk_hs"]
+modes = ["scan_capture"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
+[[timing.clock]]
+name = ["clk_ls"]
+modes = ["scan_capture"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+optional = true
+
 # converter receiver, west edge
 [[timing.port]]
 name = ["adc_*"]
