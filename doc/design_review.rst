@@ -246,8 +246,56 @@ after the last restart declared the healthy old clock lost at once. The 1.1 benc
 failed on it, and the count now starts at the RATE write. The same bench found that a SWITCH_TIMEOUT of 0 made every
 switch declare both clocks lost, which led to the floor of 16 on SWITCH.
 
+Release 1.2
+-----------
+
+Release 1.2 signs off scan capture as a fourth mode, scans the fourteen registers that 1.1 added and states scan-mode
+entry and exit. Its plan was read against the requirements, the released interface, plan, constraints, scan scripts
+and RTL, for faults in capture itself, at mode changes and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A capture test that takes the expected next state from the loaded state alone fails or proves nothing. 44 flops
+       are unscanned and the memory output registers clock on every shift, so with u_regs.u_command_src.req loaded
+       at 1 the destination's busy depends on an unscanned synchronizer, and lane selects depend on memory words never
+       written.
+     - serious
+     - The expected next state comes from the netlist's whole state after the load, unscanned flops and memory outputs
+       included. Registers whose next state stays unknown are listed with the reason, and the interface gives the 44
+       unscanned flops.
+     - make capture-test (random loads, the busy case with req at 1); make capture-test-case (a planted fault in a
+       handshake register fails it)
+   * - F2
+     - Chain 0 has 738 flops and chains 1 to 7 have 737, and only chains 6 and 7 hold pclk segments, so inserting the
+       14 pclk registers where they sit gives 737 to about 744, and the balance of one register fails.
+     - serious
+     - The ECO moves the cut points of all eight chains, with new heads, tails and scan_out drivers, lists each changed
+       link in the [frozen] table and writes a stitching log of its own.
+     - make eco12-scan-shift (trace and balance of the 1.2 layout against its stitching log, then shift through all
+       eight chains)
+   * - F3
+     - A capture mode written the way scan_shift is changes what the released builds read: the test file sets
+       scan_mode to 0 for every mode but scan_shift, the clock file creates pclk, the root file needs a stopped clock,
+       and a fourth mode in the flow's list makes the 1.0 flow and the 1.1 stage repair it, so the 1.0 DEF and the
+       cell names of 1.1's [frozen] list change.
+     - serious
+     - Each shared constraint file has an explicit scan_capture branch and leaves the command stream of func_hs,
+       func_ls and scan_shift as it was. The 1.0 flow and the 1.1 stage keep their mode lists, and the 1.2 stage has
+       its own.
+     - 1.0 and 1.1 rebuilt from a clean clone (make signoff-1.0, make eco-signoff): DEF hashes as released, the
+       views read back with unchanged counts, and the 1.1 sign-off passing with [frozen]
+
 Not reached
 -----------
 
-The reviews did not reach scan_mode entry and exit with live clocks, synchronizer MTBF at the slow corner, scan-shift hold
-across the lockup latches, or the APB read-mux path cell by cell.
+The reviews did not reach synchronizer MTBF at the slow corner, scan-shift hold across the lockup latches, or the APB
+read-mux path cell by cell. Scan-mode entry and exit with live clocks, which the first two reviews did not reach, are
+specified in the interface document from release 1.2 and tested by make scan-entry-exit.

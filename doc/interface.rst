@@ -626,3 +626,148 @@ Events during a switch
        had not halted, and a switch request then expires in DRAIN or STOP
    * - rst_n alone while held
      - the core reset counts as halted, so DRAIN can end, but STOP still waits for the old enable and expires
+
+Test modes
+----------
+
+The block has two test modes besides functional use. Both hold scan_mode at 1, which sends scan_clk to both clock
+trees: through the core root it clocks every core register, the core-side synchronizers, the four output registers
+with an asynchronous clear and the clock pins of the eight memories, and through the pclk test mux it clocks the APB
+registers, the rate switch, the lost-clock logic and the pclk-side synchronizers. In both modes scan_mode holds both
+mux enables off, so clk_hs and clk_ls reach only the four enable synchronizer flops and never the core. It also
+replaces both reset synchronizer outputs by the reset ports themselves and releases the asynchronous clear of the
+output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_mode
+     - scan_en
+     - scan_clk
+     - what every scan flop takes at a scan_clk edge
+   * - functional
+     - 0
+     - 0
+     - held low
+     - its functional input
+   * - scan_shift
+     - 1
+     - 1
+     - 10 ns
+     - the previous element of its chain
+   * - scan_capture
+     - 1
+     - 0
+     - one pulse between shifts, on the 10 ns grid
+     - its functional input, from the loaded state and the ports
+
+A test pattern loads every chain by shift, applies the functional inputs, strobes the functional outputs, gives one
+capture pulse and unloads the chains by the next shift. In capture, rst_n and presetn act directly as data inputs of
+the registers that they reset.
+
+Scanned registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - flops
+     - scanned
+     - not scanned
+   * - 1.0
+     - 5,941
+     - 5,897
+     - 44
+   * - 1.1
+     - 5,955
+     - 5,897
+     - 58: the 44 of 1.0 and the 14 registers that 1.1 added
+   * - 1.2
+     - 5,955
+     - 5,911
+     - 44
+
+The 44 unscanned flops are the two-stage data synchronizers (16 pairs on the two trees), the reset synchronizers (2
+pairs), the mux enable synchronizers (2 pairs, on the inverted converter clocks) and the four output registers with an
+asynchronous clear (m_axis_tvalid, m_axis_tuser[1:0] and lo_hop). A capture result that depends on an unscanned flop, or on a memory word that no test wrote, is unknown to
+the tester and must be masked.
+
+Chains
+~~~~~~
+
+Eight chains run from scan_in[n] to scan_out[n]. From release 1.2 they hold 739 scan flops each in chains 0 to 6 and
+738 in chain 7, so their lengths differ by at most one. Where a chain passes from the core tree to the pclk tree it has
+a lockup latch, transparent while the core clock is low. The scan flops have only an inverted output, so a chain
+with an odd count of them shows its data inverted at scan_out: in release 1.2 scan_out[0] to scan_out[6] are
+inverted and scan_out[7] shows the data as shifted in (in 1.0 and 1.1 scan_out[0] as shifted in, the rest inverted). The routed layout's stitching log names every chain's length and order.
+
+Tester timing
+~~~~~~~~~~~~~
+
+Every budget counts from the mean arrival of scan_clk at the registers, in both test modes, and is the same at the
+slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - scan_shift
+     - scan_capture
+   * - scan_in
+     - input, valid from 4.0 ns after an edge to the next edge
+     - not used
+   * - adc_*, paddr, psel, penable, pwrite, pwdata, pstrb, rst_n, presetn
+     - input, 4.0 ns after an edge
+     - input, 4.0 ns after an edge
+   * - scan_out
+     - output, valid 4.0 ns before the next edge and held until the edge
+     - output, as in scan_shift
+   * - m_axis_*, lo_hop, lo_phase, prdata, pready, pslverr, irq
+     - not observed
+     - output, valid 4.0 ns before the next edge and held until the edge
+
+The capture budgets are those of shift, so one tester timing set serves both. The tester changes scan_en in the
+4.0 ns input window after the last shift edge and gives the capture pulse at the next edge, and raises scan_en in the
+same window after the capture pulse. scan_en is therefore never timed by a mode (it is constant in each), and its
+distribution must meet a bound of its own: from the port to the SE pin of every scan flop it must take at most
+5.5 ns at the slow corner (10 ns less the 4.0 ns window, the 0.25 ns setup uncertainty and 0.25 ns for the SE setup
+time), and its shortest arrival at any SE pin, at the fast corner, must exceed the latest scan_clk arrival there by
+the SE hold time and the 8 ps hold uncertainty.
+
+Entering and leaving test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scan_mode is an asynchronous control. The tester changes it only while scan_clk is low, and clk_hs, clk_ls and pclk
+may run through either change.
+
+Entry. The tester raises scan_mode with scan_clk low, then gives the patterns. scan_mode sets both mux enables off at
+once, so the root output falls if the selected converter clock is high, which can cut its high phase to a runt of a
+few picoseconds. In the same way the pclk test mux can cut a high phase of pclk. Neither cell makes a rising edge at
+entry, since scan_clk is low and every other leg only falls. A runt can leave the core and APB registers that it
+reaches, and any memory word that it writes, at an arbitrary value. This does not matter, because the first shift
+loads every scanned register and test treats unscanned flops and memory contents as unknown.
+
+Exit. The tester asserts rst_n and presetn together while scan_mode is still 1, lowers scan_mode with scan_clk low,
+keeps both resets low for at least 4 pclk cycles and 4 cycles of each running converter clock, and then releases them
+as at power-up. Both resets low clear the first stage of each enable synchronizer, so no enable can rise however the
+rate switch was left, and the core root stays low through exit. At the pclk test mux, pclk takes over from scan_clk, so
+if pclk is high when scan_mode falls, clk_apb rises once at that moment. That edge meets the APB registers in reset,
+since the reset synchronizer of presetn holds its output low while presetn is low.
+
+If scan_mode falls before the resets, the enable synchronizers start from the state that test left in the rate switch.
+When it requests both clocks, both enables can rise together and the root can combine the two clocks for a few cycles,
+until both resets are asserted. The block then recovers in the same way, but the core and the memories may have seen
+a clock with short phases, so this order is not used by a test program.
+
+After exit, every register, synchronizer and memory word is undefined until rst_n and presetn have both been asserted,
+and the contents of the memories stay undefined after that. Software must reload the coefficient tables and both
+sequence buffers, and then start the core as after power-up.
+
+The rate switch and the lost-clock logic of release 1.1 are scanned in release 1.2 and run on scan_clk in test like
+any pclk register. Their requests and clears reach the enable synchronizers, which scan_mode holds, and RESTART's
+clear of the output registers, which scan_mode releases, so in test they change nothing outside their own registers.
+A wait count may expire and a clock may be declared lost in capture, which is a test result like any other. Both
+resets at exit return them to their power-up state: the state is RUN, no clock is lost, RATE.LOST_HS, RATE.LOST_LS and
+IRQ_STATUS.CLOCK_LOST read 0, and with no enable on, clk_hs is requested first.

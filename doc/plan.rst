@@ -36,7 +36,7 @@ Clocks and modes
    * - scan_clk
      - port, south edge
      - 10 ns
-     - every scanned register in scan shift
+     - both trees in scan shift and scan capture
 
 The core clock root is one AND-OR cell (AO222, SLVT) in ``rcb_clock_mux``::
 
@@ -65,6 +65,9 @@ No generated clock is created on the mux output. Each mode is made so that one m
    * - scan_shift
      - scan_mode = 1, scan_en = 1, clk_hs and clk_ls stopped at the root output
      - scan_clk
+   * - scan_capture (release 1.2)
+     - scan_mode = 1, scan_en = 0, clk_hs and clk_ls stopped at the root output
+     - scan_clk, on the pclk tree too
 
 The constraints stop the unused clock at the output of the root cell (``u_clock_mux/u_root/Y``), not on its input leg.
 A stop on the leg also removes the clock-gating check of that leg, which was found at the first placement (run R02).
@@ -127,6 +130,45 @@ A clock that has stopped cannot drop its enable, so only the clear can. If it st
 the clear acts, which ends a long high phase. If it stopped low, the root does not change. The other clock is requested
 only after the clear has been released, and its enable rises at its own falling edge as in any switch, gated by the
 cleared enable.
+
+Scan capture and full scan
+--------------------------
+
+Releases 1.0 and 1.1 time scan shift only. Release 1.2 adds scan_capture as a fourth mode, scans the fourteen
+registers that 1.1 added, and states scan-mode entry and exit in the interface document. It has no RTL change.
+
+In capture both trees run from scan_clk, so every path between the pclk tree and the core tree, a crossing in
+func_hs and func_ls, is a path within one clock. Its hold depends on the insertion difference of the two trees, and
+the core tree is the later one (about 223 ps against 187 ps at SS). Every register-to-register path is timed in
+capture, crossings included, at SS for setup and FF for hold with the 5% derates, and hold is repaired on the routed
+database. Setup is not at risk, since the longest functional path is about a tenth of the 10 ns period. No path is
+left untimed in capture. The reset ports, which in functional modes are bounded as asynchronous inputs, are timed in
+capture as tester inputs against scan_clk, because scan_mode routes them round their synchronizers.
+
+The constraint files that the released modes read keep their command streams. A file that treats a mode apart gains
+an explicit scan_capture branch beside the existing ones: the clock file creates scan_clk and no pclk, the test file
+holds scan_mode at 1 and scan_en at 0, the root file stops both converter clocks at the root output, the crossing file
+takes scan_clk as the slow clock, the scan port file gives the functional outputs the tester's budget, and the reset
+file leaves the reset ports to their input budgets. The mode list of the 1.0 flow and of the 1.1 ECO stage stays as it
+was released, so both rebuild to their released databases, and the 1.2 stage carries its own list of four modes.
+
+The fourteen registers are plain flops (DFFHQNx1) on pclk leaves. Each becomes a scan flop of the same drive
+(SDFHx1) on its own site or beside it, and joins the pclk segment of the chains next to its nearest scanned neighbour.
+Only chains 6 and 7 hold pclk segments, so local insertion alone would give lengths of 737 to 744. The ECO therefore
+moves the cut points of all eight chains along the order of release 1.0 (core flops by rows, then pclk flops by rows),
+so that chains 0 to 6 hold 739 flops and chain 7 holds 738. Each moved cut changes three links: the old last flop of
+chain n now feeds the old first flop of chain n + 1, the new first flop of chain n + 1 takes scan_in[n + 1], and the
+buffer of scan_out[n] takes the new last flop. A chain that passes from the core tree to the pclk tree keeps a lockup
+latch after its last core flop. The stage writes a stitching log of its own, which the scan shift check reads.
+
+Hold is repaired on the new chain links in scan_shift and on every capture path in scan_capture, at FF, by hold
+buffers alone. Every other cell keeps its master and place, and only nets whose pins change are routed again. The
+stage starts from the routed 1.1 database as the unchanged 1.0 flow and 1.1 stage rebuild it from committed files.
+
+A capture test on the routed netlist loads random states through the chains, gives one capture pulse and unloads. The
+expected value of each scanned register is its RTL next state from the whole state of the netlist after the load: the
+scanned registers, the 44 unscanned flops and the output registers of the memories, which clock on every shift. A
+register whose next state depends on a memory word that the test never wrote stays unknown and is listed.
 
 Datapath
 --------
