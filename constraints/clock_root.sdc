@@ -1,6 +1,10 @@
 set root [get_cells u_clock_mux/u_root]
 
-if {$mode ne "scan_shift"} {
+if {$mode eq "scan_capture"} {
+    # as in shift, scan_mode clears both enable synchronizers
+    set root_output [get_pins -of_objects $root -filter "direction == output"]
+    set_sense -type clock -stop_propagation -clocks [get_clocks {clk_hs clk_ls}] $root_output
+} elseif {$mode ne "scan_shift"} {
     # each enable must settle while its own clock is low, on both legs of the root
     set_clock_gating_check -setup 20 -hold 8 $root
 

@@ -1,6 +1,9 @@
 create_clock -name clk_hs -period 1000 [get_ports clk_hs]
 create_clock -name clk_ls -period 1250 [get_ports clk_ls]
-if {$mode ne "scan_shift"} {
+if {$mode eq "scan_capture"} {
+    # capture runs both trees from scan_clk, as shift does
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+} elseif {$mode ne "scan_shift"} {
     create_clock -name pclk -period 10000 [get_ports pclk]
 } else {
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]

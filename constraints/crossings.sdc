@@ -1,4 +1,7 @@
-if {$mode eq "scan_shift"} {
+if {$mode eq "scan_capture"} {
+    # only the enable synchronizers, held by scan_mode, still see the converter clocks
+    set slow_clock scan_clk
+} elseif {$mode eq "scan_shift"} {
     set slow_clock scan_clk
 } else {
     set slow_clock pclk

@@ -1,4 +1,8 @@
-if {$mode eq "scan_shift"} {
+if {$mode eq "scan_capture"} {
+    # capture: one scan_clk pulse takes every functional input; scan_in reaches no register then
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "scan_shift"} {
     # shift: both trees run on scan_clk and every scan flop takes its chain input
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]

@@ -181,9 +181,9 @@ except = [
     "u_regs.u_config_src.returning$_DFFE_PP_", "u_regs.u_config_src.req$_DFFE_PP_",
     "u_regs.u_command_src.req$_DFFE_PP_", "u_regs.u_command_src.returning$_DFFE_PP_"
 ]
-reason = "the functional patch of release 1.1 removes the listed gates and hold buffers of the cones it replaces, adds fourteen unscanned pclk registers on existing leaves, and renames four registers in place; every other start cell keeps its cell and place (runs/r11_eco.rst)"
+reason = "the functional patch of release 1.1 removes the listed gates and hold buffers of the cones it replaces, adds fourteen unscanned pclk registers on existing leaves, and renames four registers in place; every other start cell keeps its cell and place (runs/r12_eco.rst)"
 
-# estimates from the synthesized patch, made before the ECO ran (runs/r11_eco.rst)
+# estimates from the synthesized patch, made before the ECO ran (runs/r12_eco.rst)
 [[goal]]
 figure = "cells_added"
 max = 400
