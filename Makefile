@@ -36,10 +36,10 @@ content_sum = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ &&
 .DELETE_ON_ERROR:
 
 .PHONY: all synth floorplan place reports picture ci-flow equiv early check-floorplan check-floorplan-case ci clean FORCE \
-	cts route eco gds views signoff cts-reports route-reports \
+	cts route eco gds views signoff-1.0 cts-reports route-reports \
 	clock-check utilization slvt scan-shift pointer-latency rate-switch xcheck \
 	clock-check-case utilization-case slvt-case scan-shift-case pointer-latency-case rate-switch-case xcheck-case \
-	own-check-cases worst-paths release
+	own-check-cases worst-paths release-1.0
 
 all: ci-flow
 
@@ -163,19 +163,19 @@ HANDOFF_VIEWS := $(BLOCK_VIEWS) $(foreach corner,$(CORNERS),$(call corner_views,
 
 views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
-# from a clean checkout to GDS, then the sign-off command and the project's own checks; every check runs,
-# and the target fails if any of them does
+# release 1.0 from a clean checkout to GDS, then the sign-off command and the project's own checks; every check
+# runs, and the target fails if any of them does. make signoff builds the newest release (eco_1_2/signoff.mk)
 SIGNOFF_FLAGS ?=
 
-signoff:
+signoff-1.0:
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/cymbal_rcb.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# the release bars on the layout that make signoff built; nothing may be open
-release:
+# the release bars on the layout that make signoff-1.0 built; nothing may be open
+release-1.0:
 	@$(call require,release,$(FINAL_GDS) $(FINAL_DEF) $(NETLIST))
 	signoff run signoff/cymbal_rcb.toml --release
 
@@ -209,6 +209,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan-case
 	$(MAKE) eco-ci
+	$(MAKE) eco12-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own
@@ -704,3 +705,10 @@ endif
 # tests, sign-off and own checks of release 1.1
 include eco/tests.mk
 include eco/signoff.mk
+
+# scan ECO: release 1.2 made on the routed database of 1.1
+include eco_1_2/flow.mk
+-include eco_1_2/bench.mk
+include eco_1_2/signoff.mk
+include eco_1_2/capture.mk
+-include eco_1_2/entry.mk
