@@ -711,4 +711,4 @@ include eco_1_2/flow.mk
 -include eco_1_2/bench.mk
 include eco_1_2/signoff.mk
 include eco_1_2/capture.mk
--include eco_1_2/entry.mk
+include eco_1_2/entry.mk
