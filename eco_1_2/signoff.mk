@@ -5,7 +5,7 @@ ECO12_SIGNOFF := signoff/cymbal_rcb_1_2.toml
 ECO12_OWN := $(ECO12)/own
 ECO12_OWN_CHECKS ?= eco12-clock-check eco12-utilization eco12-slvt eco12-scan-shift eco12-pointer-latency \
 	eco12-rate-switch eco12-rate-switch-annotated eco12-xcheck eco12-views-check eco12-lost-clock \
-	eco12-capture-test eco12-scan-entry-exit
+	eco12-capture-test eco12-scan-entry-exit eco12-scan-enable
 
 eco12_make = $(MAKE) --no-print-directory FLOW=$(ECO12_FLOW) OWN=$(ECO12_OWN)/layout NETLIST=$(ECO_NETLIST) \
 	-o $(ECO12_ROUTED)
@@ -16,7 +16,8 @@ eco12_sim_make = $(MAKE) --no-print-directory ECO_OWN=$(ECO12_OWN) ECO_FINAL_NET
 .PHONY: signoff release eco12-picture eco12-ci eco12-worst-paths eco12-clock-check eco12-utilization eco12-slvt \
 	eco12-scan-shift eco12-pointer-latency eco12-rate-switch eco12-rate-switch-annotated eco12-xcheck \
 	eco12-views-check eco12-lost-clock eco12-capture-test eco12-capture-test-case eco12-scan-entry-exit \
-	eco12-scan-shift-case eco12-chain-balance-case
+	eco12-scan-shift-case eco12-chain-balance-case eco12-scan-enable eco12-scan-enable-case \
+	eco12-scan-entry-exit-case
 
 eco12-clock-check eco12-utilization eco12-slvt eco12-pointer-latency eco12-worst-paths:
 	@$(eco12_make) $(@:eco12-%=%)
@@ -73,8 +74,8 @@ eco12-capture-test eco12-capture-test-case:
 	@$(call require,$@,$(ECO12_OWN)/layout/scan_shift/chains.txt)
 	@$(eco12_capture_make) $(@:eco12-%=%)
 
-eco12-scan-entry-exit:
-	@$(MAKE) --no-print-directory scan-entry-exit
+eco12-scan-entry-exit eco12-scan-entry-exit-case:
+	@$(MAKE) --no-print-directory ENTRY_NETLIST=$(ECO12_FINAL_NETLIST) $(@:eco12-%=%)
 
 # the 1.2 layout with the swapped flops, the new cells and the changed chain links marked, for the run record
 $(ECO12_FLOW)/eco_marked.png: $(ECO12_GDS) flow/scan_eco_picture.py
@@ -103,3 +104,25 @@ release:
 # the source-only checks of 1.2 in CI: its bench, coverage and mutants under the sign-off command
 eco12-ci: eco12-sources
 	signoff run $(ECO12_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO12)/signoff_ci
+
+# scan_en against the tester's window before and after a capture pulse, setup at SS and hold at FF
+SCAN_ENABLE_WINDOW_PS ?= 4000
+
+eco12-scan-enable:
+	@$(call require,$@,$(ECO12_FINAL_DB) $(foreach corner,$(CORNERS),$(ECO12_VIEWS)/cymbal_rcb_$(corner).spef))
+	@mkdir -p $(ECO12_OWN)/scan_enable
+	@status=0; \
+	for corner in $(CORNERS); do \
+		$(call layout_run,$(ECO12_OWN)/scan_enable/$$corner,scripts/scan_enable.tcl,FLOW_CORNERS=$$corner \
+			CHECK_DB=$(ECO12_FINAL_DB) CHECK_VIEWS=$(ECO12_VIEWS) SCAN_ENABLE_WINDOW_PS=$(SCAN_ENABLE_WINDOW_PS)); \
+	done; \
+	exit $$status
+
+# a window that ends 50 ps before the capture edge leaves no time for the distribution
+eco12-scan-enable-case:
+	@if $(MAKE) --no-print-directory eco12-scan-enable SCAN_ENABLE_WINDOW_PS=9950 ECO12_OWN=$(ECO12_OWN)/cases \
+			> $(ECO12_OWN)/scan_enable_case.out 2>&1; then \
+		echo "the scan enable check passed a window of 9950 ps"; exit 1; \
+	else \
+		grep -E "^FAIL" $(ECO12_OWN)/scan_enable_case.out; \
+	fi

@@ -5,8 +5,9 @@ layout.read(gds_file)
 top = layout.top_cell()
 def_units = float(units)
 
-# markers: swapped or moved flops, new cells, and the cells at each end of a changed chain link
-kinds = {"moved": (901, 0xe00000), "added": (902, 0x0050ff), "link": (903, 0x00a000)}
+# markers: the cells at each end of a changed chain link, new cells, and swapped or moved flops, drawn in that order
+kinds = {"link": (903, 0x00c000), "added": (902, 0x40a0ff), "moved": (901, 0xff2020)}
+half_sizes = {"link": 1.5, "added": 2.5, "moved": 3.5}
 markers = {kind: layout.layer(pya.LayerInfo(number, 0, kind)) for kind, (number, color) in kinds.items()}
 counts = {kind: 0 for kind in kinds}
 with open(changes_file) as changes:
@@ -22,7 +23,8 @@ with open(changes_file) as changes:
             x, y = fields[-2], fields[-1]
         x = int(x) / def_units
         y = int(y) / def_units
-        top.shapes(markers[fields[0]]).insert(pya.DBox(x - 2.0, y - 2.0, x + 3.0, y + 3.0))
+        half = half_sizes[fields[0]]
+        top.shapes(markers[fields[0]]).insert(pya.DBox(x - half, y - half, x + half, y + half))
         counts[fields[0]] += 1
 if counts["moved"] == 0:
     raise RuntimeError("no moved cell in " + changes_file)
@@ -43,7 +45,7 @@ while not iterator.at_end():
         properties.fill_color = color
         properties.frame_color = color
         properties.dither_pattern = 1
-        properties.width = 3
+        properties.width = 4 if number == 901 else 2
     elif number in hidden:
         properties.visible = False
     view.set_layer_properties(iterator, properties)
