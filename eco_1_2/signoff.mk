@@ -126,3 +126,12 @@ eco12-scan-enable-case:
 	else \
 		grep -E "^FAIL" $(ECO12_OWN)/scan_enable_case.out; \
 	fi
+
+# the worst capture hold paths at FF between and within the two trees, for the run record
+eco12-capture-paths:
+	@$(call require,$@,$(ECO12_FINAL_DB) $(ECO12_VIEWS)/cymbal_rcb_fast.spef)
+	@mkdir -p $(ECO12_OWN)/capture_paths
+	@status=0; \
+	$(call layout_run,$(ECO12_OWN)/capture_paths/fast,scripts/capture_paths.tcl,FLOW_CORNERS=fast PATHS_COUNT=20000 \
+		CHECK_DB=$(ECO12_FINAL_DB) CHECK_VIEWS=$(ECO12_VIEWS)); \
+	exit $$status
