@@ -446,11 +446,59 @@ scan_mode selects scan_clk on both trees, clears both mux enables, bypasses the 
 presetn act directly, and releases the asynchronous clear of the output registers. scan_en selects the chain input of
 every scan flop. Both are constant in each mode, and each has a BUFx4 at its pin.
 
-Each copy has its own scan_in[7:0], scan_out[7:0], scan_en, scan_mode and scan_clk on the south edge. The block was
-timed for shift only, at 10 ns with 4.0 ns outside on each side and no lockup latch at its ports, so a chain that runs
-from one copy into another must be timed at chip level. Capture (scan_mode = 1, scan_en = 0) was not timed, and
-scan_mode entry and exit with the functional clocks running was not analysed. After test the block must be given the
-power-on reset, since shift leaves every scanned register at an arbitrary value.
+Each copy has its own scan_in[7:0], scan_out[7:0], scan_en, scan_mode and scan_clk on the south edge. Releases 1.0 and
+1.1 were timed for shift only, at 10 ns with 4.0 ns outside on each side and no lockup latch at its ports, so a chain
+that runs from one copy into another must be timed at chip level. In 1.0 and 1.1 capture (scan_mode = 1, scan_en = 0)
+was not timed, and scan_mode entry and exit with the functional clocks running was not analysed. After test the block
+must be given the power-on reset, since shift leaves every scanned register at an arbitrary value.
+
+Scan in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 scans the fourteen registers that 1.1 added and times capture as a fourth mode, scan_capture. Only 44 of
+5,955 flops are unscanned, and the chains are balanced anew.
+
+.. list-table:: Chains of release 1.2, run R16 (stitching log build/eco_1_2/flow/stitch.log, traced by make eco12-scan-shift)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clock trees
+     - lockup latch
+     - scan_out shows the data
+   * - 0 to 5
+     - 739 each
+     - core
+     - none
+     - inverted
+   * - 6
+     - 739
+     - core, then pclk
+     - scan_lockup_6 (DLLx1), after the last core flop
+     - inverted
+   * - 7
+     - 738
+     - pclk, with the fourteen registers of 1.1
+     - none
+     - as shifted in
+
+The test program follows the interface document. It raises scan_mode with scan_clk low, shifts 739 cycles with
+scan_en high, lowers scan_en, applies the functional inputs and strobes the outputs, gives one capture pulse, raises
+scan_en and shifts the result out while the next pattern goes in. At the end it asserts rst_n and presetn, lowers
+scan_mode with scan_clk low and releases the resets as at power-up, after which software reloads the memories.
+clk_hs, clk_ls and pclk may run throughout.
+
+In capture every register is timed on scan_clk with the shift budgets: each functional input and both resets 4.0 ns
+after the mean clock arrival, and each functional output and scan_out 4.0 ns before the next edge, at every corner.
+Setup is checked at SS and hold at FF with the 5% derates and the hold uncertainty of 8 ps, between the two trees too.
+A chip that drives several copies from one tester channel must keep the same window at each copy's pins. scan_en is
+constant in each mode. Its distribution is bounded by make eco12-scan-enable, which times it as a tester input in the
+4.0 ns window before a capture pulse, setup at SS and hold at FF.
+
+The capture test (make eco12-capture-test) loads ten patterns through the chains of the routed netlist and compares
+every captured register with the RTL's next state from the netlist's whole state after the load. Registers fed by a
+memory word that no test wrote, or by an unknown input of the load, are unknown to the tester and listed by the test.
+The stuck-at fault coverage of the patterns is not measured, because no ATPG tool is on the machine.
 
 Power
 -----

@@ -731,10 +731,10 @@ slow and the fast corner.
 The capture budgets are those of shift, so one tester timing set serves both. The tester changes scan_en in the
 4.0 ns input window after the last shift edge and gives the capture pulse at the next edge, and raises scan_en in the
 same window after the capture pulse. scan_en is therefore never timed by a mode (it is constant in each), and its
-distribution must meet a bound of its own: from the port to the SE pin of every scan flop it must take at most
-5.5 ns at the slow corner (10 ns less the 4.0 ns window, the 0.25 ns setup uncertainty and 0.25 ns for the SE setup
-time), and its shortest arrival at any SE pin, at the fast corner, must exceed the latest scan_clk arrival there by
-the SE hold time and the 8 ps hold uncertainty.
+distribution must meet a bound of its own. Counted from the mean clock arrival, a change at the end of the window
+must reach the SE pin of every scan flop a setup time and the 0.25 ns setup uncertainty before the next edge at the
+slow corner (about 5.7 ns of distribution), and a change at the start of the window must reach none of them before
+the scan_clk edge there has passed by the SE hold time and the 8 ps hold uncertainty at the fast corner.
 
 Entering and leaving test
 ~~~~~~~~~~~~~~~~~~~~~~~~~
