@@ -708,7 +708,7 @@ include eco/signoff.mk
 
 # scan ECO: release 1.2 made on the routed database of 1.1
 include eco_1_2/flow.mk
--include eco_1_2/bench.mk
+include eco_1_2/bench.mk
 include eco_1_2/signoff.mk
 include eco_1_2/capture.mk
 include eco_1_2/entry.mk
