@@ -401,7 +401,11 @@ after a late SWAP. A timed-out posted sequence write was never queued and writes
 
 presetn alone restarts the APB side but not a request in flight: a request that was held, or sent by an access that
 presetn ended, stays held in the same way until the core answers it or is reset. A sequence write accepted before
-presetn stays in the crossing if it had been sent, and is dropped if it was still queued.
+presetn stays in the crossing if it had been sent, and is dropped if it was still queued. If presetn ends a sequence
+commit that was waiting for room in the queue while the core clock was stopped, the request in the crossing counts as
+held only if a core access completed between the previous presetn and this one. RATE.CORE_READY then reads 0 and core
+accesses are refused at once, and otherwise it reads 1 and the next core access waits its 128 cycles and ends with
+PSLVERR. Either way no access waits longer than the bound.
 
 The longest wait with both clocks healthy is an access behind a transfer in flight and two queued sequence writes, four
 transfers in turn. A transfer takes at most 7 pclk edges (the request edge, then two synchronizer stages and a decision
