@@ -158,8 +158,9 @@ Only chains 6 and 7 hold pclk segments, so local insertion alone would give leng
 moves the cut points of all eight chains along the order of release 1.0 (core flops by rows, then pclk flops by rows),
 so that chains 0 to 6 hold 739 flops and chain 7 holds 738. Each moved cut changes three links: the old last flop of
 chain n now feeds the old first flop of chain n + 1, the new first flop of chain n + 1 takes scan_in[n + 1], and the
-buffer of scan_out[n] takes the new last flop. A chain that passes from the core tree to the pclk tree keeps a lockup
-latch after its last core flop. The stage writes a stitching log of its own, which the scan shift check reads.
+buffer of scan_out[n] takes the new last flop. That flop gets the scan_out wire as a new load, so a chain ends on the
+flop with the most setup slack among its last four, with a buffer of its own beside it. A chain that passes from the
+core tree to the pclk tree keeps a lockup latch after its last core flop. The stage writes a stitching log of its own, which the scan shift check reads.
 
 Hold is repaired on the new chain links in scan_shift and on every capture path in scan_capture, at FF, by hold
 buffers alone. Every other cell keeps its master and place, and only nets whose pins change are routed again. The

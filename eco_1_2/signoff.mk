@@ -9,9 +9,9 @@ ECO12_OWN_CHECKS ?= eco12-clock-check eco12-utilization eco12-slvt eco12-scan-sh
 
 eco12_make = $(MAKE) --no-print-directory FLOW=$(ECO12_FLOW) OWN=$(ECO12_OWN)/layout NETLIST=$(ECO_NETLIST) \
 	-o $(ECO12_ROUTED)
-# the 1.1 simulations on the 1.2 netlist, in the 1.2 folders; the SDF files are made by eco12-sdf alone
+# the 1.1 simulations on the 1.2 netlist, in the 1.2 folders
 eco12_sim_make = $(MAKE) --no-print-directory ECO_OWN=$(ECO12_OWN) ECO_FINAL_NETLIST=$(ECO12_FINAL_NETLIST) \
-	LOST_CLOCK_NETLIST=$(ECO12_FINAL_NETLIST) ECO_VIEWS=$(ECO12_VIEWS) $(foreach file,$(ECO12_SDF_VIEWS),-o $(file))
+	LOST_CLOCK_NETLIST=$(ECO12_FINAL_NETLIST)
 
 .PHONY: signoff release eco12-picture eco12-ci eco12-worst-paths eco12-clock-check eco12-utilization eco12-slvt \
 	eco12-scan-shift eco12-pointer-latency eco12-rate-switch eco12-rate-switch-annotated eco12-xcheck \
@@ -48,8 +48,14 @@ eco12-scan-shift-case:
 eco12-rate-switch eco12-xcheck:
 	@$(eco12_sim_make) $(@:eco12-%=eco-%)
 
+# the 1.1 rate-switch test on the 1.2 netlist with the SDF of each corner
+ECO12_ANNOTATED := $(ECO12_OWN)/rate_switch_annotated
+
+eco12-rate-switch-annotated: ANNOTATED := $(ECO12_ANNOTATED)
 eco12-rate-switch-annotated: $(ECO12_SDF_VIEWS)
-	@$(eco12_sim_make) eco-rate-switch-annotated
+	@$(eco12_sim_make) $(ECO12_ANNOTATED)/netlist.f
+	@$(call annotated_runs,$(ECO12_ANNOTATED),$(CORNERS),$(ECO12_VIEWS)/cymbal_rcb_CORNER.sdf); \
+	exit $$status
 
 eco12-lost-clock:
 	@$(eco12_sim_make) lost-clock lost-clock-netlist
