@@ -2,11 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0
-beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
-standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``) and of R13
-(``cymbal_rcb_1_1``) are kept in ``signoff.csv`` (written by the sign-off command with --record). ``layout.png`` is the
-routed block of release 1.1 from R13, written by ``flow/picture.tcl`` (make eco-gds) without the supply grid and fill,
-and ``r12_eco.png`` marks the cells that the ECO added.
+beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
+standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
+(``cymbal_rcb_1_1``) and R18 (``cymbal_rcb_1_2``) are kept in ``signoff.csv`` (written by the sign-off command with
+--record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
+without the supply grid and fill. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the
+cells and chain links that the 1.2 ECO changed.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +147,55 @@ and ``r12_eco.png`` marks the cells that the ECO added.
      - 0
      - 5,515
      - r14_release_1_1.rst
+   * - R15
+     - 1.0 and 1.1 rebuilt under the 1.2 constraints, whole sign-off of each (SIGNOFF PASS, DEFs of R09 and R13)
+     - +37.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,515
+     - r15_rebuild_1_0_1_1.rst
+   * - R16
+     - 1.2 as a scan ECO on the 1.1 database (layout tool's timing)
+     - +32.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,516
+     - r16_scan_eco.rst
+   * - R17
+     - review draws of mutants on the 1.2 bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r17_mutants_1_2.rst
+   * - R18
+     - 1.2 whole sign-off and own checks from a clean checkout (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 5,516
+     - r18_signoff_1_2.rst
+   * - R19
+     - release bars and own check cases of 1.2 on the R18 layout
+     - +37.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 5,516
+     - r18_signoff_1_2.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
-DEF. The 1.1 layout of R12, R13 and R14 is the same in each run, byte for byte in its DEF.
+DEF. The 1.1 layout of R12, R13, R14 and R15 is the same in each run, byte for byte in its DEF, and so is the 1.2
+layout of R16, R18 and R19. From R16 the hold column is the worst of four modes, and in 1.2 that is scan_capture, whose
+worst path is the removal check of presetn at a synchronizer that capture bypasses; the three other modes keep
++10.0 ps.

@@ -31,3 +31,19 @@ cymbal_rcb_1_1,setup_slack_ns,0.037947
 cymbal_rcb_1_1,synth_cells,32863
 cymbal_rcb_1_1,timed_endpoints,38626
 cymbal_rcb_1_1,wire_length_um,254625
+cymbal_rcb_1_2,bench_cycles,69599
+cymbal_rcb_1_2,bench_latency_cycles,13
+cymbal_rcb_1_2,bench_samples_per_cycle,2
+cymbal_rcb_1_2,cell_area_um2,5516.39
+cymbal_rcb_1_2,core_area_um2,23340.1
+cymbal_rcb_1_2,die_area_um2,24706
+cymbal_rcb_1_2,excepted_endpoints,5856
+cymbal_rcb_1_2,exceptions,23
+cymbal_rcb_1_2,hold_slack_ns,0.002445
+cymbal_rcb_1_2,max_delays_ns,12.25
+cymbal_rcb_1_2,period_ns,1
+cymbal_rcb_1_2,power_mw,47.7464
+cymbal_rcb_1_2,setup_slack_ns,0.037947
+cymbal_rcb_1_2,synth_cells,32863
+cymbal_rcb_1_2,timed_endpoints,51555
+cymbal_rcb_1_2,wire_length_um,254780
