@@ -293,9 +293,61 @@ and RTL, for faults in capture itself, at mode changes and against the budgets.
      - 1.0 and 1.1 rebuilt from a clean clone (make signoff-1.0, make eco-signoff): DEF hashes as released, the
        views read back with unchanged counts, and the 1.1 sign-off passing with [frozen]
 
+Release 2.0
+-----------
+
+Release 2.0 closes a new layout of the 1.1 RTL with clk_hs at 909 ps and signs the same layout off at 1.0 GHz as a
+second grade. Its plan was read against the requirements, the released constraints, the integration notes, the run
+records of 1.0, the locked testbench and the sign-off configurations, for faults in closure, at the chip, in simulation
+and in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The levers that close the grade cost area in different measure, and the routed utilization must stay within
+       55.0 to 57.0% in the fixed outline of 1.2. Levers taken in order of their gain alone can leave the window.
+     - serious
+     - Levers are ranked by area (SLVT, then useful skew, then structure at the same register boundaries, upsizing
+       last), and each idea is judged at placement on timing and utilization before it is routed.
+     - the routed utilization of every recorded 2.0 run (R20); make rel20-utilization
+   * - G2
+     - The chip's port budgets count from the block's mean register arrival, and the new placement and trees move
+       that arrival, so a chip timed with the arrivals and models of 1.2 misjudges every port of the 2.0 block.
+     - serious
+     - The chip times the 2.0 block from its own timing models at both grades. The integration notes give the 2.0
+       mean arrivals at SS and FF beside those of 1.2, and the port budgets at 0.909 ns.
+     - the 2.0 integration notes, with the arrivals of the 2.0 sign-off (R21); make rel20-views-check at both grades
+   * - G3
+     - Closure aimed at the worst path of 1.0, a coefficient register into a partial product, leaves out the branch sum
+       of four products (u_branch_hi0/product_q[1][0] to sum_a_q[29]), a second family 0.1 ps behind it in R09.
+     - serious
+     - Every endpoint under 91 ps of setup slack at 1.0 GHz is grouped into families before any lever is chosen.
+     - the families of R20 (make rel20-path-families); make rel20-rtl-equiv (the RTL proved equal to that of 1.1)
+   * - G4
+     - The locked testbench fixes clk_ls at 1.25 ns and takes only the clk_hs period from its period argument, so a
+       grade that also moved clk_ls could not be simulated on it.
+     - serious
+     - The grade changes only clk_hs and keeps clk_ls at 800 MHz.
+     - the design and bench checks of the 2.0 sign-off with the locked bench unchanged (R21)
+   * - G5
+     - The locked limits bind only the longest period of each clock, so the 1.1 GHz grade needs a goal of at most
+       0.909 ns on the clk_hs period, which a sign-off at 1.0 GHz fails. One configuration cannot sign off both grades.
+     - serious
+     - The 1.0 GHz grade has a configuration of its own with the limits and no period goal
+       (``signoff/cymbal_rcb_2_0_1ghz.toml``), on the same layout description as the 1.1 GHz one.
+     - SIGNOFF PASS of both configurations on the one layout (R21)
+
 Not reached
 -----------
 
 The reviews did not reach synchronizer MTBF at the slow corner, scan-shift hold across the lockup latches, or the APB
 read-mux path cell by cell. Scan-mode entry and exit with live clocks, which the first two reviews did not reach, are
-specified in the interface document from release 1.2 and tested by make scan-entry-exit.
+specified in the interface document from release 1.2 and tested by make scan-entry-exit. From release 2.0 the interface
+document gives the resolution time of each synchronizer at SS, but the MTBF is still not computed.

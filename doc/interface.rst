@@ -1,7 +1,9 @@
 Cymbal-RCB interface
 ====================
 
-This is what the block shows at its ports and registers, in release 1.1. Where release 1.0 differs, the text says so.
+This is what the block shows at its ports and registers in release 2.0, whose function is that of release 1.1. Release
+2.0 comes in two speed grades, with clk_hs at 1.1 GHz or at 1.0 GHz, and the text holds at both unless Speed grades
+gives a figure for each. Where release 1.0 differs, the text says so.
 Everything that a testbench needs to check the block from outside is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
 Times on the APB side count rising edges of pclk.
 
@@ -22,7 +24,7 @@ Ports
      - 1
      - 
      - south
-     - converter clock A, 1.0 GHz
+     - converter clock A, 1.0 GHz, or 1.1 GHz in that grade of release 2.0
    * - clk_ls
      - in
      - 1
@@ -293,7 +295,7 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - ID
      - RO
      - 0x52430101
-     - block identifier, release 1.1 (0x52430100 in release 1.0)
+     - block identifier, releases 1.1, 1.2 and 2.0 at both grades (0x52430100 in release 1.0)
    * - 0x004
      - CTRL
      - RW
@@ -592,13 +594,13 @@ After presetn alone, RATE_SEL and the clock requests reload from the enables. If
 was not parked by a switch, the state is RUN at once. Otherwise the state machine waits for an enable, with the bound
 of SWITCH and the fallback, and runs RESTART if the core was parked. With no enable on, it requests clk_hs first.
 
-At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns), once each
-clock has had one falling edge after power-up, except for the cut phase of a forced clear described above. A phase is
-measured at the root output with each edge referred back to the clock pin that caused it, that is, less the delay of its
-own input and direction through the root cell. The cell delays a falling edge more than a rising one, as every buffer of
-the tree does, so the low phase at its output is shorter than at the pin with no switch at all (471 ps from a 500 ps low
-phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer stage at once, and each enable then
-falls at the next falling edge of its own clock.
+At no time does the muxed core clock carry a high or low phase shorter than half a clk_hs period (0.5 ns, or 454.5 ps in
+the 1.1 GHz grade), once each clock has had one falling edge after power-up, except for the cut phase of a forced clear
+described above. A phase is measured at the root output with each edge referred back to the clock pin that caused it,
+that is, less the delay of its own input and direction through the root cell. The cell delays a falling edge more than a
+rising one, as every buffer of the tree does, so the low phase at its output is shorter than at the pin with no switch
+at all (471 ps from a 500 ps low phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer
+stage at once, and each enable then falls at the next falling edge of its own clock.
 
 Events during a switch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -630,6 +632,195 @@ Events during a switch
        had not halted, and a switch request then expires in DRAIN or STOP
    * - rst_n alone while held
      - the core reset counts as halted, so DRAIN can end, but STOP still waits for the old enable and expires
+
+Speed grades
+------------
+
+Release 2.0 is one layout in two speed grades, which differ only in the period of clk_hs. A part binned to the 1.0 GHz
+grade runs the same silicon at 1.0 GHz. Both grades have the modes func_hs, func_ls, scan_shift and scan_capture, and
+each is signed off on its own. The ID register reads the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.1 GHz grade
+     - 1.0 GHz grade
+     - setup / hold uncertainty
+   * - clk_hs
+     - 909 ps (1.1 GHz)
+     - 1.0 ns (1.0 GHz)
+     - 30 / 8 ps
+   * - clk_ls
+     - 1.25 ns (800 MHz)
+     - 1.25 ns (800 MHz)
+     - 30 / 8 ps
+   * - pclk
+     - 10 ns
+     - 10 ns
+     - 250 / 8 ps
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+     - 250 / 8 ps
+
+clk_ls stays at 800 MHz, the alternate rate of PLL B, because that rate still moves the converter spurs against the new
+main rate. Cells and wires are timed with 5% on-chip variation at both grades.
+
+Function, latency and every cycle count are those of release 1.1 at both grades. The fixed latency is exactly 13 core
+cycles, which is 11.8 ns at 909 ps and 13 ns at 1.0 ns. The corrected pointer is in force at most 4 cycles after the
+late window ends, and the block gives 2 samples a cycle.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the time left outside the block, counted from the mean arrival of its clock at the block's registers, and
+the minimum is 0 on each of these ports. Budgets of the converter, capture and LO ports are a share of the period of the
+clock that the core runs on, so they are read at the period of each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - budget
+     - func_hs, 1.1 GHz
+     - func_hs, 1.0 GHz
+     - func_ls, both grades
+   * - adc_lo_data, adc_hi_data, adc_sync
+     - in
+     - 40% of the core period
+     - 363.6 ps
+     - 400 ps
+     - 500 ps
+   * - m_axis_tdata, m_axis_tuser, m_axis_tvalid
+     - out
+     - 50% of the core period
+     - 454.5 ps
+     - 500 ps
+     - 625 ps
+   * - lo_hop, lo_phase
+     - out
+     - 55% of the core period
+     - 500 ps
+     - 550 ps
+     - 687.5 ps
+   * - paddr, psel, penable, pwrite, pwdata, pstrb
+     - in
+     - 4.5 ns of pclk
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+   * - prdata, pready, pslverr, irq
+     - out
+     - 4.5 ns of pclk
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+
+The tester timing of Test modes is the same at both grades. The outline, the pins, their order and layers, the bumps and
+the M8 and M9 mesh are those of release 1.2, but the placement, clock trees and routing are new, so the mean register
+arrival of each clock is not that of 1.2. The chip times a 2.0 block from the timing models of its own grade, and the
+integration notes give the 2.0 arrivals at SS and FF beside those of 1.2.
+
+Bounds from the core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block, a few bounds are one period of a core clock, and the sequence reload is counted in core cycles. Each
+is derived again at the clk_hs period of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - 1.1 GHz grade
+     - 1.0 GHz grade
+   * - crossing between the pclk or scan_clk registers and the clk_hs registers, each way (one clk_hs period)
+     - 909 ps
+     - 1,000 ps
+   * - crossing between the pclk or scan_clk registers and the clk_ls registers, each way (one clk_ls period)
+     - 1,250 ps
+     - 1,250 ps
+   * - mux enables between clk_hs and clk_ls, each way (one clk_hs period)
+     - 909 ps
+     - 1,000 ps
+   * - rst_n to its clears and synchronizers in func_hs (one core period)
+     - 909 ps
+     - 1,000 ps
+   * - rst_n to its clears and synchronizers in func_ls
+     - 1,250 ps
+     - 1,250 ps
+   * - reload of a whole sequence buffer, against the wrap of 256 entries of dwells of 24 samples (24,576 core cycles)
+     - 22,339.6 ns
+     - 24,576 ns
+
+The reload rule of Memory windows (a mean dwell of at least 24 samples) therefore holds in the 1.1 GHz grade only if a
+reload of 256 entries ends within 22,339.6 ns, which is the bound of the control unit test in that grade.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+A two-stage synchronizer leaves its first stage one period of the receiving clock to resolve, less the first stage's
+clock-to-output, the second stage's setup time and the setup uncertainty. In the synthesized 2.0 netlist the sixteen
+data synchronizers (rcb_sync) are built of DFFHQNx1_ASAP7_75t_R and the two reset synchronizers (rcb_reset_sync) of
+DFFASRHQNx1_ASAP7_75t_R. Their figures below are read from the kit's slow Liberty at 0.63 V and 100 C
+(asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib) at a slew of 20 ps on CLK and on D, with the table's smallest load of 0.72 fF
+standing for one flop input (a D pin is 0.52 fF). Each is the larger of the rise and fall values, with no derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - clock-to-output (CLK to QN)
+     - setup (D)
+   * - DFFHQNx1_ASAP7_75t_R
+     - 74.4 ps
+     - 16.2 ps
+   * - DFFASRHQNx1_ASAP7_75t_R
+     - 85.9 ps
+     - 25.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiving clock
+     - period
+     - setup uncertainty
+     - resolution at SS, data synchronizers
+     - resolution at SS, reset synchronizers
+   * - clk_hs, 1.1 GHz grade
+     - 909 ps
+     - 30 ps
+     - 788.4 ps
+     - 767.8 ps
+   * - clk_hs, 1.0 GHz grade
+     - 1,000 ps
+     - 30 ps
+     - 879.4 ps
+     - 858.8 ps
+   * - clk_ls, both grades
+     - 1,250 ps
+     - 30 ps
+     - 1,129.4 ps
+     - 1,108.8 ps
+   * - pclk, both grades
+     - 10,000 ps
+     - 250 ps
+     - 9,659.4 ps
+     - 9,638.8 ps
+
+Four data synchronizers receive on the core clock (u_core/u_drain_sync and the request or acknowledge synchronizers of
+u_core's three handshakes) and so does the core reset synchronizer. The other twelve and the APB reset synchronizer
+receive on pclk. The mux enable synchronizers (u_clock_mux/u_sync1_hs to u_sync2_ls) are DFFASRHQNx1_ASAP7_75t_R with
+both stages on the falling edge of their own converter clock, so the reset column holds for them at clk_hs and clk_ls.
+
+Rate switch at each grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each grade the rate switch keeps the phase rule of Rate switch at that grade's clk_hs period, so no high or low phase
+at the core clock root is shorter than 454.5 ps in the 1.1 GHz grade or 500 ps in the 1.0 GHz grade. The rule is checked
+in each grade with 20 switches each way under traffic, and no sample may be lost or repeated outside the flushed
+windows.
 
 Test modes
 ----------

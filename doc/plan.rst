@@ -9,7 +9,7 @@ four copies, one per channel. What the block shows at its ports and registers is
 document gives the structure that implements it.
 
 The block is implemented flat as one level, ``cymbal_rcb``, in ASAP7 at 1.0 GHz (clk_hs) and 800 MHz (clk_ls) on one
-layout.
+layout. Release 2.0 lays the 1.1 RTL out again for a 1.1 GHz grade of clk_hs (see Release 2.0: the 1.1 GHz grade).
 
 Clocks and modes
 ----------------
@@ -23,7 +23,7 @@ Clocks and modes
      - clocks
    * - clk_hs
      - port, south edge
-     - 1.0 ns
+     - 1.0 ns (909 ps in the 1.1 GHz grade)
      - the core, when selected
    * - clk_ls
      - port, south edge
@@ -331,3 +331,119 @@ Module structure
    * - rcb_ram_2p64x64, rcb_ram_256x128, rcb_ram_256x64
      - core
      - macro wrappers with their clock gates
+
+Release 2.0: the 1.1 GHz grade
+------------------------------
+
+Release 2.0 lays the 1.1 RTL out again, unchanged, and closes it with clk_hs at 909 ps (1.1 GHz). The same layout is
+signed off at 1.0 GHz as a second grade, so a part binned to that grade runs the same silicon at 1.0 GHz. clk_ls keeps
+1.25 ns, and pclk and scan_clk 10 ns. The interface document gives the clocks, port budgets, derived bounds and
+synchronizer resolution of each grade.
+
+Targets
+~~~~~~~
+
+Every target of 1.2 holds, and a target given as a share of the core period is read at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core skew
+     - 80 ps
+   * - insertion delay from the clk_hs or the clk_ls pin
+     - 350 ps
+   * - SLVT share
+     - at most 28% of cells
+   * - signal layers
+     - M1 to M7
+   * - static drop
+     - 3% on each rail
+   * - routed utilization
+     - 55.0 to 57.0%
+   * - outline, pins, pin order and layers, bumps, M8 and M9 mesh
+     - as in 1.2
+
+The 1.2 layout routed at 56.33% in this outline, which is 0.67 points below the top of the window, or about 156 um2 of
+cells on the 23,340 um2 core. What closure adds must fit in that room, which is why its levers are ranked by area.
+
+Constraints
+~~~~~~~~~~~
+
+One file sets the grade. ``constraints/grade_1100mhz.sdc`` sets ``::hs_period`` to 909, and each mode file of the grade
+(``constraints/MODE_1100mhz.sdc``) reads it before the project's mode file. ``clocks.sdc``, ``crossings.sdc`` and
+``func_hs.sdc`` take the clk_hs period from ``::hs_period``, which is 1000 ps when nothing sets it, so the released
+modes read the same constraints as before. The SDC of the four modes, written from the 1.2 database before and after the
+change, is the same line for line.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The layout is a named variant of the released flow, built in ``build/rel_2_0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+   * - RTL
+     - the 1.1 RTL, unchanged, synthesized against the func_hs constraints of the grade
+   * - design description
+     - ``rel_2_0/design.json``, with period_ns and target_ns of clk_hs at 0.909
+   * - stages
+     - ``flow/grade.tcl`` runs each stage script of the released flow with the constraints of the grade and the four
+       modes
+   * - floorplan, macro placement, pins
+     - those of 1.2; the pin placer's result is replaced by the pins of the 1.2 DEF (``flow/frozen_pins.tcl``), and
+       the two clock roots stand fixed beside the clock pins from the taps to the end of placement
+       (``flow/clock_roots.tcl``), where the tree stage puts them
+   * - scan
+     - eight chains, 739 flops in chains 0 to 6 and 738 in chain 7, 44 flops unscanned, a lockup latch where a chain
+       passes from the core tree to the pclk tree
+   * - hold repair
+     - in func_hs, func_ls, scan_shift and scan_capture
+   * - databases, stitching log
+     - ``build/rel_2_0/flow``, ``build/rel_2_0/flow/place.log``
+   * - views
+     - ``build/rel_2_0/flow/views`` at 1.1 GHz, ``build/rel_2_0/grade_1000/views`` at 1.0 GHz, and one SDF of each
+       corner for both
+   * - sign-off at 1.1 GHz
+     - ``signoff/cymbal_rcb_2_0.toml``, with a goal of at most 0.909 ns on the clk_hs period
+   * - sign-off at 1.0 GHz
+     - ``signoff/cymbal_rcb_2_0_1ghz.toml``, with the limits and no period goal
+
+``make rel20-synth`` to ``make rel20-route`` build the stages, and ``make rel20-gds``, ``rel20-views`` and ``rel20-sdf``
+the layout and the hand-off views of both grades. The SDF serves both grades, since routed delays do not depend on the
+period.
+
+Each grade is signed off on its own, and both configurations include ``signoff/cymbal_rcb_2_0_layout.toml``, which
+describes the one layout and holds its ports, pins, pin order and outline to the 1.2 DEF. The locked limits bind only
+the longest period of each clock, so the 1.1 GHz grade needs a goal on the clk_hs period. A sign-off at 1.0 GHz would
+fail that goal, so the 1.0 GHz grade has a configuration of its own, which reads the project's mode files and the design
+description of 1.2.
+
+The drop-in is physical. A 2.0 block takes the place of a 1.2 block with the same outline, pins and supply, but its
+placement, clock trees and routing are new, so the mean register arrival of each clock moves. The chip times the 2.0
+block from its own timing models at both grades. The integration notes give the 2.0 mean arrivals at SS and FF beside
+those of 1.2, and the chip's port budgets at 0.909 ns.
+
+Closure of the 1.1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An endpoint with less than 91 ps of setup slack at 1.0 GHz, the difference of the two periods, fails at 909 ps unless
+something changes. Every such endpoint is first grouped into path families (``make rel20-path-families``). A family is
+one launching register array into one capturing register array, with bit indices dropped and the four branches taken as
+one. In run R09 the five worst paths of 1.0 already form two families, four from a coefficient register into a partial
+product and one in the branch sum of four products. A lever chosen for one family can leave the other short.
+
+The levers are then taken in order of the area that they cost:
+
+1. SLVT on the launch registers and on the deepest cells of a family,
+2. useful skew at the partial-product and sum registers, within the 80 ps limit on core skew,
+3. another structure of the logic between the same registers (a faster final adder, for example), which leaves the RTL
+   equal to that of 1.1,
+4. upsizing.
+
+Each idea is judged at placement, on timing and on utilization, before it is routed. The results of the attempts are in
+run R20.
