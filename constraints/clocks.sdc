@@ -1,4 +1,9 @@
-create_clock -name clk_hs -period 1000 [get_ports clk_hs]
+# clk_hs runs at 1000 ps in the 1.0 GHz grade; the mode files of a faster grade set ::hs_period before they read
+# these, and every bound below that counts from the core period follows it
+if {![info exists ::hs_period]} {
+    set ::hs_period 1000
+}
+create_clock -name clk_hs -period $::hs_period [get_ports clk_hs]
 create_clock -name clk_ls -period 1250 [get_ports clk_ls]
 if {$mode eq "scan_capture"} {
     # capture runs both trees from scan_clk, as shift does

@@ -1,9 +1,9 @@
 set mode func_hs
 set core_clock clk_hs
-set core_period 1000
 set stopped_clock clk_ls
 
 source constraints/clocks.sdc
+set core_period $::hs_period
 source constraints/test.sdc
 source constraints/clock_root.sdc
 source constraints/ports.sdc
