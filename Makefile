@@ -712,3 +712,6 @@ include eco_1_2/bench.mk
 include eco_1_2/signoff.mk
 include eco_1_2/capture.mk
 include eco_1_2/entry.mk
+
+# release 2.0: the 1.1 GHz grade, a new layout of the 1.1 RTL
+include rel_2_0/flow.mk
