@@ -15,4 +15,14 @@ close $file
 if {![regsub -line {^source flow/setup.tcl$} $script {} script]} {
     error "$::env(GRADE_SCRIPT) does not source flow/setup.tcl"
 }
+# the grade's own steps, as Tcl: GRADE_PIN_HOOK after the pin placer (a layout that replaces a released block takes
+# that block's pins) and GRADE_SAVE_HOOK before the stage saves its database
+foreach {hook pattern after} {GRADE_PIN_HOOK {^source flow/pins.tcl$} 1 GRADE_SAVE_HOOK {^write_db \$build_dir/\w+\.odb$} 0} {
+    if {![info exists ::env($hook)]} continue
+    if {![regexp -line -indices $pattern $script found]} {
+        error "$::env(GRADE_SCRIPT) has no line for $hook"
+    }
+    set at [expr {$after ? [lindex $found 1] + 1 : [lindex $found 0]}]
+    set script [string cat [string range $script 0 [expr {$at - 1}]] \n $::env($hook) \n [string range $script $at end]]
+}
 eval $script

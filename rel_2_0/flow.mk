@@ -54,19 +54,29 @@ $(REL20_NETLIST): $(REL20)/synth.sum
 
 rel20-synth: $(REL20_NETLIST)
 
-# each stage is redone when the content of its inputs changes: $(1) stage, $(2) database it reads, $(3) scripts
+# each stage is redone when the content of its inputs changes: $(1) stage, $(2) database it reads, $(3) scripts,
+# $(4) files that are only required, $(5) more settings
 define rel20_stage_rule
 $(REL20)/$(1).sum: $(2) FORCE
-	@$$(call content_sum,$(2) $(REL20_CONSTRAINTS) $(FLOW_LIBRARY) $(3) tools/tools.mk)
+	@$$(call require,rel20-$(1),$(4))
+	@$$(call content_sum,$(2) $(4) $(REL20_CONSTRAINTS) $(FLOW_LIBRARY) $(3) tools/tools.mk)
 
 $(REL20_FLOW)/$(1).odb: $(REL20)/$(1).sum
-	$$(call rel20_layout,flow/$(1).tcl,$(REL20_FLOW)/$(1).log)
+	$$(call rel20_layout,flow/$(1).tcl,$(REL20_FLOW)/$(1).log,$(5))
 
 rel20-$(1): $(REL20_FLOW)/$(1).odb
 endef
 
-$(eval $(call rel20_stage_rule,floorplan,$(REL20_NETLIST),flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl))
-$(eval $(call rel20_stage_rule,place,$(REL20_FLOW)/floorplan.odb,flow/place.tcl flow/scan.tcl))
+# the pins of the 1.2 block, from its DEF, which is required here and never rebuilt, and the clock roots fixed beside
+# the clock pins
+REL20_PIN_DEF := $(ECO12_FLOW)/final.def
+
+$(eval $(call rel20_stage_rule,floorplan,$(REL20_NETLIST),flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	flow/frozen_pins.tcl flow/clock_roots.tcl flow/pdn.tcl flow/scan.tcl,$(REL20_PIN_DEF),\
+	GRADE_PIN_HOOK="source flow/frozen_pins.tcl; place_pins_from_def $(REL20_PIN_DEF)" \
+	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; fix_clock_roots"))
+$(eval $(call rel20_stage_rule,place,$(REL20_FLOW)/floorplan.odb,flow/place.tcl flow/scan.tcl flow/clock_roots.tcl,,\
+	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; free_clock_roots"))
 $(eval $(call rel20_stage_rule,cts,$(REL20_FLOW)/place.odb,$(TIMING_LIBRARY) flow/cts.tcl))
 $(eval $(call rel20_stage_rule,route,$(REL20_FLOW)/cts.odb,$(TIMING_LIBRARY) flow/route.tcl))
 
