@@ -33,3 +33,6 @@ ANNOTATED_LIMIT ?= 5400
 SDF_OPTIONS = -compute_unused_arcs
 
 export ANNOTATED_LIMIT SDF_OPTIONS
+
+# proof of the RTL that a build reads against a reference RTL, through synthesis of both
+RTL_EQUIV_CMD = tools/rtl_equiv
