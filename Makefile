@@ -715,3 +715,6 @@ include eco_1_2/entry.mk
 
 # release 2.0: the 1.1 GHz grade, a new layout of the 1.1 RTL
 include rel_2_0/flow.mk
+include rel_2_0/signoff.mk
+include rel_2_0/bench.mk
+include rel_2_0/equiv.mk
