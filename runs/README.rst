@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0
-beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
+beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22
+belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
 standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
 (``cymbal_rcb_1_1``) and R18 (``cymbal_rcb_1_2``) are kept in ``signoff.csv`` (written by the sign-off command with
 --record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
@@ -192,6 +193,15 @@ cells and chain links that the 1.2 ECO changed.
      - 0
      - 5,516
      - r18_signoff_1_2.rst
+   * - R20
+     - 2.0 path families of 1.2 and three layouts of the first lever, flow's own timing at 909 ps
+     - +24.6
+     - 0
+     - +12.1
+     - 0
+     - 
+     - 5,547
+     - r20_grade_1100mhz.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
