@@ -210,6 +210,7 @@ ci:
 	$(MAKE) check-floorplan-case
 	$(MAKE) eco-ci
 	$(MAKE) eco12-ci
+	$(MAKE) rel20-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own
@@ -715,6 +716,8 @@ include eco_1_2/entry.mk
 
 # release 2.0: the 1.1 GHz grade, a new layout of the 1.1 RTL
 include rel_2_0/flow.mk
+include rel_2_0/release.mk
 include rel_2_0/signoff.mk
 include rel_2_0/bench.mk
+include rel_2_0/tests.mk
 include rel_2_0/equiv.mk

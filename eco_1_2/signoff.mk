@@ -13,7 +13,7 @@ eco12_make = $(MAKE) --no-print-directory FLOW=$(ECO12_FLOW) OWN=$(ECO12_OWN)/la
 eco12_sim_make = $(MAKE) --no-print-directory ECO_OWN=$(ECO12_OWN) ECO_FINAL_NETLIST=$(ECO12_FINAL_NETLIST) \
 	LOST_CLOCK_NETLIST=$(ECO12_FINAL_NETLIST)
 
-.PHONY: signoff release eco12-picture eco12-ci eco12-worst-paths eco12-clock-check eco12-utilization eco12-slvt \
+.PHONY: signoff-1.2 release-1.2 eco12-picture eco12-ci eco12-worst-paths eco12-clock-check eco12-utilization eco12-slvt \
 	eco12-scan-shift eco12-pointer-latency eco12-rate-switch eco12-rate-switch-annotated eco12-xcheck \
 	eco12-views-check eco12-lost-clock eco12-capture-test eco12-capture-test-case eco12-scan-entry-exit \
 	eco12-scan-shift-case eco12-chain-balance-case eco12-scan-enable eco12-scan-enable-case \
@@ -91,9 +91,9 @@ $(ECO12_FLOW)/eco_marked.png: $(ECO12_GDS) flow/scan_eco_picture.py
 
 eco12-picture: $(ECO12_FLOW)/eco_marked.png
 
-# the newest release from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the scan ECO of 1.2, its hand-off
-# views, the whole sign-off of 1.2 and its own checks; every check runs, and the target fails if any of them does
-signoff:
+# release 1.2 from a clean checkout: the 1.0 layout, the 1.1 ECO on it, the scan ECO of 1.2, its hand-off views, the
+# whole sign-off of 1.2 and its own checks; every check runs, and the target fails if any of them does
+signoff-1.2:
 	$(MAKE) gds
 	$(MAKE) eco-sources eco-gds
 	$(MAKE) eco12-sources eco12-gds eco12-views eco12-sdf eco12-picture
@@ -102,8 +102,8 @@ signoff:
 	for check in $(ECO12_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# the release bars on the layout that make signoff built; nothing may be open
-release:
+# the release bars on the layout that make signoff-1.2 built; nothing may be open
+release-1.2:
 	@$(call require,release,$(ECO12_GDS) $(ECO12_FLOW)/final.def $(ECO_NETLIST))
 	signoff run $(ECO12_SIGNOFF) --release
 
