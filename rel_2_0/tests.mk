@@ -16,7 +16,7 @@ rel20_hs_period_1100mhz := 909
 rel20_hs_period_1000mhz := 1000
 
 # the lost-clock bench times clk_hs by the period too, and runs at the new grade
-REL20_LOST_CLOCK_GRADES ?= 1100mhz
+REL20_LOST_CLOCK_GRADES ?= $(REL20_TEST_GRADES)
 
 # a full buffer of 256 entries, four dwells each, at the mean dwell of 24 samples that the interface allows
 REL20_RELOAD_CYCLES := 24576
