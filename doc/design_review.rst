@@ -335,14 +335,23 @@ and in sign-off.
        grade that also moved clk_ls could not be simulated on it.
      - serious
      - The grade changes only clk_hs and keeps clk_ls at 800 MHz.
-     - the design and bench checks of the 2.0 sign-off with the locked bench unchanged (R21)
+     - the design check of the 2.0 sign-off at both grades with the locked bench unchanged (R21); its bench check
+       passes 18 of 18 at 1.0 GHz and 17 of 18 at 1.1 GHz, where the delay run stays open (below)
    * - G5
      - The locked limits bind only the longest period of each clock, so the 1.1 GHz grade needs a goal of at most
        0.909 ns on the clk_hs period, which a sign-off at 1.0 GHz fails. One configuration cannot sign off both grades.
      - serious
      - The 1.0 GHz grade has a configuration of its own with the limits and no period goal
        (``signoff/cymbal_rcb_2_0_1ghz.toml``), on the same layout description as the 1.1 GHz one.
-     - SIGNOFF PASS of both configurations on the one layout (R21)
+     - the two configurations on the one layout (R21): SIGNOFF PASS at 1.0 GHz, and at 1.1 GHz every check of the
+       layout and the period goal pass, with the verdict open only on the locked bench's delay run
+
+
+The 2.0 sign-off found one more fault that the reading had not: the locked testbench's delay run aims each delay
+change at a phase of a 9-sample dwell from the latency of the update before, which is constant only while pclk is a
+whole number of core cycles. At 909 ps it misses a phase within its 14 tries in every seed and stops before its data
+checks end. The bench is locked, so the run and the checks that need it stand open in ``tb/pending``; ``make
+rel20-bench-probe`` passes the same runs with that one try limit raised, and the 1.0 GHz grade passes them unchanged.
 
 Not reached
 -----------

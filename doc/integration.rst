@@ -693,3 +693,76 @@ height is not a whole number of pitches. An MX instance is therefore placed 0.01
 instance to put its M4 pins on the same chip tracks. The bumps of an MX instance must be mirrored with it, so that they
 stand at the same places in the block's own frame, or the drop figures do not apply. Rotations by 90 degrees are not
 used.
+
+Release 2.0: the 1.1 GHz grade
+------------------------------
+
+A 2.0 block drops into the place of a 1.2 block: the outline, the pins with their layers and order, the bumps and the
+M8 and M9 mesh are the same, and the sign-off of 2.0 holds them frozen against the 1.2 layout. Placement, clock trees
+and routing are new, so the chip times a 2.0 block from the views of its own grade and balances its external registers
+again. The views of the 1.1 GHz grade are in ``build/rel_2_0/flow/views`` and those of the 1.0 GHz grade, for parts
+binned to it, in ``build/rel_2_0/grade_1000/views`` (``make rel20-views``). Both hold the same abstract, netlist,
+parasitics and pin order; the constraints and timing models of each mode differ by the clk_hs period. Both grades are
+read back by ``make rel20-views-check``. The SDF of ``build/rel_2_0/flow/views`` serves both grades, since the routed
+delays do not depend on the period.
+
+.. list-table:: Mean register arrival, 1.2 (run R18) and 2.0 (run R21), report figures clock_arrival_<clock>_<mode>_<corner>_ns
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS 1.2 (ps)
+     - SS 2.0 (ps)
+     - FF 1.2 (ps)
+     - FF 2.0 (ps)
+   * - clk_hs
+     - func_hs
+     - 196.7
+     - 203.1
+     - 120.6
+     - 125.4
+   * - clk_ls
+     - func_ls
+     - 195.0
+     - 201.5
+     - 119.6
+     - 124.4
+   * - pclk
+     - func_hs and func_ls
+     - 167.7
+     - 173.4
+     - 103.6
+     - 107.3
+   * - scan_clk
+     - scan_shift and scan_capture
+     - 203.2
+     - 209.7
+     - 124.6
+     - 129.3
+
+Every 2.0 arrival is 4 to 7 ps later than in 1.2. The arrivals are the same at both grades, because the period does
+not move them.
+
+.. list-table:: Chip budgets of release 2.0, func_hs (func_ls and the APB are as in 1.2)
+   :header-rows: 1
+
+   * - ports
+     - 1.1 GHz grade, 909 ps
+     - 1.0 GHz grade, 1.0 ns
+   * - adc_lo_data, adc_hi_data, adc_sync (40%)
+     - 363.6 ps
+     - 400 ps
+   * - m_axis_tdata, m_axis_tuser, m_axis_tvalid (50%)
+     - 454.5 ps
+     - 500 ps
+   * - lo_hop, lo_phase (55%)
+     - 500 ps
+     - 550 ps
+
+The budgets count from the 2.0 mean arrival above, with the drivers and loads of Port budgets. The minimum is 0 at both
+grades. In func_ls the budgets stay at 500, 625 and 687.5 ps, and the APB keeps 4.5 ns each way.
+
+The scan architecture of 1.2 holds in 2.0: eight chains of 739 flops (0 to 6) and 738 (7), 44 unscanned flops and the
+lockup latch scan_lockup_6 between the core and pclk trees in chain 6. The chains are stitched by the layout flow in
+placement, so their order differs from 1.2's. The stitching log is ``build/rel_2_0/flow/place.log``, which
+``make rel20-scan-shift`` traces against the layout.

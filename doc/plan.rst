@@ -446,4 +446,7 @@ The levers are then taken in order of the area that they cost:
 4. upsizing.
 
 Each idea is judged at placement, on timing and on utilization, before it is routed. The results of the attempts are in
-run R20.
+run R20. The first lever was enough: synthesized against the 909 ps clock, the same register boundaries map with
+shorter full-adder chains, the flow's repair chooses the flavours, and the layout signs off with 30.0 ps of setup
+slack at SS, 56.46% routed utilization and a SLVT share of 7.71%. Useful skew, restructuring and upsizing were not
+needed, and the RTL is that of 1.1.
