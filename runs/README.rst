@@ -5,9 +5,11 @@ One row for each run that decided something. Runs R11 to R14 belong to release 1
 beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22
 belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
 standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
-(``cymbal_rcb_1_1``) and R18 (``cymbal_rcb_1_2``) are kept in ``signoff.csv`` (written by the sign-off command with
+(``cymbal_rcb_1_1``), R18 (``cymbal_rcb_1_2``) and R21 (``cymbal_rcb_2_0`` and ``cymbal_rcb_2_0_1ghz``) are kept in
+``signoff.csv`` (written by the sign-off command with
 --record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
-without the supply grid and fill. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the
+without the supply grid and fill, and ``r20_layout.png`` that of release 2.0 (make rel20-gds), whose DEF is the same in
+R20 and R21. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the
 cells and chain links that the 1.2 ECO changed.
 
 .. list-table::
@@ -202,10 +204,28 @@ cells and chain links that the 1.2 ECO changed.
      - 
      - 5,547
      - r20_grade_1100mhz.rst
+   * - R21
+     - 2.0 whole sign-off at both grades and own checks from a clean checkout (1.0 GHz PASS, 1.1 GHz OPEN on the locked bench)
+     - +30.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,547
+     - r21_signoff_2_0.rst
+   * - R22
+     - 2.0 release bars; 1.0, 1.1 and 1.2 signed off again on their rebuilt DEFs
+     - +30.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,547
+     - r21_signoff_2_0.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
 DEF. The 1.1 layout of R12, R13, R14 and R15 is the same in each run, byte for byte in its DEF, and so is the 1.2
 layout of R16, R18 and R19. From R16 the hold column is the worst of four modes, and in 1.2 that is scan_capture, whose
 worst path is the removal check of presetn at a synchronizer that capture bypasses; the three other modes keep
-+10.0 ps.
++10.0 ps. R20 gives the flow's own timing of the third 2.0 layout at 909 ps, and R21 and R22 the sign-off's at 909 ps.

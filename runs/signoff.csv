@@ -47,3 +47,35 @@ cymbal_rcb_1_2,setup_slack_ns,0.037947
 cymbal_rcb_1_2,synth_cells,32863
 cymbal_rcb_1_2,timed_endpoints,51555
 cymbal_rcb_1_2,wire_length_um,254780
+cymbal_rcb_2_0,bench_cycles,71790
+cymbal_rcb_2_0,bench_latency_cycles,13
+cymbal_rcb_2_0,bench_samples_per_cycle,2
+cymbal_rcb_2_0,cell_area_um2,5547.22
+cymbal_rcb_2_0,core_area_um2,23340.1
+cymbal_rcb_2_0,die_area_um2,24706
+cymbal_rcb_2_0,excepted_endpoints,5856
+cymbal_rcb_2_0,exceptions,23
+cymbal_rcb_2_0,hold_slack_ns,0.012009
+cymbal_rcb_2_0,max_delays_ns,12.159
+cymbal_rcb_2_0,period_ns,0.909
+cymbal_rcb_2_0,power_mw,50.8198
+cymbal_rcb_2_0,setup_slack_ns,0.029976
+cymbal_rcb_2_0,synth_cells,33201
+cymbal_rcb_2_0,timed_endpoints,51555
+cymbal_rcb_2_0,wire_length_um,257597
+cymbal_rcb_2_0_1ghz,bench_cycles,69599
+cymbal_rcb_2_0_1ghz,bench_latency_cycles,13
+cymbal_rcb_2_0_1ghz,bench_samples_per_cycle,2
+cymbal_rcb_2_0_1ghz,cell_area_um2,5547.22
+cymbal_rcb_2_0_1ghz,core_area_um2,23340.1
+cymbal_rcb_2_0_1ghz,die_area_um2,24706
+cymbal_rcb_2_0_1ghz,excepted_endpoints,5856
+cymbal_rcb_2_0_1ghz,exceptions,23
+cymbal_rcb_2_0_1ghz,hold_slack_ns,0.012009
+cymbal_rcb_2_0_1ghz,max_delays_ns,12.25
+cymbal_rcb_2_0_1ghz,period_ns,1
+cymbal_rcb_2_0_1ghz,power_mw,48.1426
+cymbal_rcb_2_0_1ghz,setup_slack_ns,0.120976
+cymbal_rcb_2_0_1ghz,synth_cells,33201
+cymbal_rcb_2_0_1ghz,timed_endpoints,51555
+cymbal_rcb_2_0_1ghz,wire_length_um,257597

@@ -1,24 +1,69 @@
 Cymbal-RCB
 ==========
 
-Cymbal-RCB is the two-band recombiner of one channel of a wideband digitizer, in ASAP7 at a 1.0 GHz sample clock. The
+Cymbal-RCB is the two-band recombiner of one channel of a wideband digitizer, in ASAP7 at a 1.1 GHz or 1.0 GHz sample
+clock. The
 low band is sampled directly and the high band is mixed down by an LO whose phase hops between 0 and 180 degrees. The
 block delays both bands, removes the sign of each high-band dwell, interpolates both bands by two through polyphase
 filters, shifts the high band back up and sums, giving two 16-bit samples a cycle on AXI4-Stream. It drives the LO hop
-sequence and tracks where each hop lands with an early-late detector. Either converter clock (clk_hs at 1.0 GHz or
-clk_ls at 800 MHz) can drive it, and both rates, scan shift and scan capture close on one layout. Eight SRAM macros
+sequence and tracks where each hop lands with an early-late detector. Either converter clock (clk_hs at 1.1 GHz, or
+1.0 GHz in the slower grade, or clk_ls at 800 MHz) can drive it, and both rates, scan shift and scan capture close on
+one layout. Eight SRAM macros
 hold the delay lines, the coefficient tables and the hop sequences, and APB4 on its own clock writes them.
 
-![layout](runs/layout.png)
+![layout](runs/r20_layout.png)
 
 Targets and results
 -------------------
 
-Release 1.2 was measured on the layout that run R18 built from a clean checkout, with its own checks in the same run
-and the release bars in run R19 (commit 1e2db8f, [runs/r18_signoff_1_2.rst](runs/r18_signoff_1_2.rst)). Release 1.1 was
-measured in runs R13 and R14 (commit 6cb0247, [runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) and release 1.0 in
-run R09 (commit 4500d1e, [runs/r09_closure.rst](runs/r09_closure.rst)). All were judged by the sign-off command at SS
-0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV.
+Release 2.0 is the 1.1 GHz speed grade of the block: clk_hs at 909 ps, with the 1.1 RTL laid out again on the 1.2
+outline and pins. The same layout is also signed off at the 1.0 GHz grade. It was measured on the layout that run R21
+built from a clean checkout, with its own checks in the same run and the release bars in run R22 (commit d09e6b9,
+[runs/r21_signoff_2_0.rst](runs/r21_signoff_2_0.rst)); the closure is in run R20
+([runs/r20_grade_1100mhz.rst](runs/r20_grade_1100mhz.rst)). All were judged by the sign-off command at SS 0.63 V 100 C
+for setup and FF for hold, with extracted parasitics and 5% OCV.
+
+| target | limit | 2.0, 1.1 GHz (R21) | 2.0, 1.0 GHz (R21) | 1.2 (R18) | from |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: the locked bench's delay run (below) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| clk_hs period | 0.909 ns / 1.0 ns | 0.909 ns (goal met) | 1.0 ns | 1.0 ns | sign-off goals |
+| setup slack, func_hs | >= 0 | +30.0 ps | +121.0 ps | +37.9 ps | sign-off slack |
+| setup slack, func_ls (800 MHz) | >= 0 | +314 ps | +314 ps | +229 ps | sign-off slack |
+| setup slack, scan_shift and scan_capture | >= 0 | +614 ps | +705 ps | +763 ps | sign-off slack |
+| hold slack, every mode, FF | >= 0 | +12.0 ps | +12.0 ps | +10.0 ps, scan_capture +2.4 ps | sign-off slack |
+| uncertainty, port budgets, derates | as specified, budgets at the grade's period | met in four modes | met in four modes | met in four modes | sign-off sdc |
+| scan_en against the tester window | setup at SS, hold at FF | +4,432 / +9.9 ps | the same | +4,941 / +12.9 ps | make rel20-scan-enable |
+| scanned flops, chain balance | as 1.2 | 5,911 of 5,955, 739 x 7 and 738, 14 registers of 1.1 in chains | the same | the same | make rel20-scan-shift |
+| capture against the RTL | every scanned register | 10 patterns, 58,832 bits, 0 errors, 278 unknown | the same | 58,837 bits, 0 errors | make rel20-capture-test |
+| scan_mode entry and exit | as the interface states | passes on the RTL and the routed netlist | the same | passes | make rel20-scan-entry-exit |
+| core skew, insertion delay | 80 ps, 350 ps | 18.4 ps, 230.0 / 228.4 ps | the same | 29.7 ps, 233.9 / 232.1 ps | make rel20-clock-check |
+| mean clk_hs register arrival, SS / FF | for the chip's budgets | 203.1 / 125.4 ps | the same | 196.7 / 120.6 ps | sign-off clocks |
+| outline, pins, pin order | as 1.2 | frozen against the 1.2 DEF, passes | passes | | sign-off frozen |
+| routed utilization | 55.0 to 57.0% | 56.46% | the same | 56.33% | make rel20-utilization |
+| SLVT share | 28% of cells | 7.71% | the same | 7.81% | make rel20-slvt |
+| static IR drop, worst rail | 3% | 2.40% (estimate) | 2.27% (estimate) | 2.28% (estimate) | sign-off ir |
+| power, func_hs workload, TT | recorded | 50.8 mW | 48.1 mW | 47.7 mW | sign-off power |
+| latency, throughput, pointer latency | 13 cycles, 2 samples a cycle, 4 cycles | 13, 2.0, 4 | 13, 2.0, 4 | 13, 2.0, 4 | bench workload, make rel20-pointer-latency |
+| rate switch, 20 each way under traffic | no root phase under half of clk_hs, nothing lost | 41 switches, 454.5 ps minimum (rule 454.5 ps), RTL and routed netlist | 500 ps (rule 500 ps) | 500 ps | make rel20-rate-switch |
+| the same with routed delays, SS and FF | as above | 454.5 ps referred to the clock pins at SS and FF; raw at the root 483.5 / 425.5 ps at SS, 464.5 / 444.5 ps at FF | 500 ps referred; raw 529 / 471 ps at SS, 510 / 490 ps at FF | passes | make rel20-rate-switch-annotated |
+| lost clock | as the interface states | 15 of 15 cases, RTL and routed netlist | 15 of 15 cases, RTL and routed netlist | 15 of 15 | make rel20-lost-clock |
+| sequence reload within the wrap of 24-sample dwells | 24,576 core cycles | 17,780 ns within 22,339.6 ns | 17,780 within 24,576 ns | 17,780 within 24,576 ns | make rel20-control-reload |
+| RTL against 1.1 | equal, register for register | proved (5,965 registers paired; ports) | the same RTL | | make rel20-rtl-equiv |
+| bench, twelve runs | every run passes | 11 of 12: the delay run stops on its own aim (open, tb/pending) | 12 of 12 | 12 of 12 | sign-off bench |
+| coverage, lines / branches | 90% | open: needs every run (tb/pending) | 99.2% / 98.5% | 99.2% / 98.5% | sign-off coverage |
+| mutants, all / control | 85% / 70% | open: needs every run (tb/pending) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| bench over 50 seeds | every run passes | 550 of 600 on the locked bench (the 50 delay runs fail, listed); 600 of 600 with the delay aim's try limit at 200 | as 1.2 | 600 of 600 | make rel20-bench-sweep, rel20-bench-sweep-probe |
+| DRC, LVS, equivalence, crossings | clean | clean | clean | clean | sign-off |
+
+The cell count after synthesis is 33,201 for 2.0 and 32,863 for 1.1 and 1.2, against 66,000 planned in the limits.
+Memory timing, power and drop rest on typical-only macro views and are estimates. Stuck-at fault coverage of the scan
+patterns is not measured, because no ATPG tool is on the machine.
+
+Releases 1.2, 1.1 and 1.0 were measured as before: 1.2 on the layout that run R18 built from a clean checkout, with the
+release bars in run R19 (commit 1e2db8f, [runs/r18_signoff_1_2.rst](runs/r18_signoff_1_2.rst)), 1.1 in runs R13 and
+R14 (commit 6cb0247, [runs/r14_release_1_1.rst](runs/r14_release_1_1.rst)) and 1.0 in run R09 (commit 4500d1e,
+[runs/r09_closure.rst](runs/r09_closure.rst)). Run R22 rebuilt all three to their released DEFs and signed each off
+again.
 
 | target | limit | 1.2 (R18, R19) | 1.1 (R14) | 1.0 (R09) | from |
 |---|---|---|---|---|---|
@@ -60,6 +105,44 @@ ATPG tool is on the machine.
 Status
 ------
 
+**Release 2.0, commit d09e6b9.** Run R21 built the 1.0 layout, the 1.1 and 1.2 ECOs and the 2.0 layout from a clean
+checkout with `make signoff`. At the 1.0 GHz grade (`signoff/cymbal_rcb_2_0_1ghz.toml`) the layout gave SIGNOFF PASS
+in all four modes at SS, TT and FF. At the 1.1 GHz grade (`signoff/cymbal_rcb_2_0.toml`) every check of the layout
+passed, timing, [frozen] against the 1.2 DEF, equivalence and the 0.909 ns period goal included, and the verdict is
+SIGNOFF OPEN: the locked testbench cannot complete its delay run at 0.909 ns, so that run, the netlist runs of it, and
+the coverage and mutant checks, which need every run to pass, stand in `tb/pending`. The own checks of 2.0 passed in
+the same run except the locked bench's sweep over 50 seeds, whose 50 delay runs fail the same way (a listed miss).
+`make release` therefore gives SIGNOFF PASS for the 1.0 GHz grade and not for the 1.1 GHz grade (run R22). The same
+clean build gave the released DEFs of 1.0, 1.1 and 1.2, each of which signed off again (R22).
+
+The open item is in the testbench, not in the block. The delay run aims each delay change at a phase of a 9-sample
+dwell from the latency of the update before, which is constant only while pclk (10 ns) is a whole number of core
+cycles. At 0.909 ns the latency slips by a core cycle every hundred or so pclk cycles, and 14 tries miss a phase in every
+seed. The run stops at that setup check with no data mismatch. `make rel20-bench-probe` runs the same twelve runs at
+0.909 ns with that one try limit raised to 200 and passes all of them, and its case target shows that the unchanged
+bench fails only on the aim and that a planted delay fault still fails on data. The testbench is locked for 2.0, so the
+runs stay open.
+
+Release 2.0 makes a faster grade of the same block for a converter whose main PLL samples at 1.1 GHz. Its function is
+that of 1.1 cycle for cycle, with the same 13-cycle latency, because the trigger block's timestamp constant must not
+differ between grades. clk_ls stays at 800 MHz, pclk and scan_clk at 10 ns. Every target that is a share of the core
+period is read at 909 ps, and every bound derived from it (the crossing bounds, the rst_n bound, the sequence reload
+bound of the control test and the synchronizers' resolution time) is derived again and stated in the interface. The
+constraints read the period from one grade file (`constraints/grade_1100mhz.sdc`) through the grade's mode files
+(`constraints/MODE_1100mhz.sdc`), and the written SDC of every released mode is unchanged line for line.
+
+The layout is a named variant of the released flow (`rel_2_0/`, `build/rel_2_0`): the 1.1 RTL, unchanged and proved
+equal to 1.1's register for register (`make rel20-rtl-equiv`), synthesized against the 909 ps clock and taken through
+the released stages with the four modes of 1.2, hold repair in all four. The floorplan, macros and scan architecture are
+those of 1.2. Two floorplan steps were added after the first layouts (R20): the pins are taken from the 1.2 DEF, since
+the pin placer had moved 160 of them for the new netlist, and the two clock roots stand fixed beside the clock pins
+until placement ends, since a free root left repair buffers behind on the scan_clk path and capture hold then needed
+4,900 buffers. The path families under 91 ps at 1.0 GHz were grouped first (13 families, both the first multiplier
+stage and the sum of four products at the top). The first of the levers ranked by area, mapping and flavours at the
+grade's clock, closed every family: the first multiplier stage went from -58.7 to +24.6 ps and the sum of four products
+from -56.8 to +29.8 ps at 909 ps in the flow's timing, at 56.46% utilization and 7.71% SLVT. Useful skew, restructuring
+and upsizing were not needed, and no RTL change was made.
+
 **Release 1.2, commit 1e2db8f.** Run R18 built the 1.0 layout, the 1.1 ECO on it and the 1.2 ECO on that from a
 clean checkout with `make signoff`, and gave SIGNOFF PASS in func_hs, func_ls, scan_shift and scan_capture at SS, TT
 and FF, with equivalence proved against the 1.1 RTL and [frozen] passing against the 1.1 DEF. Every own check of 1.2 passed in
@@ -97,6 +180,35 @@ rerouted. The [frozen] reason and goal comment of its configuration now cite the
 wrongly as R11; the change is to comments and a reason string only.
 
 **Release 1.0, commit 4500d1e**, stays buildable and signed off (`make signoff-1.0`, run R15, with the DEF of R09).
+
+Known limits of 2.0:
+
+- The locked testbench's delay run cannot complete at 0.909 ns (see above), so the sign-off of the 1.1 GHz grade is
+  open on its bench, gatesim, coverage and mutants checks (`tb/pending`) and `make release` does not pass for that
+  grade. Coverage and mutants of the same RTL with the same runs pass at the 1.0 GHz grade; the probe's copy with the
+  try limit raised passes at 0.909 ns, and no data mismatch was seen in any delay run.
+- `make signoff` ends with an error (exit 2), because the locked bench's sweep over 50 seeds (`make
+  rel20-bench-sweep`) fails its 50 delay runs. The probe's sweep (`make rel20-bench-sweep-probe`) passes 600 of 600.
+- scan_en hold at FF against the tester window is +9.9 ps, and the flow does not repair it: on the layouts of R20 that
+  were later changed it missed by 20 and 46 ps. It is checked on every build by `make rel20-scan-enable`.
+- The RTL proof pairs 5,965 registers; the 108 register bits that nothing reads are dropped by synthesis and compared in
+  neither proof. The sign-off rtl check reports 1,341 of 18,941 compare points settled by 20,000 random cycles, not
+  proved.
+- The synchronizer resolution times of the interface are read from the slow Liberty of the synthesized cells at a
+  20 ps slew; the second stage's D sees about 55 ps, which costs about 9 ps of the margin. MTBF is not computed.
+- The 2.0 layout runs the released stage scripts, so `flow/route.tcl` still calls the layout tool's own repair and
+  wiring commands outside `tools/`, as in 1.0; the new 2.0 files call none.
+- `flow/grade.tcl` repeats the few lines of `flow/with_modes.tcl` that run a released script, and
+  `scripts/path_families.tcl` the set-up of `scripts/worst_paths.tcl`, because both released files are frozen.
+- The control unit test had not been run on the 1.1 RTL before. Its 2.0 copy takes the period by plusarg and also
+  expects the 1.1 values of the ID register and of RATE after a switch timeout (LOST_LS set), three checks in all.
+- The layout tool's repair put a buffer on each mux enable between its synchronizer and the root cell. The rate switch
+  with routed delays passes with them at both grades and corners.
+- In the capture test's ten patterns 278 register bits had an unknown next state and were left out; a tester must mask
+  them.
+- The bad-input cases of the 2.0 checks ran on the development tree on the same layout, not in the clean clone of R21.
+- The limits that 1.2 lists below hold for 2.0 too, except the capture hold of 2.4 ps, which is 12.0 ps in 2.0, the
+  unknown bits of the capture test and the scan_en figures above.
 
 Known limits of 1.2 (those of 1.1 and 1.0 hold too, but where noted):
 
@@ -151,11 +263,31 @@ Known limits of 1.2 (those of 1.1 and 1.0 hold too, but where noted):
 Hand-off views
 --------------
 
-`make eco12-gds eco12-views eco12-sdf` writes every view of 1.2 from its routed database under `build/eco_1_2/flow`,
-with the constraints and timing models of all four modes. `make eco-gds eco-views eco-sdf` writes those of 1.1 under
-`build/eco/flow` and `make gds views sdf` those of 1.0 under `build/flow`, each with the three modes it was released
-with. doc/integration.rst says which timing model the chip uses in which mode, and `make eco12-views-check`, `make
+`make rel20-gds rel20-views rel20-sdf` writes every view of 2.0 from its routed database under `build/rel_2_0/flow`,
+with the constraints and timing models of all four modes at the 1.1 GHz grade in `build/rel_2_0/flow/views` and at the
+1.0 GHz grade in `build/rel_2_0/grade_1000/views`. The abstract, netlist, parasitics, pin order and SDF are the same
+for both grades. `make eco12-gds eco12-views eco12-sdf` writes those of 1.2 under `build/eco_1_2/flow`, `make eco-gds
+eco-views eco-sdf` those of 1.1 under `build/eco/flow` and `make gds views sdf` those of 1.0 under `build/flow`, each
+with the modes it was released with. doc/integration.rst says which timing model the chip uses in which mode and gives
+the 2.0 arrivals and budgets, and `make rel20-views-check` (both grades), `make eco12-views-check`, `make
 eco-views-check` and `make views-check` read the constraints, models and pin order back in a fresh session.
+
+| view | path (2.0) | target |
+|---|---|---|
+| layout | `build/rel_2_0/flow/final.gds` | `rel20-gds` |
+| abstract | `build/rel_2_0/flow/views/cymbal_rcb.lef` | `rel20-views` |
+| routed netlist | `build/rel_2_0/flow/views/cymbal_rcb.v` | `rel20-views` |
+| constraints, each mode, 1.1 GHz | `build/rel_2_0/flow/views/cymbal_rcb_{func_hs,func_ls,scan_shift,scan_capture}.sdc` | `rel20-views` |
+| constraints, each mode, 1.0 GHz | `build/rel_2_0/grade_1000/views/cymbal_rcb_{func_hs,func_ls,scan_shift,scan_capture}.sdc` | `rel20-views` |
+| timing model, each mode and corner, 1.1 GHz | `build/rel_2_0/flow/views/cymbal_rcb_{func_hs,func_ls,scan_shift,scan_capture}_{slow,fast}.lib` | `rel20-views` |
+| timing model, each mode and corner, 1.0 GHz | `build/rel_2_0/grade_1000/views/cymbal_rcb_{func_hs,func_ls,scan_shift,scan_capture}_{slow,fast}.lib` | `rel20-views` |
+| parasitics, each corner | `build/rel_2_0/flow/views/cymbal_rcb_{slow,fast}.spef` | `rel20-views` |
+| pin order (port, edge, position, layer) | `build/rel_2_0/flow/views/cymbal_rcb_pins.txt` | `rel20-views` |
+| SDF, each corner | `build/rel_2_0/flow/views/cymbal_rcb_{slow,fast}.sdf` | `rel20-sdf` |
+| stitching log of the chains | `build/rel_2_0/flow/place.log` | `rel20-place` |
+
+The views of 1.2 are in the same places under `build/eco_1_2/flow/views`, with the stitching log
+`build/eco_1_2/flow/stitch.log`:
 
 | view | path (1.2) | target |
 |---|---|---|
@@ -177,26 +309,33 @@ The test command is `make ci`. It runs the sign-off command's lock, design, benc
 layout flow through global placement (which stops on unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies), equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan and scan check, the source-only checks of 1.1 (its bench, coverage and mutants under the sign-off command,
-and the lost-clock cases on the patched RTL), and those of 1.2 (its bench, coverage and mutants).
+and the lost-clock cases on the patched RTL), those of 1.2 (its bench, coverage and mutants), and those of 2.0 (the
+locked bench at 0.909 ns with coverage and mutants under the sign-off command, whose open items are in `tb/pending`,
+and the proof of the 2.0 RTL against the 1.1 RTL).
 
 Each release is built from a clean checkout:
 
 | release | build and sign off | release bars | configuration |
 |---|---|---|---|
-| 1.2 | `make signoff` | `make release` | `signoff/cymbal_rcb_1_2.toml` |
+| 2.0, both grades | `make signoff` | `make release` | `signoff/cymbal_rcb_2_0.toml` (1.1 GHz), `signoff/cymbal_rcb_2_0_1ghz.toml` (1.0 GHz) |
+| 1.2 | `make signoff-1.2` | `make release-1.2` | `signoff/cymbal_rcb_1_2.toml` |
 | 1.1 | `make eco-signoff` | `make eco-release` | `signoff/cymbal_rcb_1_1.toml` |
 | 1.0 | `make signoff-1.0` | `make release-1.0` | `signoff/cymbal_rcb.toml` |
 
 `make signoff` builds the newest release: every 1.0 stage to its routed database, the 1.1 functional ECO on it
 (`eco/rtl.patch` on a copy of the RTL, synthesized and taken into the routed database by `flow/eco_patch.tcl`), the 1.2
-scan ECO on that (`flow/scan_eco.tcl`), the 1.2 GDS, views and SDF, then the whole sign-off of 1.2 and its own checks.
-`make eco-signoff` stops at 1.1 and signs it off with its own checks, and `make signoff-1.0` does the same for 1.0.
+scan ECO on that (`flow/scan_eco.tcl`), whose DEF the 2.0 floorplan and [frozen] table read, then the 2.0 layout (the
+1.1 RTL synthesized at 909 ps and run through the released stages by `flow/grade.tcl`), its GDS, the views of both
+grades and the SDF, the whole sign-off of each grade, one after the other, and the own checks of 2.0.
+`make signoff-1.2` stops at 1.2 and signs it off with its own checks, `make eco-signoff` does the same for 1.1 and
+`make signoff-1.0` for 1.0.
 Each takes `SIGNOFF_FLAGS=--record` to renew its rows of `runs/signoff.csv`. The 1.1 testbench and tests are patches
 in `eco/` on the frozen ones (`make eco-sources`), and the 1.2 bench is a patch on those (`make eco12-sources`). `make
-bench-sweep`, `make eco-bench-sweep` and `make eco12-bench-sweep` run every bench test over 50 seeds. The project's own
+bench-sweep`, `make eco-bench-sweep`, `make eco12-bench-sweep` and `make rel20-bench-sweep` run every bench test over 50 seeds. The project's own
 checks are seen to fail on bad inputs by `make own-check-cases`, `make lost-clock-case`, `make eco12-bench-case`, and
 for 1.2 `make eco12-scan-shift-case`, `eco12-chain-balance-case`, `eco12-capture-test-case`,
-`eco12-scan-entry-exit-case` and `eco12-scan-enable-case`. The rate switch with routed delays also needs Icarus
+`eco12-scan-entry-exit-case` and `eco12-scan-enable-case`, and for 2.0 `make rel20-own-check-cases`,
+`rel20-bench-probe-case` and `rel20-rtl-equiv-case`. The rate switch with routed delays also needs Icarus
 Verilog, and the capture test and chain balance check need Python 3.
 
 The project needs the sign-off command `signoff` and the installed synthesis, layout, simulation and equivalence tools
@@ -211,9 +350,10 @@ with the ASAP7 platform in `$FLOW_HOME`. The tools, their versions and the step 
 | `tests/` | unit benches, the rate-switch test, the four-state check, the scan shift test, the lost-clock cases, the capture test, the scan entry and exit test, and bad inputs in `tests/cases/` |
 | `eco/` | release 1.1: the RTL, testbench and rate-switch test patches, its design description and make targets |
 | `eco_1_2/` | release 1.2: the bench patch, its design description, the make targets of the scan ECO, its checks and its sign-off, and the registers it scans |
-| `constraints/` | SDC for func_hs, func_ls, scan_shift and scan_capture, arranged by clock and interface |
+| `rel_2_0/` | release 2.0: its design description, the make targets of its layout, checks, tests, bench probe, RTL proof and sign-off, and the patches that give the period-dependent tests the grade's period |
+| `constraints/` | SDC for func_hs, func_ls, scan_shift and scan_capture, arranged by clock and interface, and the 1.1 GHz grade's file and mode files (`*_1100mhz.sdc`) |
 | `flow/` | the layout scripts, one file a stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2 and the specification's limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0, and the specification's limits |
 | `doc/` | the plan, the interface specification, the floorplan, the integration notes and the design review |
 | `runs/` | the run table and a record of each deciding run |
