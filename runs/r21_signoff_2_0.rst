@@ -200,7 +200,9 @@ utilization and SLVT on edited DEFs, a broken chain and chains of 741 and 736 fl
 window, the inverted and verdict-less benches, three broken rate switches (one of them the sound RTL held to the 500 ps
 rule at 1.1 GHz), a late root enable in the slow SDF, two lost-clock faults and the 1.0 GHz rule, a reload bound below
 the measured reload, the locked bench and a planted delay fault in the probe, and a turned result bit in the RTL proof.
-The same cases then ran in this clone after R22; up to ``rel20-rate-switch-case`` they gave the same lines.
+The same cases then ran in this clone after R22 (00:21, every target exit 0) and gave the same lines, as did
+``make rel20-bench-probe`` (12 of 12), ``rel20-rtl-equiv`` (exit 0, 59 s), ``rel20-worst-paths`` and
+``rel20-path-families``.
 
 Not run here
 ------------

@@ -206,7 +206,6 @@ Known limits of 2.0:
   with routed delays passes with them at both grades and corners.
 - In the capture test's ten patterns 278 register bits had an unknown next state and were left out; a tester must mask
   them.
-- The bad-input cases of the 2.0 checks ran on the development tree on the same layout, not in the clean clone of R21.
 - The limits that 1.2 lists below hold for 2.0 too, except the capture hold of 2.4 ps, which is 12.0 ps in 2.0, the
   unknown bits of the capture test and the scan_en figures above.
 
