@@ -718,6 +718,8 @@ include eco_1_2/entry.mk
 include rel_2_0/flow.mk
 include rel_2_0/release.mk
 include rel_2_0/signoff.mk
-include rel_2_0/bench.mk
 include rel_2_0/tests.mk
 include rel_2_0/equiv.mk
+
+# release 2.1: the 2.0 layout signed off again with the testbench's update aim corrected
+include rel_2_1/bench.mk

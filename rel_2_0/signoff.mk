@@ -5,14 +5,13 @@ REL20_CHECK_GRADES := 1100mhz 1000mhz
 
 # own checks of 2.0
 REL20_OWN_CHECKS += rel20-clock-check rel20-utilization rel20-slvt rel20-scan-shift rel20-pointer-latency \
-	rel20-xcheck rel20-views-check rel20-capture-test rel20-scan-entry-exit rel20-scan-enable rel20-bench-sweep \
-	rel20-bench-sweep-probe
+	rel20-xcheck rel20-views-check rel20-capture-test rel20-scan-entry-exit rel20-scan-enable rel20-bench-sweep
 REL20_OWN_CASES += rel20-clock-check-case rel20-utilization-case rel20-slvt-case rel20-scan-shift-case \
 	rel20-chain-balance-case rel20-views-check-case rel20-capture-test-case rel20-scan-entry-exit-case \
 	rel20-scan-enable-case rel20-bench-sweep-case
 
 .PHONY: rel20-clock-check rel20-utilization rel20-slvt rel20-scan-shift rel20-pointer-latency rel20-xcheck \
-	rel20-views-check rel20-capture-test rel20-scan-entry-exit rel20-scan-enable rel20-bench-sweep rel20-bench-sweep-probe \
+	rel20-views-check rel20-capture-test rel20-scan-entry-exit rel20-scan-enable rel20-bench-sweep \
 	rel20-worst-paths rel20-path-families rel20-clock-check-case rel20-utilization-case rel20-slvt-case rel20-scan-shift-case \
 	rel20-chain-balance-case rel20-views-check-case rel20-capture-test-case rel20-scan-entry-exit-case \
 	rel20-scan-enable-case rel20-bench-sweep-case rel20-own-check-cases
@@ -178,28 +177,25 @@ rel20-scan-enable-case:
 		grep -E "^FAIL  scan_en misses setup" $(REL20_OWN)/cases/scan_enable.out; \
 	fi
 
-# the locked 1.2 bench on the 1.1 RTL with clk_hs at the grade's period. The sweep gives each run only its test
-# and seed, so scripts/rows_plusargs.sh adds the period to every row before the runs start
-REL20_BENCH_PLUSARGS := +period_ns=0.909
-rel20_rows = ROWS_RUNNER=$(SIMULATE_ROWS) ROWS_PLUSARGS=$(REL20_BENCH_PLUSARGS)
+# the 1.2 bench on the 1.1 RTL with clk_hs at each grade's period. The sweep gives each run only its test and seed,
+# so scripts/rows_plusargs.sh adds the period to every row before the runs start
+REL20_SWEEP_PERIODS := 0.909 1.0
+rel20_rows = ROWS_RUNNER=$(SIMULATE_ROWS) ROWS_PLUSARGS=+period_ns=$(1)
 
 rel20-bench-sweep:
-	@$(rel20_rows) $(MAKE) --no-print-directory eco12-bench-sweep ECO12_DESIGN=rel_2_0/design.json \
-		ECO12_BENCH_DIR=$(REL20_OWN)/bench SIMULATE_ROWS=scripts/rows_plusargs.sh
+	@status=0; \
+	for period in $(REL20_SWEEP_PERIODS); do \
+		echo "== clk_hs at $$period ns"; \
+		$(call rel20_rows,$$period) $(MAKE) --no-print-directory eco12-bench-sweep ECO12_DESIGN=rel_2_0/design.json \
+			ECO12_BENCH_DIR=$(REL20_OWN)/bench_$$period SIMULATE_ROWS=scripts/rows_plusargs.sh || status=1; \
+	done; \
+	exit $$status
 
-# the locked bench's delay run cannot aim its updates within 14 tries at 0.909 ns (rel_2_0/bench.mk), so all 50 of its
-# seeds fail there and stay a listed miss. The sweep of the probe's copy, whose only change raises that try limit,
-# stands beside it
-rel20-bench-sweep-probe: rel20-bench-probe
-	@$(rel20_rows) SWEEP_DESIGN=rel_2_0/design.json SWEEP_RTL_LIST=$(ECO_SRC)/rtl.f \
-		SWEEP_MODEL=$(ECO12_SRC)/tb/rcb_model_pkg.sv $(MAKE) --no-print-directory bench-sweep \
-		SWEEP_DIR=$(REL20_OWN)/bench_probe_sweep SWEEP_BENCH=$(REL20_PROBE_DELAY_TB) SIMULATE_ROWS=scripts/rows_plusargs.sh
-
-# the probe's bench with its tuser check inverted, and one that never gives its verdict, over two seeds at the period
-rel20-bench-sweep-case: rel20-bench-probe
-	@$(rel20_rows) SWEEP_DESIGN=rel_2_0/design.json SWEEP_RTL_LIST=$(ECO_SRC)/rtl.f \
+# the bench with its tuser check inverted, and one that never gives its verdict, over two seeds at 0.909 ns
+rel20-bench-sweep-case: $(ECO12_SRC)/applied
+	@$(call rel20_rows,0.909) SWEEP_DESIGN=rel_2_0/design.json SWEEP_RTL_LIST=$(ECO_SRC)/rtl.f \
 		SWEEP_MODEL=$(ECO12_SRC)/tb/rcb_model_pkg.sv $(MAKE) --no-print-directory bench-sweep-case \
-		SWEEP_DIR=$(REL20_OWN)/cases/bench_sweep SWEEP_BENCH=$(REL20_PROBE_DELAY_TB) \
+		SWEEP_DIR=$(REL20_OWN)/cases/bench_sweep SWEEP_BENCH=$(ECO12_SRC)/tb/cymbal_rcb_tb.sv \
 		SIMULATE_ROWS=scripts/rows_plusargs.sh
 
 # reports for the run record: the five worst endpoints of func_hs, setup at SS and hold at FF, and the setup

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module cymbal_rcb_tb;
 
@@ -230,6 +230,7 @@ module cymbal_rcb_tb;
 
   rcb_model model = new();
   int cyc = 0;
+  realtime cyc_time = 0;
   bit checking = 0;
   int sb_state = PAUSED;
   bit window_expected = 0;
@@ -701,6 +702,7 @@ module cymbal_rcb_tb;
 
   always @(negedge core_clk) begin
     cyc = cyc + 1;
+    cyc_time = $realtime;
     if (checking)
       monitor_edge();
     drive_plant();
@@ -2396,21 +2398,208 @@ module cymbal_rcb_tb;
     data_mode = DATA_RANDOM;
   endtask
 
-  // an UPDATE whose start cycle falls a given number of cycles after a hop of 9-sample dwells (any when -1), with
-  // the latency from the request to the start cycle taken from the previous call
-  int update_latency = -1;
+  // update aim. An UPDATE request leaves on a pclk edge a fixed number of edges after the call, and the update starts
+  // a fixed number of core cycles after the first rising core edge that follows. That number of edges is not known
+  // here, so every choice from 1 to AIM_EDGES that fits the starts seen so far is kept, and a start is predicted only
+  // where all of them agree. While pclk is not a whole number of core cycles the edge that takes the request moves
+  // from one pclk edge to the next, so a latency counted in core cycles does not carry over from one update to another
+  localparam int AIM_EDGES = 8;
+  localparam real AIM_TICKS_PER_NS = 10000.0;
+  int aim_dwell = 0;
+  bit aim_out[AIM_EDGES] = '{default: 0};
+  bit aim_known[AIM_EDGES] = '{default: 0};
+  int aim_offset[AIM_EDGES] = '{default: 0};
+  longint aim_pclk_time = 0;
+  longint aim_pclk_period = 0;
 
+  always @(posedge pclk) begin
+    aim_pclk_period = aim_ticks($realtime) - aim_pclk_time;
+    aim_pclk_time = aim_ticks($realtime);
+  end
+
+  function automatic longint aim_ticks(realtime at);
+    return longint'(at * AIM_TICKS_PER_NS);
+  endfunction
+
+  function automatic longint aim_gcd(longint a, longint b);
+    while (b != 0) begin
+      longint rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // tries for a number of phases: one each, and one for each launch edge that a miss can rule out
+  function automatic int aim_tries(int phases);
+    return phases + AIM_EDGES - 1;
+  endfunction
+
+  // dwell grid of the running sequence
+  int aim_hop_last;
+  int aim_hop_next;
+  int aim_loop;
+  int aim_offsets[$];
+  int aim_lengths[$];
+
+  function automatic bit aim_grid();
+    int word;
+    int index;
+    if (!sched_on || sb_state != LIVE || window_expected || swap_state != 0 || hop_log_edge.size() == 0)
+      return 0;
+    aim_hop_last = hop_log_edge[$];
+    aim_hop_next = sched_next;
+    aim_offsets.delete();
+    aim_lengths.delete();
+    aim_loop = 0;
+    word = sched_word;
+    index = sched_index;
+    do begin
+      aim_offsets.push_back(aim_loop);
+      aim_lengths.push_back(dwell_length(seq_desc(running, word, index)));
+      aim_loop += aim_lengths[$];
+      index++;
+      if (index == 4) begin
+        index = 0;
+        word = (word >= sched_last) ? 0 : word + 1;
+      end
+    end while (word != sched_word || index != sched_index);
+    return 1;
+  endfunction
+
+  // phase and dwell length at a cycle
+  function automatic int aim_phase(int at, output int length);
+    int offset;
+    if (at < aim_hop_next) begin
+      length = aim_hop_next - aim_hop_last;
+      return at - aim_hop_last;
+    end
+    offset = (at - aim_hop_next) % aim_loop;
+    for (int i = aim_offsets.size() - 1; i > 0; i--)
+      if (offset >= aim_offsets[i]) begin
+        length = aim_lengths[i];
+        return offset - aim_offsets[i];
+      end
+    length = aim_lengths[0];
+    return offset;
+  endfunction
+
+  // cycle count at the first falling edge after the rising edge that takes a launch, -1 on a tie
+  function automatic int aim_edge(longint launch, int ref_cycle, longint ref_time, longint period);
+    longint gap;
+    gap = launch + period / 2 - ref_time;
+    if (gap % period == 0)
+      return -1;
+    return ref_cycle + int'(gap / period) + 1;
+  endfunction
+
+  // starts that the launch edges in play give
+  function automatic void aim_predict(longint edge_time, int ref_cycle, longint ref_time, longint pclk_period,
+                                      longint core_period, output bit agreed, output int start, output int count,
+                                      output int starts[AIM_EDGES]);
+    count = 0;
+    agreed = 1;
+    start = -1;
+    for (int m = 0; m < AIM_EDGES; m++) begin
+      int edge_cycle;
+      if (aim_out[m])
+        continue;
+      edge_cycle = aim_edge(edge_time + (m + 1) * pclk_period, ref_cycle, ref_time, core_period);
+      if (!aim_known[m] || edge_cycle < 0) begin
+        agreed = 0;
+        continue;
+      end
+      starts[count] = edge_cycle + aim_offset[m];
+      if (count > 0 && starts[count] != start)
+        agreed = 0;
+      start = starts[count];
+      count++;
+    end
+    if (count == 0)
+      agreed = 0;
+  endfunction
+
+  // rule out launch edges that miss the start just seen. A request can also wait behind a transfer already in the
+  // crossing (after a core reset, for one) and then fits none of them, so they are learnt again from that start
+  function automatic void aim_learn(longint edge_time, int ref_cycle, longint ref_time, longint pclk_period,
+                                    longint core_period);
+    int edge_cycle[AIM_EDGES];
+    int alive;
+    alive = 0;
+    for (int m = 0; m < AIM_EDGES; m++) begin
+      edge_cycle[m] = aim_edge(edge_time + (m + 1) * pclk_period, ref_cycle, ref_time, core_period);
+      if (!aim_out[m] && aim_known[m] && edge_cycle[m] >= 0 && last_start - edge_cycle[m] != aim_offset[m])
+        aim_out[m] = 1;
+      alive += !aim_out[m];
+    end
+    if (alive == 0) begin
+      aim_out = '{default: 0};
+      aim_known = '{default: 0};
+    end
+    for (int m = 0; m < AIM_EDGES; m++)
+      if (!aim_out[m] && !aim_known[m] && edge_cycle[m] >= 0) begin
+        aim_known[m] = 1;
+        aim_offset[m] = last_start - edge_cycle[m];
+      end
+  endfunction
+
+  // an UPDATE whose start cycle falls at a phase of a dwell (any when -1) of length aim_dwell (any when 0); reached
+  // is the phase where it started, or -1 in a dwell of another length. The look-ahead spans the core period over the
+  // greatest common divisor of the two periods (pclk edges until the launch meets the core clock at the same point
+  // again) times one pass of the sequence in core cycles, after which the starts repeat, so a phase not found there
+  // cannot be reached. Without an agreed start the first edge where some launch edge would hit is taken, and the
+  // start seen then rules out at least one of them
   task automatic update_in_dwell(int phase, output int reached);
-    int began;
-    int hop;
-    if (phase >= 0 && update_latency >= 0)
-      for (int k = 0; k < 9 && (cyc + update_latency - hop_log_edge[$]) % 9 != phase; k++)
-        pclk_wait(1);
-    hop = hop_log_edge[$];
-    began = cyc;
-    do_update();
-    update_latency = last_start - began;
-    reached = (last_start - hop) % 9;
+    longint pclk_period;
+    longint core_period;
+    longint ref_time;
+    int ref_cycle;
+    int length;
+    bit grid;
+    grid = aim_grid();
+    pclk_period = aim_pclk_period;
+    core_period = aim_ticks(2.0 * (rate_active ? ls_half : hs_half));
+    if (phase >= 0 && !grid)
+      fail("bench setup: aimed UPDATE without a running sequence");
+    if (phase >= 0 && grid) begin
+      longint horizon;
+      int chosen;
+      int guess;
+      chosen = -1;
+      guess = -1;
+      horizon = longint'(core_period / aim_gcd(pclk_period, core_period)) * aim_loop;
+      for (longint n = 0; n < horizon && chosen < 0; n++) begin
+        bit agreed;
+        int start;
+        int count;
+        int starts[AIM_EDGES];
+        aim_predict(aim_pclk_time + n * pclk_period, cyc, aim_ticks(cyc_time), pclk_period, core_period, agreed,
+                    start, count, starts);
+        for (int i = 0; i < count; i++)
+          if (aim_phase(starts[i], length) == phase && (aim_dwell == 0 || length == aim_dwell)) begin
+            if (agreed)
+              chosen = int'(n);
+            else if (guess < 0)
+              guess = int'(n);
+          end
+      end
+      if (chosen < 0)
+        chosen = (guess < 0) ? 0 : guess;
+      if (chosen > 0)
+        pclk_wait(chosen);
+    end
+    ref_cycle = cyc;
+    ref_time = aim_ticks(cyc_time);
+    begin
+      longint edge_time;
+      edge_time = aim_pclk_time;
+      do_update();
+      aim_learn(edge_time, ref_cycle, ref_time, pclk_period, core_period);
+    end
+    reached = grid ? aim_phase(last_start, length) : -1;
+    if (aim_dwell != 0 && length != aim_dwell)
+      reached = -1;
   endtask
 
   task automatic run_delay();
@@ -2442,29 +2631,43 @@ module cymbal_rcb_tb;
     traffic(600);
     data_mode = DATA_RANDOM;
 
-    // delay decreases of 1 and 7 at each phase of an 8-sample dwell
+    // delay decreases of 1 and 7 at each phase of an 8-sample dwell. Each start cycle is followed by one 9-sample
+    // dwell, so that the 8-sample grid lies an odd number of cycles from it on every second pass: at 1.0 GHz start
+    // cycles lie whole pclk periods apart, and a grid anchored on them alone offers only even phases
     reg_write(A_CTRL, 0);
     do_update();
     reg_write(A_SEQ_CTRL, 1);
     for (int e = 0; e <= 1; e++) begin
       for (int k = 0; k < 4; k++)
-        value[16 * k +: 16] = make_desc(8, k[0] ^ e[0]);
+        value[16 * k +: 16] = make_desc((e == 0 && k == 0) ? 9 : 8, k[0] ^ e[0]);
       seq_entry(0, e, value, -1, accepted);
     end
     pclk_wait(20);
     reg_write(A_CTRL, 1);
+    aim_dwell = 8;
     for (int drop = 0; drop < 2; drop++) begin
-      for (int phase = 0; phase < 8; phase++) begin
+      logic [7:0] dropped_at;
+      dropped_at = '0;
+      for (int k = 0; k < aim_tries(8) && dropped_at != 8'hFF; k++) begin
+        int phase;
+        int reached;
+        phase = 0;
+        while (dropped_at[phase])
+          phase++;
         configure(0, 12, 20, 33, 9);
-        do_update();
+        update_in_dwell(-1, reached);
         traffic(40);
-        wait (lo_hop === 1'b1);
-        core_wait(phase);
         configure(0, 12, drop ? 13 : 19, 33, 9);
-        do_update();
+        update_in_dwell(phase, reached);
+        if (reached >= 0)
+          dropped_at[reached] = 1;
         traffic(60);
       end
+      if (dropped_at != 8'hFF)
+        fail($sformatf("bench setup: delay decrease of %0d reached the 8-sample dwell phases %b", drop ? 7 : 1,
+                       dropped_at));
     end
+    aim_dwell = 0;
     check_status_bits();
 
     // delay raises of 1 and 7 on each band, each followed by the decrease back, with the start cycle at every
@@ -2490,7 +2693,7 @@ module cymbal_rcb_tb;
         lowered_at = '0;
         configure(0, delay_lo, delay_hi, 33, 9);
         update_in_dwell(-1, reached);
-        for (int k = 0; k < 14 && (raised_at & lowered_at) != 9'h1FF; k++) begin
+        for (int k = 0; k < aim_tries(9) && (raised_at & lowered_at) != 9'h1FF; k++) begin
           phase = 0;
           while (raised_at[phase] && lowered_at[phase])
             phase++;
