@@ -2548,8 +2548,9 @@ module cymbal_rcb_tb;
   // is the phase where it started, or -1 in a dwell of another length. The look-ahead spans the core period over the
   // greatest common divisor of the two periods (pclk edges until the launch meets the core clock at the same point
   // again) times one pass of the sequence in core cycles, after which the starts repeat, so a phase not found there
-  // cannot be reached. Without an agreed start the first edge where some launch edge would hit is taken, and the
-  // start seen then rules out at least one of them
+  // cannot be reached. An agreed start is waited for over one pass of the sequence in pclk edges at most; past that,
+  // or without one, the first edge where some launch edge would hit is taken, and the start seen rules out at least
+  // one of them
   task automatic update_in_dwell(int phase, output int reached);
     longint pclk_period;
     longint core_period;
@@ -2584,8 +2585,10 @@ module cymbal_rcb_tb;
               guess = int'(n);
           end
       end
+      if (guess >= 0 && (chosen < 0 || chosen > aim_loop))
+        chosen = guess;
       if (chosen < 0)
-        chosen = (guess < 0) ? 0 : guess;
+        chosen = 0;
       if (chosen > 0)
         pclk_wait(chosen);
     end
