@@ -80,3 +80,43 @@ rel21-delay-fault-case: $(ECO12_SRC)/applied
 		grep -q "^$$period .* FAIL " $$results || { echo "delay_fault: no run failed at $$period ns"; status=1; }; \
 	done; \
 	exit $$status
+
+# the WINDOW 3 sweep with the plant error turned before each update. With the correction settled, a boundary whose
+# late window runs into a flushed window scores the same as a valid one, so a boundary used there changes nothing;
+# while the correction moves, it adds a decision. The sweep then runs at both grades, and a detector that uses a
+# boundary when only its oldest beat is valid must fail it on data
+REL21_WINDOW_DIR := $(REL21)/window_sweep
+REL21_WINDOW_PATCH := rel_2_1/window_tb.patch
+REL21_WINDOW_BENCH := $(REL21_WINDOW_DIR)/cymbal_rcb_tb.sv
+REL21_WINDOW_FAULT := tests/cases/window_oldest_beat.sed
+rel21_window_sweep = $(MAKE) --no-print-directory rel21-aim-sweep REL21_AIM_BENCH=$(REL21_WINDOW_BENCH) \
+	REL21_AIM_TESTS=detector REL21_AIM_PERIODS="0.909 1.0" REL21_AIM_SEEDS=25
+
+REL20_OWN_CHECKS += rel21-window-sweep
+REL20_OWN_CASES += rel21-window-sweep-case
+
+.PHONY: rel21-window-bench rel21-window-sweep rel21-window-sweep-case
+
+rel21-window-bench: $(ECO12_SRC)/applied
+	@rm -rf $(REL21_WINDOW_DIR) && mkdir -p $(REL21_WINDOW_DIR)
+	@cp $(ECO12_SRC)/tb/cymbal_rcb_tb.sv $(REL21_WINDOW_BENCH)
+	@$(ECO_PATCH_CMD) --fuzz=0 -d $(REL21_WINDOW_DIR) cymbal_rcb_tb.sv < $(REL21_WINDOW_PATCH) \
+		> $(REL21_WINDOW_DIR)/patch.log 2>&1 \
+		|| { cat $(REL21_WINDOW_DIR)/patch.log; echo "window: $(REL21_WINDOW_PATCH) does not apply"; exit 1; }
+
+rel21-window-sweep: rel21-window-bench
+	@$(rel21_window_sweep) REL21_AIM_DIR=$(REL21_WINDOW_DIR)/sweep
+
+rel21-window-sweep-case: rel21-window-bench
+	@rm -rf $(REL21)/cases/window && mkdir -p $(REL21)/cases/window
+	@cp -r $(ECO_SRC)/rtl $(REL21)/cases/window/rtl
+	@sed -f $(REL21_WINDOW_FAULT) $(ECO_SRC)/rtl/rcb_detector.sv > $(REL21)/cases/window/rtl/rcb_detector.sv
+	@$(call rel21_one_line,$(ECO_SRC)/rtl/rcb_detector.sv,$(REL21)/cases/window/rtl/rcb_detector.sv,window)
+	@sed 's|^$(ECO_SRC)/rtl/|$(REL21)/cases/window/rtl/|' $(ECO_SRC)/rtl.f > $(REL21)/cases/window/rtl.f
+	@status=0; \
+	$(call rel21_aim_case,window,REL21_AIM_RTL=$(REL21)/cases/window/rtl.f REL21_AIM_BENCH=$(REL21_WINDOW_BENCH) \
+		REL21_AIM_TESTS=detector REL21_AIM_PERIODS="0.909 1.0" REL21_AIM_SEEDS=3,beat [0-9]* t,bench setup); \
+	for period in 0.909 1.0; do \
+		grep -q "^$$period .* FAIL " $$results || { echo "window: no run failed at $$period ns"; status=1; }; \
+	done; \
+	exit $$status
