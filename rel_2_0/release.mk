@@ -26,9 +26,8 @@ release:
 	signoff run $(REL20_1000_SIGNOFF) --release || status=1; \
 	exit $$status
 
-# the source-only checks of 2.0 in CI: the locked bench on the 1.1 RTL, coverage and mutants under the sign-off
-# command at each grade (at 0.909 ns the delay run and what needs it stay open, tb/pending), and the proof of the 2.0
-# RTL against the 1.1 RTL
+# the source-only checks of 2.0 and 2.1 in CI: the bench on the 1.1 RTL, coverage and mutants under the sign-off
+# command at each grade, the proof of the 2.0 RTL against the 1.1 RTL, and the update aim's sweep and cases
 rel20-ci: eco-sources eco12-sources
 	signoff run $(REL20_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(REL20)/signoff_ci
 	signoff run $(REL20_1000_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(REL20)/signoff_ci_1000

@@ -11,6 +11,7 @@ REL21_AIM_SEEDS ?= 25
 
 REL20_OWN_CHECKS += rel21-aim-sweep
 REL20_OWN_CASES += rel21-aim-sweep-case rel21-delay-fault-case
+REL20_CI_CHECKS += rel21-aim-sweep rel21-aim-sweep-case rel21-delay-fault-case rel21-window-sweep-case
 
 .PHONY: rel21-aim-sweep rel21-aim-sweep-case rel21-delay-fault-case
 
