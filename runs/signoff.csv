@@ -47,7 +47,7 @@ cymbal_rcb_1_2,setup_slack_ns,0.037947
 cymbal_rcb_1_2,synth_cells,32863
 cymbal_rcb_1_2,timed_endpoints,51555
 cymbal_rcb_1_2,wire_length_um,254780
-cymbal_rcb_2_0,bench_cycles,71790
+cymbal_rcb_2_0,bench_cycles,71176
 cymbal_rcb_2_0,bench_latency_cycles,13
 cymbal_rcb_2_0,bench_samples_per_cycle,2
 cymbal_rcb_2_0,cell_area_um2,5547.22
@@ -58,7 +58,7 @@ cymbal_rcb_2_0,exceptions,23
 cymbal_rcb_2_0,hold_slack_ns,0.012009
 cymbal_rcb_2_0,max_delays_ns,12.159
 cymbal_rcb_2_0,period_ns,0.909
-cymbal_rcb_2_0,power_mw,50.8198
+cymbal_rcb_2_0,power_mw,50.8559
 cymbal_rcb_2_0,setup_slack_ns,0.029976
 cymbal_rcb_2_0,synth_cells,33201
 cymbal_rcb_2_0,timed_endpoints,51555
