@@ -723,3 +723,4 @@ include rel_2_0/equiv.mk
 
 # release 2.1: the 2.0 layout signed off again with the testbench's update aim corrected
 include rel_2_1/bench.mk
+include rel_2_1/sync.mk

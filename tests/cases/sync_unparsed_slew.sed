@@ -1,0 +1,1 @@
+/^SYNC .* u_core\/u_drain_sync\/g_bit\[0\] /s/ 26\.49 / nan /
