@@ -46,8 +46,9 @@ First review
      - serious
      - "Reached or passed" compare in one cycle, pointer computed in hardware, clamped correction, delay changes only
        through a flushed window, missed-boundary status.
-     - bench test=delay (decreases of 1 and 7 at each phase of an 8-sample dwell); bench test=detector (forced -1
-       after an 8-sample dwell); one-cycle assertion in the sign stage
+     - bench test=delay (decreases of 1 and 7 aimed at each of the eight phases of an 8-sample dwell, failing on a
+       phase not reached, from release 2.1; before it each decrease reached about two phases, at 1.0 GHz only even
+       ones); bench test=detector (forced -1 after an 8-sample dwell); one-cycle assertion in the sign stage
    * - R5
      - The detector placed before fractional alignment sees the overlap at fs/2, where a 0.5 sample step is a 90 degree
        phase. The error is zero at step 128 and inverted at step 192.
@@ -350,8 +351,61 @@ and in sign-off.
 The 2.0 sign-off found one more fault that the reading had not: the locked testbench's delay run aims each delay
 change at a phase of a 9-sample dwell from the latency of the update before, which is constant only while pclk is a
 whole number of core cycles. At 909 ps it misses a phase within its 14 tries in every seed and stops before its data
-checks end. The bench is locked, so the run and the checks that need it stand open in ``tb/pending``; ``make
-rel20-bench-probe`` passes the same runs with that one try limit raised, and the 1.0 GHz grade passes them unchanged.
+checks end. The bench was locked, so in 2.0 the run and the checks that needed it stood open, and the 1.0 GHz grade
+passed them unchanged. Release 2.1 corrects the aim at its cause (H1 to H4 below).
+
+Release 2.1
+-----------
+
+Release 2.1 corrects the testbench's update aim and signs the 2.0 layout off again at both grades. Its plan was read
+against the requirements, the released plan, the testbench and its two patches, the sign-off configurations, the make
+files and runs R17 and R21, for faults at both grades, at the releases that read the same testbench, and in the time
+that sign-off and CI may take. The changed runs are test=delay and test=detector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The cause of the 2.0 miss was worked out at 0.910 ns, the period that the bench's 1 ps precision gave. At exactly
+       0.909 ns the pclk-to-core latency slips once every 909 pclk cycles instead of 91, so the unchanged bench could
+       pass at both signed-off periods, and a sign-off at 0.909 and 1.0 ns alone cannot show that a corrected aim works.
+     - serious
+     - The aim predicts each start from the pclk edge that launches the request, against the core clock, and no longer
+       carries a latency from one update to the next. The delay and detector runs are swept at 0.909, 0.910, 0.952 and
+       1.0 ns, and the 2.0 bench is the case that must fail there.
+     - make rel21-aim-sweep (200 of 200 runs, R24); make rel21-aim-sweep-case (the 2.0 bench fails 9 of 12 runs at
+       0.910 and 0.952 ns, each on a dwell phase and none on data)
+   * - H2
+     - The 2.0 probe edits the one line that holds the try limit and is one of the own checks of make signoff. Once the
+       limit is derived, the edit matches nothing and make signoff fails, and the probe's case expects the delay run
+       of the unchanged bench to fail.
+     - serious
+     - The probe, its sweep, its edit and its cases are retired in the same change. The planted delay fault stays, as
+       a case that the corrected bench must fail at both grades.
+     - make signoff from a clean checkout (R25); make rel21-delay-fault-case (4 of 4 delay runs fail on data at 0.909
+       and 1.0 ns, with no setup message)
+   * - H3
+     - The aim has a second caller, the WINDOW 3 phase sweep of the detector run (added in 1.2), with a try loop of its
+       own. Run R17 lists a mutant that only this sweep catches (1/12).
+     - serious
+     - The aiming task is corrected with its arguments unchanged, so the 1.2 patch still applies and changes only its
+       try bound. The detector run gets the same derived bound.
+     - test=detector at the four periods of make rel21-aim-sweep; mutant 1/12 drawn again at both grades (R24)
+   * - H4
+     - The delay run's decreases in an 8-sample dwell waited for a hop and a number of core cycles and never checked
+       the phase reached. Start cycles lie whole pclk periods plus a constant latency apart, so at 1.0 GHz only even
+       phases occur, while R4 cited the loop as covering every phase.
+     - serious
+     - The loop is aimed by the same task at each phase and fails on a phase not reached. A 9-sample dwell follows each
+       start cycle, so that the 8-sample grid lies an odd number of cycles from the start on every second pass. The R4
+       row is corrected.
+     - test=delay at both grades (R24, R25) and at the four periods of the sweep; R4 above
 
 Not reached
 -----------
@@ -359,4 +413,5 @@ Not reached
 The reviews did not reach synchronizer MTBF at the slow corner, scan-shift hold across the lockup latches, or the APB
 read-mux path cell by cell. Scan-mode entry and exit with live clocks, which the first two reviews did not reach, are
 specified in the interface document from release 1.2 and tested by make scan-entry-exit. From release 2.0 the interface
-document gives the resolution time of each synchronizer at SS, but the MTBF is still not computed.
+document gives the resolution time of each synchronizer at SS. From release 2.1 it gives them at the routed slews,
+and the MTBF from a characterisation of the first-stage cells at one corner (run R23).

@@ -761,58 +761,200 @@ Synchronizers
 ~~~~~~~~~~~~~
 
 A two-stage synchronizer leaves its first stage one period of the receiving clock to resolve, less the first stage's
-clock-to-output, the second stage's setup time and the setup uncertainty. In the synthesized 2.0 netlist the sixteen
-data synchronizers (rcb_sync) are built of DFFHQNx1_ASAP7_75t_R and the two reset synchronizers (rcb_reset_sync) of
-DFFASRHQNx1_ASAP7_75t_R. Their figures below are read from the kit's slow Liberty at 0.63 V and 100 C
-(asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib) at a slew of 20 ps on CLK and on D, with the table's smallest load of 0.72 fF
-standing for one flop input (a D pin is 0.52 fF). Each is the larger of the rise and fall values, with no derate.
+clock-to-output, the delay of any buffer between the stages, the second stage's setup time and the setup uncertainty
+(30 ps on clk_hs and clk_ls, 250 ps on pclk). The block has sixteen data synchronizers (rcb_sync) and two reset
+synchronizers (rcb_reset_sync). Four data synchronizers (u_core/u_drain_sync and the request or acknowledge
+synchronizers of u_core's three handshakes) and the core reset synchronizer receive on the core clock, which is clk_hs
+or clk_ls. The other twelve and the APB reset synchronizer receive on pclk. The mux enable synchronizers
+(u_clock_mux/u_sync1_hs to u_sync2_ls) clock both stages on the falling edge of their own converter clock, through an
+inverter, so they receive on clk_hs or clk_ls.
+
+Repair at layout changed some of the synthesized cells, so the routed 2.0 layout contains these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - first stage
+     - second stage
+   * - data
+     - DFFHQNx1_ASAP7_75t_R; DFFHQNx2_ASAP7_75t_R in u_enable_sync bit 0 and u_status_sync bit 0
+     - DFFHQNx1_ASAP7_75t_R; DFFHQNx1_ASAP7_75t_L in u_core/u_config_dst, DFFHQNx2_ASAP7_75t_R in u_enable_sync
+       bit 1
+   * - reset
+     - DFFASRHQNx1_ASAP7_75t_R
+     - DFFASRHQNx1_ASAP7_75t_R; DFFASRHQNx1_ASAP7_75t_SL in u_core_reset_sync
+   * - mux enable
+     - DFFASRHQNx1_ASAP7_75t_R
+     - DFFASRHQNx1_ASAP7_75t_R; DFFASRHQNx1_ASAP7_75t_L in u_sync2_hs
+
+Hold repair also placed a buffer (BUFx2_ASAP7_75t_R) between the two stages of u_status_sync bit 4.
+
+The slews and loads are read from the routed database with its parasitics at the slow corner, through the views of each
+grade (``build/rel_2_0/flow/views`` and ``build/rel_2_0/grade_1000/views``, whose parasitics are the same). The clock
+pins of both stages see 22.7 to 32.7 ps, the D pins of the second stages 11.1 to 47.9 ps, and the first-stage outputs
+drive 0.57 to 2.03 fF. The clock-to-output, the buffer delay and the setup time are then read from the kit's slow
+Liberty at 0.63 V and 100 C (asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, the LVT and SLVT files of the same date for the
+swapped second stages, and asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib for the buffer) by bilinear interpolation at
+those slews and loads. Each figure is the larger of the rise and fall values, with no derate. A load under the first
+index of a table (0.72 fF for the flops, 1.44 fF for the buffer) is read at that index. Each row below gives the worst
+synchronizer of its group. ``make rel21-sync-resolution`` writes the figures of every synchronizer and fails if any
+resolution time is under half of its receiving period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - receiving clock
+     - worst synchronizer
+     - clock-to-output and buffer
+     - setup
+     - resolution, 1.1 GHz grade
+     - resolution, 1.0 GHz grade
+   * - data, on the core clock
+     - clk_hs
+     - u_core/u_config_dst/u_req_sync
+     - 91.7 ps
+     - 14.1 ps
+     - 773.2 ps
+     - 864.2 ps
+   * - data, on the core clock
+     - clk_ls
+     - u_core/u_config_dst/u_req_sync
+     - 91.7 ps
+     - 14.1 ps
+     - 1,114.2 ps
+     - 1,114.2 ps
+   * - data, on pclk
+     - pclk
+     - u_status_sync bit 4
+     - 84.6 + 39.1 ps
+     - 13.1 ps
+     - 9,613.1 ps
+     - 9,613.1 ps
+   * - core reset
+     - clk_hs
+     - u_core_reset_sync
+     - 88.6 ps
+     - 17.3 ps
+     - 773.1 ps
+     - 864.1 ps
+   * - core reset
+     - clk_ls
+     - u_core_reset_sync
+     - 88.6 ps
+     - 17.3 ps
+     - 1,114.1 ps
+     - 1,114.1 ps
+   * - APB reset
+     - pclk
+     - u_apb_reset_sync
+     - 90.2 ps
+     - 23.9 ps
+     - 9,635.9 ps
+     - 9,635.9 ps
+   * - mux enable
+     - clk_hs
+     - u_sync1_hs to u_sync2_hs
+     - 88.1 ps
+     - 20.0 ps
+     - 770.9 ps
+     - 861.9 ps
+   * - mux enable
+     - clk_ls
+     - u_sync1_ls to u_sync2_ls
+     - 87.7 ps
+     - 26.8 ps
+     - 1,105.5 ps
+     - 1,105.5 ps
+
+The mean time between failures of one synchronizer is exp(t_r / tau) / (Tw x f_clock x f_data), with t_r the
+resolution time above. The resolution time constant tau and the window Tw of each first-stage cell come from a
+transient characterisation of the kit's SPICE netlist of the cell with the SS models at 0.63 V and 100 C, at a clock
+slew of 30 ps, a data slew of 40 ps and a load of 1.0 fF. It is one corner, simulated on the design machine with the
+kit's BSIM-CMG model compiled for ngspice. The data edge is moved towards the clock edge until the cell no longer
+captures it, and tau is the slope of the clock-to-output against the natural logarithm of the remaining offset between
+1e-14 and 1e-13 s. Tw is twice the capture side's window, referred to the cell's own clock-to-output far from the
+edge. Each figure is the larger of data rise and data fall.
 
 .. list-table::
    :header-rows: 1
 
    * - cell
-     - clock-to-output (CLK to QN)
-     - setup (D)
+     - tau
+     - Tw
    * - DFFHQNx1_ASAP7_75t_R
-     - 74.4 ps
-     - 16.2 ps
+     - 21.3 ps
+     - 4.1 ps
+   * - DFFHQNx2_ASAP7_75t_R
+     - 20.8 ps
+     - 4.1 ps
    * - DFFASRHQNx1_ASAP7_75t_R
-     - 85.9 ps
-     - 25.4 ps
+     - 23.3 ps
+     - 12.4 ps
+
+Every input from pclk is a handshake request or answer, the drain or restart of the rate switch, or a mux request,
+and each change of it waits for an answer through a synchronizer into pclk. Such an input therefore changes at most
+once in two pclk cycles (f_data of 50 MHz). A data input into pclk is taken to change on every clk_hs cycle, and
+presetn on every pclk cycle. These are the fastest rates that the protocols allow. The mux requests change only at a
+rate switch and the core reset synchronizer only at a reset or a restart, which in use come far less often, and the
+MTBF of those rows scales with the inverse of that rate. ``make rel21-sync-mtbf`` gives the table below and compares
+each row with 100 years. At the 1.1 GHz grade the mux enable synchronizers and the core reset synchronizer on clk_hs
+stay under 100 years at these rates.
 
 .. list-table::
    :header-rows: 1
 
-   * - receiving clock
-     - period
-     - setup uncertainty
-     - resolution at SS, data synchronizers
-     - resolution at SS, reset synchronizers
-   * - clk_hs, 1.1 GHz grade
-     - 909 ps
-     - 30 ps
-     - 788.4 ps
-     - 767.8 ps
-   * - clk_hs, 1.0 GHz grade
-     - 1,000 ps
-     - 30 ps
-     - 879.4 ps
-     - 858.8 ps
-   * - clk_ls, both grades
-     - 1,250 ps
-     - 30 ps
-     - 1,129.4 ps
-     - 1,108.8 ps
-   * - pclk, both grades
-     - 10,000 ps
-     - 250 ps
-     - 9,659.4 ps
-     - 9,638.8 ps
+   * - synchronizers
+     - receiving clock
+     - f_data
+     - MTBF, 1.1 GHz grade
+     - MTBF, 1.0 GHz grade
+   * - data, on the core clock
+     - clk_hs
+     - 50 MHz
+     - 837 years
+     - 66,200 years
+   * - data, on the core clock
+     - clk_ls
+     - 50 MHz
+     - over 10^9 years
+     - over 10^9 years
+   * - data, on pclk
+     - pclk
+     - clk_hs
+     - over 10^100 years
+     - over 10^100 years
+   * - core reset
+     - clk_hs
+     - 50 MHz
+     - 11.9 years
+     - 650 years
+   * - core reset
+     - clk_ls
+     - 50 MHz
+     - 3.7 x 10^7 years
+     - 3.7 x 10^7 years
+   * - APB reset
+     - pclk
+     - 100 MHz
+     - over 10^100 years
+     - over 10^100 years
+   * - mux enable
+     - clk_hs
+     - 50 MHz
+     - 10.8 years
+     - 592 years
+   * - mux enable
+     - clk_ls
+     - 50 MHz
+     - 2.6 x 10^7 years
+     - 2.6 x 10^7 years
 
-Four data synchronizers receive on the core clock (u_core/u_drain_sync and the request or acknowledge synchronizers of
-u_core's three handshakes) and so does the core reset synchronizer. The other twelve and the APB reset synchronizer
-receive on pclk. The mux enable synchronizers (u_clock_mux/u_sync1_hs to u_sync2_ls) are DFFASRHQNx1_ASAP7_75t_R with
-both stages on the falling edge of their own converter clock, so the reset column holds for them at clk_hs and clk_ls.
+The first stage of a reset synchronizer holds D high and goes metastable on the release of RESETN, whose window was not
+characterised, so its D window stands in for it. Over the fitted decade of offsets the slope still rises by a few
+percent, so tau may be somewhat larger than given, and each 10% on tau lowers the MTBF on clk_hs by a factor of about
+30.
 
 Rate switch at each grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
