@@ -450,3 +450,105 @@ run R20. The first lever was enough: synthesized against the 909 ps clock, the s
 shorter full-adder chains, the flow's repair chooses the flavours, and the layout signs off with 30.0 ps of setup
 slack at SS, 56.46% routed utilization and a SLVT share of 7.71%. Useful skew, restructuring and upsizing were not
 needed, and the RTL is that of 1.1.
+
+Release 2.1: the 1.1 GHz grade signed off
+-----------------------------------------
+
+Release 2.1 is the layout of 2.0, its DEF, GDS and hand-off views unchanged, signed off again at both grades with the
+testbench's update aim corrected. In 2.0 the 1.1 GHz grade stayed open on the delay run, which aims configuration
+updates at dwell phases and could not reach them at that period (run R21). The RTL, the reference model and every data
+check of the testbench are unchanged.
+
+Update aim
+~~~~~~~~~~
+
+The delay run changes the band delays at each phase of a dwell, and the WINDOW 3 sweep of the detector run puts the
+start cycle of an UPDATE at each phase of a 9-sample dwell. The 2.0 testbench aimed each update by adding the latency of
+the previous one, in core cycles from the pclk edge of the request to the start cycle, to the current cycle count. That
+latency is constant only while pclk is a whole number of core cycles. The request crosses on the first rising core edge
+after the pclk edge that launches it, and when the ratio is not whole that edge moves from one pclk edge to the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_hs period
+     - core cycles in one pclk period
+     - drift of pclk against the core clock
+     - latency slips by one core cycle every
+   * - 1.0 ns
+     - 10
+     - none
+     - never
+   * - 0.909 ns
+     - 11.001
+     - 1 ps a pclk cycle
+     - 909 pclk cycles
+   * - 0.910 ns (0.909 ns at the 2.0 bench's 1 ps precision)
+     - 10.989
+     - 10 ps a pclk cycle, the other way
+     - 91 pclk cycles
+   * - 0.952 ns
+     - 10.504
+     - 480 ps a pclk cycle, about half a core cycle
+     - every second pclk cycle, in a pattern that repeats every 119 pclk cycles
+
+The 2.1 testbench predicts the start cycle of an UPDATE requested at each coming pclk edge from the times of the pclk
+and core edges. The request leaves on a pclk edge a fixed number of edges after the call, and the update starts a fixed
+number of core cycles after the rising core edge that takes it. That number of edges is not known to the bench, so it
+keeps every choice from 1 to 8 that fits the starts seen so far, each with its own number of core cycles, and trusts a
+prediction only where all of them agree. It then reads the phase of a predicted start from the running sequence's
+dwell grid. The look-ahead covers the core period over the greatest common divisor of the pclk and core periods (the
+pclk edges after which a launch meets the core clock at the same point again) times one pass of the sequence in core
+cycles, after which the predicted starts repeat, so a phase not found in it cannot be reached. An agreed start is
+awaited over at most one pass of the sequence in pclk edges; otherwise the first edge where some choice would hit is
+taken, and the start seen rules out at least one choice. A request that waits behind a transfer already in the crossing,
+such as the first UPDATE after a core reset, fits no choice, and the choices are then learnt again from that start.
+
+The delay run's decreases of 1 and 7 in an 8-sample dwell used to wait for a hop and a number of core cycles without
+checking the phase reached. Start cycles lie whole pclk periods plus a constant latency apart, so at 1.0 GHz a grid
+that restarts at every start cycle offers only even phases. The loop is now aimed by the same task, and each start cycle
+is followed by one 9-sample dwell, so that the 8-sample grid lies an odd number of cycles from the start on every
+second pass of the sequence.
+
+Every caller fails on a phase that it has not reached within its tries. A try that the agreed prediction aims reaches
+its phase, and a try without one rules out at least one of the eight launch choices, so each caller has one try for each
+phase and seven more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - caller
+     - phases
+     - tries
+     - sequence pass
+     - look-ahead at 1.0 / 0.909 / 0.910 / 0.952 ns (pclk edges)
+   * - test=delay, raises and decreases of 1 and 7 on each band (9-sample dwells)
+     - 9, each raised and lowered
+     - 16
+     - 36 cycles
+     - 36 / 32,724 / 3,276 / 4,284
+   * - test=delay, decreases of 1 and 7 (8-sample dwells after one of 9)
+     - 8
+     - 15
+     - 65 cycles
+     - 65 / 59,085 / 5,915 / 7,735
+   * - test=detector, WINDOW 3 sweep (9-sample dwells)
+     - 9
+     - 16
+     - 36 cycles
+     - 36 / 32,724 / 3,276 / 4,284
+
+The testbench's time precision is 100 fs, so clk_hs runs at 0.909 ns exactly. Every other delay in the testbench is a
+whole number of picoseconds, so the 1.0 GHz runs keep their timing and event order.
+
+Checks
+~~~~~~
+
+``make rel21-aim-sweep`` runs the delay and detector runs at 0.909, 0.910, 0.952 and 1.0 ns over 25 seeds each.
+``make rel21-aim-sweep-case`` applies the 2.0 aim to the corrected testbench (``tests/cases/aim_2_0.patch``) and must see
+runs fail on a dwell phase at 0.910 and 0.952 ns, and ``make rel21-delay-fault-case`` plants a delay fault in a copy of
+the RTL that the corrected testbench must catch on data at both grades. ``make rel20-bench-sweep`` runs every test over
+50 seeds at both grades. The 2.0 probe, a copy of the bench with a higher try limit, and its sweep are retired.
+
+The sign-off configurations of 2.0 serve 2.1 unchanged, and ``make signoff`` builds and signs off 2.1. Releases 1.0,
+1.1 and 1.2 read the same testbench, so each is signed off again with it on its released DEF.
