@@ -766,3 +766,10 @@ The scan architecture of 1.2 holds in 2.0: eight chains of 739 flops (0 to 6) an
 lockup latch scan_lockup_6 between the core and pclk trees in chain 6. The chains are stitched by the layout flow in
 placement, so their order differs from 1.2's. The stitching log is ``build/rel_2_0/flow/place.log``, which
 ``make rel20-scan-shift`` traces against the layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 block unchanged: the same DEF, GDS and views at both grades, so the arrivals, budgets and scan
+chains above hold for it. Only the testbench that signs it off changed. The synchronizer resolution times and MTBF
+that the chip's own crossings can be compared with are in the interface document ("Synchronizers").
