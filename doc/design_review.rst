@@ -396,7 +396,8 @@ that sign-off and CI may take. The changed runs are test=delay and test=detector
      - serious
      - The aiming task is corrected with its arguments unchanged, so the 1.2 patch still applies and changes only its
        try bound. The detector run gets the same derived bound.
-     - test=detector at the four periods of make rel21-aim-sweep; mutant 1/12 drawn again at both grades (R24)
+     - test=detector at the four periods of make rel21-aim-sweep; mutant 1/12 drawn again at both grades (R24): caught
+       at 1.0 GHz, a survivor at 1.1 GHz, where make rel21-window-sweep catches it in every seed at both grades
    * - H4
      - The delay run's decreases in an 8-sample dwell waited for a hop and a number of core cycles and never checked
        the phase reached. Start cycles lie whole pclk periods plus a constant latency apart, so at 1.0 GHz only even
