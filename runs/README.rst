@@ -3,9 +3,12 @@ Runs
 
 One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0
 beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22
-belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
+belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it.
+Runs R23 to R25 belong to release 2.1, which signs off the 2.0 layout again with the testbench's update aim corrected,
+and R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
 standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
-(``cymbal_rcb_1_1``), R18 (``cymbal_rcb_1_2``) and R21 (``cymbal_rcb_2_0`` and ``cymbal_rcb_2_0_1ghz``) are kept in
+(``cymbal_rcb_1_1``), R18 (``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for
+the 0.909 ns bench) are kept in
 ``signoff.csv`` (written by the sign-off command with
 --record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
 without the supply grid and fill, and ``r20_layout.png`` that of release 2.0 (make rel20-gds), whose DEF is the same in
@@ -222,6 +225,33 @@ cells and chain links that the 1.2 ECO changed.
      - 0
      - 5,547
      - r21_signoff_2_0.rst
+   * - R23
+     - synchronizer resolution at the routed slews and MTBF, 2.0 layout at both grades
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r23_synchronizers.rst
+   * - R24
+     - 2.1 testbench aim: sweeps at four periods, mutant redraw; whole sign-off of 2.0 (both grades), 1.0, 1.1 and 1.2 with the corrected bench (all SIGNOFF PASS)
+     - +30.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,547
+     - r24_aim_2_1.rst
+   * - R25
+     - 2.1 whole sign-off at both grades and own checks from a clean checkout; release bars
+     - +30.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 5,547
+     - r25_signoff_2_1.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same

@@ -16,44 +16,49 @@ hold the delay lines, the coefficient tables and the hop sequences, and APB4 on 
 Targets and results
 -------------------
 
-Release 2.0 is the 1.1 GHz speed grade of the block: clk_hs at 909 ps, with the 1.1 RTL laid out again on the 1.2
-outline and pins. The same layout is also signed off at the 1.0 GHz grade. It was measured on the layout that run R21
-built from a clean checkout, with its own checks in the same run and the release bars in run R22 (commit d09e6b9,
-[runs/r21_signoff_2_0.rst](runs/r21_signoff_2_0.rst)); the closure is in run R20
-([runs/r20_grade_1100mhz.rst](runs/r20_grade_1100mhz.rst)). All were judged by the sign-off command at SS 0.63 V 100 C
-for setup and FF for hold, with extracted parasitics and 5% OCV.
+Release 2.1 is the 1.1 GHz speed grade of the block signed off: the layout of release 2.0 (clk_hs at 909 ps, the 1.1
+RTL laid out again on the 1.2 outline and pins), byte for byte, with the testbench's update aim corrected so that the
+delay run completes at 0.909 ns. The same layout is also signed off at the 1.0 GHz grade. The 2.1 figures come from the
+sign-off of run R25, which built everything from a clean checkout, and the aim from run R24
+([runs/r24_aim_2_1.rst](runs/r24_aim_2_1.rst), [runs/r25_signoff_2_1.rst](runs/r25_signoff_2_1.rst)). The 2.0 figures
+come from runs R21 and R22 (commit d09e6b9, [runs/r21_signoff_2_0.rst](runs/r21_signoff_2_0.rst)), and the closure from
+run R20 ([runs/r20_grade_1100mhz.rst](runs/r20_grade_1100mhz.rst)). The layout figures are the same in 2.0 and 2.1,
+because the DEF is. All were judged by the sign-off command at SS 0.63 V 100 C for setup and FF for hold, with
+extracted parasitics and 5% OCV.
 
-| target | limit | 2.0, 1.1 GHz (R21) | 2.0, 1.0 GHz (R21) | 1.2 (R18) | from |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: the locked bench's delay run (below) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| clk_hs period | 0.909 ns / 1.0 ns | 0.909 ns (goal met) | 1.0 ns | 1.0 ns | sign-off goals |
-| setup slack, func_hs | >= 0 | +30.0 ps | +121.0 ps | +37.9 ps | sign-off slack |
-| setup slack, func_ls (800 MHz) | >= 0 | +314 ps | +314 ps | +229 ps | sign-off slack |
-| setup slack, scan_shift and scan_capture | >= 0 | +614 ps | +705 ps | +763 ps | sign-off slack |
-| hold slack, every mode, FF | >= 0 | +12.0 ps | +12.0 ps | +10.0 ps, scan_capture +2.4 ps | sign-off slack |
-| uncertainty, port budgets, derates | as specified, budgets at the grade's period | met in four modes | met in four modes | met in four modes | sign-off sdc |
-| scan_en against the tester window | setup at SS, hold at FF | +4,432 / +9.9 ps | the same | +4,941 / +12.9 ps | make rel20-scan-enable |
-| scanned flops, chain balance | as 1.2 | 5,911 of 5,955, 739 x 7 and 738, 14 registers of 1.1 in chains | the same | the same | make rel20-scan-shift |
-| capture against the RTL | every scanned register | 10 patterns, 58,832 bits, 0 errors, 278 unknown | the same | 58,837 bits, 0 errors | make rel20-capture-test |
-| scan_mode entry and exit | as the interface states | passes on the RTL and the routed netlist | the same | passes | make rel20-scan-entry-exit |
-| core skew, insertion delay | 80 ps, 350 ps | 18.4 ps, 230.0 / 228.4 ps | the same | 29.7 ps, 233.9 / 232.1 ps | make rel20-clock-check |
-| mean clk_hs register arrival, SS / FF | for the chip's budgets | 203.1 / 125.4 ps | the same | 196.7 / 120.6 ps | sign-off clocks |
-| outline, pins, pin order | as 1.2 | frozen against the 1.2 DEF, passes | passes | | sign-off frozen |
-| routed utilization | 55.0 to 57.0% | 56.46% | the same | 56.33% | make rel20-utilization |
-| SLVT share | 28% of cells | 7.71% | the same | 7.81% | make rel20-slvt |
-| static IR drop, worst rail | 3% | 2.40% (estimate) | 2.27% (estimate) | 2.28% (estimate) | sign-off ir |
-| power, func_hs workload, TT | recorded | 50.8 mW | 48.1 mW | 47.7 mW | sign-off power |
-| latency, throughput, pointer latency | 13 cycles, 2 samples a cycle, 4 cycles | 13, 2.0, 4 | 13, 2.0, 4 | 13, 2.0, 4 | bench workload, make rel20-pointer-latency |
-| rate switch, 20 each way under traffic | no root phase under half of clk_hs, nothing lost | 41 switches, 454.5 ps minimum (rule 454.5 ps), RTL and routed netlist | 500 ps (rule 500 ps) | 500 ps | make rel20-rate-switch |
-| the same with routed delays, SS and FF | as above | 454.5 ps referred to the clock pins at SS and FF; raw at the root 483.5 / 425.5 ps at SS, 464.5 / 444.5 ps at FF | 500 ps referred; raw 529 / 471 ps at SS, 510 / 490 ps at FF | passes | make rel20-rate-switch-annotated |
-| lost clock | as the interface states | 15 of 15 cases, RTL and routed netlist | 15 of 15 cases, RTL and routed netlist | 15 of 15 | make rel20-lost-clock |
-| sequence reload within the wrap of 24-sample dwells | 24,576 core cycles | 17,780 ns within 22,339.6 ns | 17,780 within 24,576 ns | 17,780 within 24,576 ns | make rel20-control-reload |
-| RTL against 1.1 | equal, register for register | proved (5,965 registers paired; ports) | the same RTL | | make rel20-rtl-equiv |
-| bench, twelve runs | every run passes | 11 of 12: the delay run stops on its own aim (open, tb/pending) | 12 of 12 | 12 of 12 | sign-off bench |
-| coverage, lines / branches | 90% | open: needs every run (tb/pending) | 99.2% / 98.5% | 99.2% / 98.5% | sign-off coverage |
-| mutants, all / control | 85% / 70% | open: needs every run (tb/pending) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| bench over 50 seeds | every run passes | 550 of 600 on the locked bench (the 50 delay runs fail, listed); 600 of 600 with the delay aim's try limit at 200 | as 1.2 | 600 of 600 | make rel20-bench-sweep, rel20-bench-sweep-probe |
-| DRC, LVS, equivalence, crossings | clean | clean | clean | clean | sign-off |
+| target | limit | 2.1, 1.1 GHz (R25) | 2.1, 1.0 GHz (R25) | 2.0, 1.1 GHz (R21) | 2.0, 1.0 GHz (R21) | 1.2 (R18) | from |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: the locked bench's delay run (below) | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| clk_hs period | 0.909 ns / 1.0 ns | 0.909 ns (goal met) | 1.0 ns | 0.909 ns (goal met) | 1.0 ns | 1.0 ns | sign-off goals |
+| setup slack, func_hs | >= 0 | +30.0 ps | +121.0 ps | +30.0 ps | +121.0 ps | +37.9 ps | sign-off slack |
+| setup slack, func_ls (800 MHz) | >= 0 | +314 ps | +314 ps | +314 ps | +314 ps | +229 ps | sign-off slack |
+| setup slack, scan_shift and scan_capture | >= 0 | +614 ps | +705 ps | +614 ps | +705 ps | +763 ps | sign-off slack |
+| hold slack, every mode, FF | >= 0 | +12.0 ps | +12.0 ps | +12.0 ps | +12.0 ps | +10.0 ps, scan_capture +2.4 ps | sign-off slack |
+| uncertainty, port budgets, derates | as specified, budgets at the grade's period | met in four modes | met in four modes | met in four modes | met in four modes | met in four modes | sign-off sdc |
+| scan_en against the tester window | setup at SS, hold at FF | +4,432 / +9.9 ps | the same | +4,432 / +9.9 ps | the same | +4,941 / +12.9 ps | make rel20-scan-enable |
+| scanned flops, chain balance | as 1.2 | 5,911 of 5,955, 739 x 7 and 738, 14 registers of 1.1 in chains | the same | 5,911 of 5,955, 739 x 7 and 738, 14 registers of 1.1 in chains | the same | the same | make rel20-scan-shift |
+| capture against the RTL | every scanned register | 10 patterns, 58,832 bits, 0 errors, 278 unknown | the same | 10 patterns, 58,832 bits, 0 errors, 278 unknown | the same | 58,837 bits, 0 errors | make rel20-capture-test |
+| scan_mode entry and exit | as the interface states | passes on the RTL and the routed netlist | the same | passes on the RTL and the routed netlist | the same | passes | make rel20-scan-entry-exit |
+| core skew, insertion delay | 80 ps, 350 ps | 18.4 ps, 230.0 / 228.4 ps | the same | 18.4 ps, 230.0 / 228.4 ps | the same | 29.7 ps, 233.9 / 232.1 ps | make rel20-clock-check |
+| mean clk_hs register arrival, SS / FF | for the chip's budgets | 203.1 / 125.4 ps | the same | 203.1 / 125.4 ps | the same | 196.7 / 120.6 ps | sign-off clocks |
+| outline, pins, pin order | as 1.2 | frozen against the 1.2 DEF, passes | passes | frozen against the 1.2 DEF, passes | passes |  | sign-off frozen |
+| routed utilization | 55.0 to 57.0% | 56.46% | the same | 56.46% | the same | 56.33% | make rel20-utilization |
+| SLVT share | 28% of cells | 7.71% | the same | 7.71% | the same | 7.81% | make rel20-slvt |
+| static IR drop, worst rail | 3% | 2.40% (estimate) | 2.27% (estimate) | 2.40% (estimate) | 2.27% (estimate) | 2.28% (estimate) | sign-off ir |
+| power, func_hs workload, TT | recorded | 50.9 mW | 48.1 mW | 50.8 mW | 48.1 mW | 47.7 mW | sign-off power |
+| latency, throughput, pointer latency | 13 cycles, 2 samples a cycle, 4 cycles | 13, 2.0, 4 | 13, 2.0, 4 | 13, 2.0, 4 | 13, 2.0, 4 | 13, 2.0, 4 | bench workload, make rel20-pointer-latency |
+| rate switch, 20 each way under traffic | no root phase under half of clk_hs, nothing lost | 41 switches, 454.5 ps minimum (rule 454.5 ps), RTL and routed netlist | 500 ps (rule 500 ps) | 41 switches, 454.5 ps minimum (rule 454.5 ps), RTL and routed netlist | 500 ps (rule 500 ps) | 500 ps | make rel20-rate-switch |
+| the same with routed delays, SS and FF | as above | 454.5 ps referred to the clock pins at SS and FF; raw at the root 483.5 / 425.5 ps at SS, 464.5 / 444.5 ps at FF | 500 ps referred; raw 529 / 471 ps at SS, 510 / 490 ps at FF | 454.5 ps referred to the clock pins at SS and FF; raw at the root 483.5 / 425.5 ps at SS, 464.5 / 444.5 ps at FF | 500 ps referred; raw 529 / 471 ps at SS, 510 / 490 ps at FF | passes | make rel20-rate-switch-annotated |
+| lost clock | as the interface states | 15 of 15 cases, RTL and routed netlist | 15 of 15 cases, RTL and routed netlist | 15 of 15 cases, RTL and routed netlist | 15 of 15 cases, RTL and routed netlist | 15 of 15 | make rel20-lost-clock |
+| sequence reload within the wrap of 24-sample dwells | 24,576 core cycles | 17,780 ns within 22,339.6 ns | 17,780 within 24,576 ns | 17,780 ns within 22,339.6 ns | 17,780 within 24,576 ns | 17,780 within 24,576 ns | make rel20-control-reload |
+| RTL against 1.1 | equal, register for register | proved (5,965 registers paired; ports) | the same RTL | proved (5,965 registers paired; ports) | the same RTL |  | make rel20-rtl-equiv |
+| bench, twelve runs | every run passes | 12 of 12, on RTL, synthesized and routed netlists | 12 of 12 | 11 of 12: the delay run stops on its own aim (open, tb/pending) | 12 of 12 | 12 of 12 | sign-off bench |
+| coverage, lines / branches | 90% | 99.7% / 99.2% | 99.2% / 98.5% | open: needs every run (tb/pending) | 99.2% / 98.5% | 99.2% / 98.5% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 30 of 30, 20 of 20; review draw 1: 26 of 30, 17 of 20 (R24) | 30 of 30, 20 of 20; review draw 1: 27 of 30, 17 of 20 | open: needs every run (tb/pending) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| bench over 50 seeds | every run passes | 600 of 600 | 600 of 600 | 550 of 600 on the locked bench (the 50 delay runs fail, listed); 600 of 600 with the delay aim's try limit at 200 | as 1.2 | 600 of 600 | make rel20-bench-sweep at both grades (in 2.0 at 0.909 ns only, beside the retired rel20-bench-sweep-probe) |
+| update aim: delay and detector runs at 0.909, 0.910, 0.952 and 1.0 ns, 25 seeds | every run passes, every phase reached | 200 of 200; the 2.0 aim fails 9 of 12 at 0.910 and 0.952 ns | the same | | | | make rel21-aim-sweep, rel21-aim-sweep-case |
+| WINDOW 3 sweep while the correction moves | every run passes; mutant 1/12 caught | 25 of 25; caught in every seed | 25 of 25; caught | | | | make rel21-window-sweep, rel21-window-sweep-case |
+| DRC, LVS, equivalence, crossings | clean | clean | clean | clean | clean | clean | sign-off |
 
 The cell count after synthesis is 33,201 for 2.0 and 32,863 for 1.1 and 1.2, against 66,000 planned in the limits.
 Memory timing, power and drop rest on typical-only macro views and are estimates. Stuck-at fault coverage of the scan
@@ -105,23 +110,47 @@ ATPG tool is on the machine.
 Status
 ------
 
+**Release 2.1, commit 9f555a4.** The DEF and the hand-off views are those of 2.0, byte for byte (the DEF has sha256
+e9082854dea8bd03c5595c433866594a65ec697b9d8de0a43af108899db2c167), and so is the GDS but for the write times that the
+stream stores in its headers. The testbench's update aim is corrected. Run R25 built every release from a clean checkout with `make signoff`, which gave SIGNOFF PASS at the
+1.1 GHz grade (`signoff/cymbal_rcb_2_0.toml`, with the 0.909 ns period goal) and at the 1.0 GHz grade
+(`signoff/cymbal_rcb_2_0_1ghz.toml`), with the bench, the netlist runs, coverage and the mutant draw at each grade's
+own period, and every own check passed in the same run. `make release` passed at both grades. Releases 1.0, 1.1 and
+1.2 read the same testbench and were signed off again on their released DEFs (R24), each with SIGNOFF PASS. The
+pending list is empty. The commits after 9f555a4 change documents and records only.
+
+The delay run of 2.0 aimed each delay change at a dwell phase by adding the latency of the previous update to the
+current cycle count, in core cycles from the pclk edge of the request to the start cycle. That latency is constant
+only while pclk is a whole number of core cycles. The 2.0 bench ran 0.910 ns for 0.909 ns at its 1 ps precision, where
+the latency slips by one core cycle every 91 pclk cycles, and its 14 tries missed a phase in every seed. At exactly
+0.909 ns the slip comes every 909 pclk cycles, so the unchanged aim would have been wrong there too, only more rarely.
+The 2.1 bench predicts each start from the pclk edge that launches the request against the core clock, learns the
+launch edge from the starts it sees, and aims at the phase of the running dwell grid, with a bound on tries stated for
+each caller. It runs clk_hs at exactly 0.909 ns (time precision 100 fs). The same task now aims the delay run's
+decreases in an 8-sample dwell, which before reached only some of the eight phases and never checked them, and the
+WINDOW 3 sweep of the detector run. `make rel21-aim-sweep` runs the delay and detector runs at 0.909, 0.910, 0.952 and
+1.0 ns, where the latency slips never, rarely, often and at every other pclk edge, and the 2.0 aim is its case that must
+fail. No data check of the bench, no other run and no RTL changed, and no newly reached phase gave a data mismatch.
+
+The redraw of mutant 1/12 (a WINDOW 3 boundary used when only its oldest beat is valid), which run R17 lists as caught
+only by the WINDOW 3 sweep, survives the corrected bench at 1.1 GHz. The sweep reaches every phase, but once the
+correction has settled a boundary used with flushed beats gives the model's decision; at 1.0 GHz the mutant is caught
+only because the first update after the core reset falls at a phase that exposes it while the correction still moves.
+`make rel21-window-sweep` runs that sweep with the plant error turned before each update and catches the mutant in every
+seed at both grades (R24).
+
 **Release 2.0, commit d09e6b9.** Run R21 built the 1.0 layout, the 1.1 and 1.2 ECOs and the 2.0 layout from a clean
 checkout with `make signoff`. At the 1.0 GHz grade (`signoff/cymbal_rcb_2_0_1ghz.toml`) the layout gave SIGNOFF PASS
 in all four modes at SS, TT and FF. At the 1.1 GHz grade (`signoff/cymbal_rcb_2_0.toml`) every check of the layout
-passed, timing, [frozen] against the 1.2 DEF, equivalence and the 0.909 ns period goal included, and the verdict is
-SIGNOFF OPEN: the locked testbench cannot complete its delay run at 0.909 ns, so that run, the netlist runs of it, and
-the coverage and mutant checks, which need every run to pass, stand in `tb/pending`. The own checks of 2.0 passed in
-the same run except the locked bench's sweep over 50 seeds, whose 50 delay runs fail the same way (a listed miss).
-`make release` therefore gives SIGNOFF PASS for the 1.0 GHz grade and not for the 1.1 GHz grade (run R22). The same
+passed, timing, [frozen] against the 1.2 DEF, equivalence and the 0.909 ns period goal included, and the verdict was
+SIGNOFF OPEN: the locked testbench could not complete its delay run at 0.909 ns, so that run, the netlist runs of it,
+and the coverage and mutant checks, which need every run to pass, stood on the pending list of 2.0. The own checks of
+2.0 passed in the same run except the locked bench's sweep over 50 seeds, whose 50 delay runs failed the same way (a
+listed miss). `make release` therefore gave SIGNOFF PASS for the 1.0 GHz grade and not for the 1.1 GHz grade (R22). The same
 clean build gave the released DEFs of 1.0, 1.1 and 1.2, each of which signed off again (R22).
 
-The open item is in the testbench, not in the block. The delay run aims each delay change at a phase of a 9-sample
-dwell from the latency of the update before, which is constant only while pclk (10 ns) is a whole number of core
-cycles. At 0.909 ns the latency slips by a core cycle every hundred or so pclk cycles, and 14 tries miss a phase in every
-seed. The run stops at that setup check with no data mismatch. `make rel20-bench-probe` runs the same twelve runs at
-0.909 ns with that one try limit raised to 200 and passes all of them, and its case target shows that the unchanged
-bench fails only on the aim and that a planted delay fault still fails on data. The testbench is locked for 2.0, so the
-runs stay open.
+The open item was in the testbench, not in the block, and release 2.1 closes it. In 2.0 a probe copy of the bench
+with the try limit raised to 200 passed the same twelve runs at 0.909 ns (`make rel20-bench-probe`, retired in 2.1).
 
 Release 2.0 makes a faster grade of the same block for a converter whose main PLL samples at 1.1 GHz. Its function is
 that of 1.1 cycle for cycle, with the same 13-cycle latency, because the trigger block's timestamp constant must not
@@ -181,21 +210,38 @@ wrongly as R11; the change is to comments and a reason string only.
 
 **Release 1.0, commit 4500d1e**, stays buildable and signed off (`make signoff-1.0`, run R15, with the DEF of R09).
 
-Known limits of 2.0:
+Known limits of 2.1:
 
-- The locked testbench's delay run cannot complete at 0.909 ns (see above), so the sign-off of the 1.1 GHz grade is
-  open on its bench, gatesim, coverage and mutants checks (`tb/pending`) and `make release` does not pass for that
-  grade. Coverage and mutants of the same RTL with the same runs pass at the 1.0 GHz grade; the probe's copy with the
-  try limit raised passes at 0.909 ns, and no data mismatch was seen in any delay run.
-- `make signoff` ends with an error (exit 2), because the locked bench's sweep over 50 seeds (`make
-  rel20-bench-sweep`) fails its 50 delay runs. The probe's sweep (`make rel20-bench-sweep-probe`) passes 600 of 600.
+- Mutant 1/12 of draw 1 survives the signed-off bench at 1.1 GHz (R24). `make rel21-window-sweep`, which catches it at
+  both grades, is an own check outside the sign-off bench, so the sign-off's mutant check does not count it.
+- Copies of the bench with other stimulus in the WINDOW 3 sweep (THRESH 1, random data, or the turned plant error of
+  `rel21-window-sweep` at 0.910 and 0.952 ns) fail some runs on the bench's derivation of an update's start cycle and on
+  its CORE_STATUS checks, all where a correction step takes effect inside a flushed window. Whether the block or the
+  bench is wrong there has not been settled (R24). The signed-off runs never produce that case, and
+  `rel21-window-sweep` runs only at the two grades, where 200 of 200 seeds pass.
+- The aim's bound on tries (one for each phase and seven more) rests on its model of the crossing: a request leaves a
+  fixed number of pclk edges after the call and starts a fixed number of core cycles after the edge that takes it. A
+  request that waits behind another transfer, as the first update after a core reset does, costs one try. The most
+  tries any caller used in the aim sweep was 12 of 16, at 0.952 ns.
+- Releases 1.0, 1.1 and 1.2 read the corrected testbench, so their benches differ from the ones they were released
+  with; each was signed off again with it on its released DEF. The 1.1 bench patch is unchanged and applies with line
+  offsets.
+- Synchronizer MTBF (interface, "Synchronizers"; run R23) rests on a characterisation of the first-stage cells at one
+  corner (SS, 0.63 V, 100 C, one slew and load), with tau fitted over one decade of offsets where the slope still rises
+  a little, and the D window standing in for the RESETN release window of the reset synchronizers. At the fastest
+  input rates that the protocols allow, the mux enable and core reset synchronizers on clk_hs reach 10.8 and 11.9 years
+  at the 1.1 GHz grade, under the 100 years that `make rel21-sync-mtbf` asks, so that target fails and is a listed
+  miss; those inputs change only at a rate switch or a reset, and no rate of either is specified. The resolution times
+  themselves, at the routed slews (11.1 to 47.9 ps at the second stages' D), pass `make rel21-sync-resolution`.
+- `scripts/aim_sweep.sh` repeats the result loop of `scripts/bench_sweep.sh`, which is frozen with release 1.0.
+
+Known limits of 2.0 (the open delay run and its sweep are closed by 2.1; the others hold for 2.1):
+
 - scan_en hold at FF against the tester window is +9.9 ps, and the flow does not repair it: on the layouts of R20 that
   were later changed it missed by 20 and 46 ps. It is checked on every build by `make rel20-scan-enable`.
 - The RTL proof pairs 5,965 registers; the 108 register bits that nothing reads are dropped by synthesis and compared in
   neither proof. The sign-off rtl check reports 1,341 of 18,941 compare points settled by 20,000 random cycles, not
   proved.
-- The synchronizer resolution times of the interface are read from the slow Liberty of the synthesized cells at a
-  20 ps slew; the second stage's D sees about 55 ps, which costs about 9 ps of the margin. MTBF is not computed.
 - The 2.0 layout runs the released stage scripts, so `flow/route.tcl` still calls the layout tool's own repair and
   wiring commands outside `tools/`, as in 1.0; the new 2.0 files call none.
 - `flow/grade.tcl` repeats the few lines of `flow/with_modes.tcl` that run a released script, and
@@ -309,14 +355,16 @@ layout flow through global placement (which stops on unconstrained endpoints, un
 unconnected supplies), equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
 floorplan and scan check, the source-only checks of 1.1 (its bench, coverage and mutants under the sign-off command,
 and the lost-clock cases on the patched RTL), those of 1.2 (its bench, coverage and mutants), and those of 2.0 (the
-locked bench at 0.909 ns with coverage and mutants under the sign-off command, whose open items are in `tb/pending`,
-and the proof of the 2.0 RTL against the 1.1 RTL).
+bench, coverage and mutants under the sign-off command at both grades, and the proof of the 2.0 RTL against the 1.1
+RTL), and those of 2.1 (the aim sweep at four periods with its case, the planted delay fault and the WINDOW 3 sweep's
+case).
 
 Each release is built from a clean checkout:
 
 | release | build and sign off | release bars | configuration |
 |---|---|---|---|
-| 2.0, both grades | `make signoff` | `make release` | `signoff/cymbal_rcb_2_0.toml` (1.1 GHz), `signoff/cymbal_rcb_2_0_1ghz.toml` (1.0 GHz) |
+| 2.1, both grades | `make signoff` | `make release` | `signoff/cymbal_rcb_2_0.toml` (1.1 GHz), `signoff/cymbal_rcb_2_0_1ghz.toml` (1.0 GHz) |
+| 2.0, both grades | the layout of 2.1; with its own testbench, `make signoff` at commit d09e6b9 | `make release` at d09e6b9 | the same |
 | 1.2 | `make signoff-1.2` | `make release-1.2` | `signoff/cymbal_rcb_1_2.toml` |
 | 1.1 | `make eco-signoff` | `make eco-release` | `signoff/cymbal_rcb_1_1.toml` |
 | 1.0 | `make signoff-1.0` | `make release-1.0` | `signoff/cymbal_rcb.toml` |
@@ -325,7 +373,8 @@ Each release is built from a clean checkout:
 (`eco/rtl.patch` on a copy of the RTL, synthesized and taken into the routed database by `flow/eco_patch.tcl`), the 1.2
 scan ECO on that (`flow/scan_eco.tcl`), whose DEF the 2.0 floorplan and [frozen] table read, then the 2.0 layout (the
 1.1 RTL synthesized at 909 ps and run through the released stages by `flow/grade.tcl`), its GDS, the views of both
-grades and the SDF, the whole sign-off of each grade, one after the other, and the own checks of 2.0.
+grades and the SDF, the whole sign-off of each grade with the 2.1 testbench, one after the other, and the own checks
+of 2.0 and 2.1.
 `make signoff-1.2` stops at 1.2 and signs it off with its own checks, `make eco-signoff` does the same for 1.1 and
 `make signoff-1.0` for 1.0.
 Each takes `SIGNOFF_FLAGS=--record` to renew its rows of `runs/signoff.csv`. The 1.1 testbench and tests are patches
@@ -334,7 +383,8 @@ bench-sweep`, `make eco-bench-sweep`, `make eco12-bench-sweep` and `make rel20-b
 checks are seen to fail on bad inputs by `make own-check-cases`, `make lost-clock-case`, `make eco12-bench-case`, and
 for 1.2 `make eco12-scan-shift-case`, `eco12-chain-balance-case`, `eco12-capture-test-case`,
 `eco12-scan-entry-exit-case` and `eco12-scan-enable-case`, and for 2.0 `make rel20-own-check-cases`,
-`rel20-bench-probe-case` and `rel20-rtl-equiv-case`. The rate switch with routed delays also needs Icarus
+`rel20-rtl-equiv-case`, and for 2.1 `make rel21-aim-sweep-case`, `rel21-delay-fault-case` and
+`rel21-window-sweep-case`. The rate switch with routed delays also needs Icarus
 Verilog, and the capture test and chain balance check need Python 3.
 
 The project needs the sign-off command `signoff` and the installed synthesis, layout, simulation and equivalence tools
@@ -349,7 +399,8 @@ with the ASAP7 platform in `$FLOW_HOME`. The tools, their versions and the step 
 | `tests/` | unit benches, the rate-switch test, the four-state check, the scan shift test, the lost-clock cases, the capture test, the scan entry and exit test, and bad inputs in `tests/cases/` |
 | `eco/` | release 1.1: the RTL, testbench and rate-switch test patches, its design description and make targets |
 | `eco_1_2/` | release 1.2: the bench patch, its design description, the make targets of the scan ECO, its checks and its sign-off, and the registers it scans |
-| `rel_2_0/` | release 2.0: its design description, the make targets of its layout, checks, tests, bench probe, RTL proof and sign-off, and the patches that give the period-dependent tests the grade's period |
+| `rel_2_0/` | release 2.0: its design description, the make targets of its layout, checks, tests, RTL proof and sign-off, and the patches that give the period-dependent tests the grade's period |
+| `rel_2_1/` | release 2.1: the make targets of the aim sweep, its cases and the WINDOW 3 sweep, and that sweep's bench patch |
 | `constraints/` | SDC for func_hs, func_ls, scan_shift and scan_capture, arranged by clock and interface, and the 1.1 GHz grade's file and mode files (`*_1100mhz.sdc`) |
 | `flow/` | the layout scripts, one file a stage |
 | `scripts/` | the project's own checks |
