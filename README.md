@@ -17,7 +17,7 @@ Targets and results
 -------------------
 
 Release 2.1 is the 1.1 GHz speed grade of the block signed off: the layout of release 2.0 (clk_hs at 909 ps, the 1.1
-RTL laid out again on the 1.2 outline and pins), byte for byte, with the testbench's update aim corrected so that the
+RTL laid out again on the 1.2 outline and pins), its DEF and views byte for byte, with the testbench's update aim corrected so that the
 delay run completes at 0.909 ns. The same layout is also signed off at the 1.0 GHz grade. The 2.1 figures come from the
 sign-off of run R25, which built everything from a clean checkout, and the aim from run R24
 ([runs/r24_aim_2_1.rst](runs/r24_aim_2_1.rst), [runs/r25_signoff_2_1.rst](runs/r25_signoff_2_1.rst)). The 2.0 figures
@@ -129,7 +129,7 @@ launch edge from the starts it sees, and aims at the phase of the running dwell 
 each caller. It runs clk_hs at exactly 0.909 ns (time precision 100 fs). The same task now aims the delay run's
 decreases in an 8-sample dwell, which before reached only some of the eight phases and never checked them, and the
 WINDOW 3 sweep of the detector run. `make rel21-aim-sweep` runs the delay and detector runs at 0.909, 0.910, 0.952 and
-1.0 ns, where the latency slips never, rarely, often and at every other pclk edge, and the 2.0 aim is its case that must
+1.0 ns, where the latency slips rarely, often, at every other pclk edge and never, and the 2.0 aim is its case that must
 fail. No data check of the bench, no other run and no RTL changed, and no newly reached phase gave a data mismatch.
 
 The redraw of mutant 1/12 (a WINDOW 3 boundary used when only its oldest beat is valid), which run R17 lists as caught
