@@ -77,7 +77,7 @@ release bars nothing may be open, and each grade gave::
     SIGNOFF PASS cymbal_rcb_2_0_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make rel20-own-check-cases`` then ran the case of every own check of 2.0 and 2.1 in the same folder, and each check
-failed on its bad input as required (exit 0 in 46 minutes, most of it the rate switch with routed delays): the clock,
+failed on its bad input as required (exit 0 in 27 minutes, most of it the rate switch with routed delays): the clock,
 utilization, SLVT, scan shift, chain balance, views, capture, scan entry and exit, scan_en, bench sweep, rate switch,
 annotated rate switch, lost-clock and control reload cases of 2.0, and ``rel21-aim-sweep-case``,
 ``rel21-delay-fault-case``, ``rel21-window-sweep-case`` and ``rel21-sync-resolution-case`` of 2.1.
