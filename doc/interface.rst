@@ -213,7 +213,8 @@ A flushed window starts at the start cycle S, the core cycle in which new shadow
 
     n\ :sub:`first` = S + max(LOOP + corr\ :sup:`+` + D\ :sub:`hi`, D\ :sub:`lo`) + TAPS - 1
 
-with the values in force from S on, where corr\ :sup:`+` is the tracked correction at S if it is positive, else 0. This
+with the values in force from S on, where corr\ :sup:`+` is max(corr\ :sub:`S`, 0). corr\ :sub:`S` is the correction in
+force from edge S + 1, which is 0 after a reset or a restart (see Cycles around a start cycle). This
 is the first beat whose every tap holds a low-band sample taken at or after S and a high-band sample taken at or after
 S + LOOP + corr\ :sup:`+`, when the LO phase set at S has reached the converter. m_axis_tvalid is low from the beat
 taken at edge S + 1 on. Outside the
@@ -252,7 +253,9 @@ reset or restart). The sign stage
 takes high-band samples in order, at most one boundary each: sample m starts a new dwell when m has reached or passed B
 of the oldest queued hop, that is when (m - B) taken modulo 2\ :sup:`16` as a signed number is 0 or more. The dwell sign
 s becomes -1 for phase 1 and +1 for phase 0, the entry leaves the queue, and m_axis_tuser[0] marks the beat. If m is past
-B (not equal), the boundary was late and IRQ_STATUS.MISSED_BOUNDARY is set, except inside a flushed window. A hop that
+B (not equal), the boundary was late. A late boundary sets IRQ_STATUS.MISSED_BOUNDARY only when its beat
+(n = m + D\ :sub:`hi`) is valid, and the event is raised in the cycle in which the capture block takes that beat
+(edge n + 13). A hop that
 finds the queue full is dropped and sets IRQ_STATUS.QUEUE_OVERFLOW. s is +1 after a reset or restart.
 
 Early-late detector
@@ -265,17 +268,182 @@ score is a\ :sub:`0` + a\ :sub:`1`.
 
 For a boundary beat n\ :sub:`b` (m_axis_tuser[0] = 1), E is the sum of the scores of beats n\ :sub:`b` - W to n\ :sub:`b` - 1
 and L the sum over beats n\ :sub:`b` to n\ :sub:`b` + W - 1, where W is DET_CFG.WINDOW (1 to 3). A boundary is used only
-when DET_EN is 1 and all 2W beats are valid beats. Its decision is +1 if E > L (the boundary was applied early, so the
-pointer moves later), -1 if E < L, and 0 otherwise.
+when DET_EN is 1 and all 2W beats are valid beats, with W and DET_EN of the configuration of those beats. Its decision
+is +1 if E > L (the boundary was applied early, so the pointer moves later), -1 if E < L, and 0 otherwise.
 
-The loop filter adds each decision to an accumulator. When the accumulator is at +THRESH or above the correction rises
-by one, and when it is at -THRESH or below it falls by one, and the accumulator returns to 0 in both cases. The correction is clamped to
--CORR_MAX..+CORR_MAX and the accumulator is still cleared at the clamp. Both are 0 after a reset or restart, and keep
-their values across configuration updates.
+The loop filter adds each decision to an accumulator and compares the sum with THRESH once, in the cycle after the
+addition. When the sum is +THRESH or above the correction rises by one, when it is -THRESH or below the correction falls
+by one, and in both cases the accumulator returns to 0 at the same edge as the step. Otherwise the sum stays in the
+accumulator. The accumulator is compared only after a decision has been added, so a change of THRESH alone never moves
+the correction. The correction is clamped to -CORR_MAX..+CORR_MAX and the accumulator is still cleared at the clamp.
+Both are 0 after a reset or restart, and are carried across configuration updates as Cycles around a start cycle
+states.
 
-The correction decided from the window of the boundary at high-band sample m\ :sub:`b` is used for every sample
-m >= m\ :sub:`b` + W + 11, and also for the hop now being compared. In core cycles, the last beat of the late window
-leaves the rounding stage at edge n\ :sub:`b` + W + 10, and the corrected pointer is in force four edges later.
+Counted from the edge w = n\ :sub:`b` + W + 10 at which the last beat of the late window leaves the rounding stage, the
+detector takes these steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - detector
+   * - w
+     - score of the last late-window beat registered
+   * - w + 1
+     - decision registered
+   * - w + 2
+     - accumulator holds the sum
+   * - w + 3
+     - correction stepped and accumulator cleared, if the sum reached +THRESH or -THRESH
+   * - w + 4
+     - pointer of the oldest queued hop recomputed with the new correction
+
+The correction decided from the window of the boundary at high-band sample m\ :sub:`b` is in force from edge w + 4, so
+it is used for every sample m >= m\ :sub:`b` + W + 11, and also for the hop now being compared.
+
+Cycles around a start cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each start cycle S ends the beats of one configuration and starts those of the next. The valid beats of a configuration
+run from its n\ :sub:`first` to its last beat n\ :sub:`last` before the next flushed window. n\ :sub:`last` is S' - 13
+(the beat taken at edge S') when an UPDATE at S' ends the configuration, and the beat before the first beat of DRAIN
+when a rate switch ends it. A reset ends it within one cycle of rst_n and clears the detector with the rest of the core.
+
+The detector uses valid beats only. A boundary at beat n\ :sub:`b` of a configuration with window W gives a decision
+only when DET_EN of that configuration is 1 and
+
+    n\ :sub:`first` + W <= n\ :sub:`b` <= n\ :sub:`last` - W + 1
+
+Any other boundary has a beat of a flushed window in its early or late window, so no correction step can come from a
+flushed window. A decision is completed with the DET_CFG of the configuration of its beats, even where a later edge of
+its pipeline falls after the next start cycle.
+
+The hop of cycle S is never used. Its boundary is B\ :sub:`0` = S + LOOP + corr\ :sub:`S`, and its boundary beat
+B\ :sub:`0` + D\ :sub:`hi` lies at least TAPS - 1 beats before n\ :sub:`first`, so the beat that carries its marker is
+inside the flushed window, with m_axis_tvalid low and m_axis_tuser at 00. Its late window contains that beat, and a late
+compare of it does not set MISSED_BOUNDARY. The first marker after S is on the first boundary beat at or after
+n\ :sub:`first`, and the first decision of the new configuration comes from a later hop. Its step falls at edge
+n\ :sub:`first` + 2W + 13 at the earliest.
+
+Correction in force
+'''''''''''''''''''
+
+corr\ :sub:`S` is the correction in force from edge S + 1. It sets both the pointer of the hop of cycle S (in force from
+edge S + 2) and corr\ :sup:`+` = max(corr\ :sub:`S`, 0) in n\ :sub:`first`, because the correction does not change again
+until the first step from the new configuration.
+
+After a reset or a RESTART, corr\ :sub:`S` is 0. The core reset clears the correction, the accumulator and any decision
+in flight.
+
+After an UPDATE, the last used boundary of the old configuration has n\ :sub:`b` <= S - 12 - W, so its window ends by
+edge S - 2. The decision of a window that ends at edge S - 2 is added to the accumulator at edge S and compared with the
+old THRESH. If the sum reaches it, the correction steps by +1 or -1 within the old CORR_MAX at edge S + 1, and the
+accumulator clears at the same edge. An earlier window steps at edge S or before. At edge S + 1 the correction is also
+clamped to the CORR_MAX of the new configuration, which leaves the accumulator unchanged. The result is corr\ :sub:`S`.
+For example, a correction of 0 at S with a +1 step in flight gives corr\ :sub:`S` = 1, and n\ :sub:`first` one beat
+later than the correction at S would give when LOOP + D\ :sub:`hi` + 1 > D\ :sub:`lo`. A correction of 1 with a -1 step
+in flight gives corr\ :sub:`S` = 0, and n\ :sub:`first` one beat earlier when LOOP + D\ :sub:`hi` >= D\ :sub:`lo`.
+
+A correction is not carried across a rate switch. RESTART resets the core, so the correction and the accumulator start
+from 0 on the new rate. The pointer of each rate rests on its own LOOP (CFG_HS and CFG_LS), and a correction of whole
+samples at one rate is not a whole number of samples at the other. Software that wants to keep a tracked offset adds
+it, in samples of the new rate, to that rate's LOOP before it requests the switch.
+
+Threshold
+'''''''''
+
+The accumulator carries its value across an UPDATE. A THRESH that the UPDATE changes is first used by the first decision
+of the new configuration: at edge w\ :sub:`1` + 2 that decision is added to the carried accumulator, and at
+w\ :sub:`1` + 3 the correction steps and the accumulator clears if the sum reached the new THRESH, where
+w\ :sub:`1` = n\ :sub:`b` + W + 10 for the first boundary within the limits above. An accumulator whose magnitude
+already reaches the new THRESH therefore does not step at S or in the flushed window. This follows the requirement
+that the correction moves when the accumulated decisions cross the threshold, and it keeps every step at edge w + 3 of
+a used boundary. Software can then start a tracking loop at a low THRESH and raise it once the loop has locked, and the
+change itself never moves the pointer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - THRESH at the UPDATE, accumulator at S
+     - decision added at edge S
+     - edge S + 1
+     - first decision of the new configuration
+   * - 3 to 1, +2
+     - none
+     - no change
+     - sum 2 + d (1 to 3) at w\ :sub:`1` + 2, correction +1 and accumulator 0 at w\ :sub:`1` + 3
+   * - 3 to 1, +2
+     - +1
+     - sum 3 reaches the old THRESH, correction +1 and accumulator 0
+     - compared with 1, from accumulator 0
+   * - 3 to 1, +2
+     - 0 or -1
+     - accumulator holds 2 or 1
+     - compared with 1, from 2 or 1
+   * - 1 to 3, 0
+     - none
+     - no change
+     - compared with 3, from accumulator 0
+   * - 1 to 3, 0
+     - +1 or -1
+     - sum reaches the old THRESH, correction +1 or -1 and accumulator 0
+     - compared with 3, from accumulator 0
+
+Edges by event
+''''''''''''''
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - reset
+     - RESTART of a rate switch
+     - UPDATE
+   * - before S
+     - rst_n clears the correction, the accumulator and the decisions in flight
+     - the core reset in RESTART clears them. No window with a beat from the first beat of DRAIN on is used
+     - beats up to S - 13 are valid. The last used window ends at edge S - 2 at the latest
+   * - S
+     - CTRL, CFG of the active rate, DET_CFG and the coefficients take effect. The hop queue holds only the hop of
+       cycle S, and s is +1
+     - as after a reset, with CFG of the new rate
+     - the written CTRL, CFG and DET_CFG and the coefficients take effect. The hop queue holds only the hop of cycle S,
+       and s takes the phase of the last hop before S. The decision of a window that ended at edge S - 2 is added to the
+       accumulator
+   * - S + 1
+     - corr\ :sub:`S` = 0, accumulator 0
+     - corr\ :sub:`S` = 0, accumulator 0
+     - beat S - 12 is taken with m_axis_tvalid low. The decision added at S steps the correction and clears the
+       accumulator if its sum reached the old THRESH, then the correction is clamped to the new CORR_MAX, giving
+       corr\ :sub:`S`
+   * - S + 2
+     - pointer of the hop of cycle S at B\ :sub:`0` = S + LOOP
+     - as after a reset
+     - pointer of the hop of cycle S at B\ :sub:`0` = S + LOOP + corr\ :sub:`S`
+   * - n\ :sub:`first` + 13
+     - first valid beat taken, with corr\ :sup:`+` = 0
+     - first valid beat taken, with corr\ :sup:`+` = 0
+     - first valid beat taken, with corr\ :sup:`+` = max(corr\ :sub:`S`, 0)
+   * - w\ :sub:`1` + 2, w\ :sub:`1` + 3
+     - first decision added to accumulator 0 and compared with the loaded THRESH
+     - as after a reset
+     - first decision added to the carried accumulator and compared with the new THRESH
+
+Around an UPDATE the flushed window holds beats S - 12 to n\ :sub:`first` - 1. m_axis_tuser is 00 on them, and a late
+boundary on one of them sets no MISSED_BOUNDARY.
+
+Status reads
+''''''''''''
+
+The core takes a CORE_STATUS read at the take edge t of its request (see Access timing), and returns the correction, the
+accumulator sign and the hop queue level that its registers hold in the cycle before edge t. All three fields come from
+that one cycle. A step, clear or clamp made at edge t is not seen by that read and is seen by a read taken at edge t + 1
+or later, so a read never returns a stepped correction with an accumulator that has not been cleared. Bit 8 is 1 when
+the accumulator is below 0. A read taken at edge w + 3 of a step up returns the old correction with bit 8 at 0, one
+taken at edge w + 3 of a step down returns the old correction with bit 8 at 1, and one taken at edge w + 4 returns the
+new correction with bit 8 at 0. Around an UPDATE, a read taken at edge S + 1 returns the correction before the step in
+flight and one taken from edge S + 2 on returns corr\ :sub:`S`. After a reset or a RESTART, CORE_STATUS is refused
+until RATE.CORE_READY is 1, and then reads correction 0 until the first step of the new configuration.
 
 Register map
 ------------
@@ -351,7 +519,8 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - CORE_STATUS
      - RO
      - 
-     - 6:0 correction (signed), 8 detector accumulator sign, 13:9 hop queue level (saturates at 31); read from the core
+     - 6:0 correction (signed), 8 detector accumulator below 0, 13:9 hop queue level (saturates at 31); read in the core
+       at one edge (see Status reads)
    * - 0x2000-0x27FF
      - SEQ_A
      - RW
@@ -476,6 +645,15 @@ Where requests meet
      - the update starts a flushed window, so a changed delay never gives a beat with a wrong sign
    * - a correction and the hop now being compared
      - the correction moves that hop's pointer too
+   * - a detector decision and a start cycle
+     - a decision whose window ended by edge S - 2 is completed with the old THRESH and CORR_MAX, and steps at edge
+       S + 1 at the latest. A later window holds a flushed beat and gives no decision
+   * - an UPDATE of THRESH and an accumulator at or beyond the new threshold
+     - no step at S. The carried accumulator meets the new THRESH at the first decision of the new configuration
+   * - a CORE_STATUS read and a correction step at the same edge
+     - the read returns the correction and accumulator from before that edge
+   * - a rate switch and a tracked correction
+     - the correction is not carried and restarts at 0 on the new rate
    * - two hops due at the sign stage in one cycle
      - one per sample, in order; the second is late and sets MISSED_BOUNDARY
 
