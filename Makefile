@@ -7,7 +7,7 @@ MODES := func_hs func_ls scan_shift
 RTL_PACKAGE := rtl/rcb_pkg.sv
 RTL_FILES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/checks.tcl
+FLOW_LIBRARY := flow/settings.tcl flow/setup.tcl flow/checks.tcl $(LAYOUT_STEPS_HOOK)
 
 NETLIST := $(FLOW)/synth/cymbal_rcb.v
 FLOORPLAN := $(FLOW)/floorplan.odb
@@ -50,7 +50,7 @@ $(NETLIST): $(FLOW)/synth.sum
 	@mkdir -p $(FLOW)/synth
 	$(SYNTH_CMD) $(FLOW)/synth constraints/func_hs.sdc $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 \
 		|| { tail -30 $(FLOW)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(FLOW)/synth/synth.log || true
+	@grep -E "$(SYNTH_RELAXED)" $(FLOW)/synth/synth.log || true
 
 synth: $(NETLIST)
 
@@ -623,7 +623,7 @@ $(ECO_NETLIST): $(ECO)/synth.sum
 	@mkdir -p $(ECO_FLOW)/synth
 	$(SYNTH_CMD) $(ECO_FLOW)/synth constraints/func_hs.sdc $(eco_rtl_files) > $(ECO_FLOW)/synth/synth.log 2>&1 \
 		|| { tail -30 $(ECO_FLOW)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(ECO_FLOW)/synth/synth.log || true
+	@grep -E "$(SYNTH_RELAXED)" $(ECO_FLOW)/synth/synth.log || true
 
 eco-synth: $(ECO_NETLIST)
 

@@ -56,15 +56,8 @@ detailed_placement
 # core and pclk trees
 estimate_parasitics -placement
 set clock_nets [get_nets -of_objects [get_pins $clock_roots]]
-clock_tree_synthesis \
-    -clk_nets $clock_nets \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -no_gate_clones
+build_clock_trees $clock_nets $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew \
+    $clock_cluster_size $clock_cluster_diameter
 detailed_placement
 
 # port budgets follow the built tree

@@ -11,26 +11,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $setup_margin}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2 * $hold_margin}]
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 report_scene_slacks
 
 # fillers come out so that new cells find room, and go back after routing
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $route_time_limit -output_drc $build_dir/reports/eco_drc.rpt]
-detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
+routed_repair $eco_setup_margin $eco_hold_margin $platform/rcx_patterns.rules $route_time_limit \
+    $build_dir/reports/eco_drc.rpt
+route_violation_report $build_dir/reports/eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_macros
 check_supplies
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 
 write_db $build_dir/eco.odb
 write_def $build_dir/eco.def
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 report_scene_slacks
 puts "eco: $wiring_faults wiring faults"

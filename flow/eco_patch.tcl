@@ -106,9 +106,9 @@ proc eco_touched_slacks {cell_names net_names} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             if {[$iterm isOutputSignal]} {
-                lappend through [sta::db_to_sta_pin $iterm]
+                lappend through [timing_pin $iterm]
             } elseif {[eco_is_register $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
-                lappend ends [sta::db_to_sta_pin $iterm]
+                lappend ends [timing_pin $iterm]
             }
         }
     }
@@ -116,19 +116,19 @@ proc eco_touched_slacks {cell_names net_names} {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} { lappend through [sta::db_to_sta_pin $driver] }
+        if {$driver ne "NULL"} { lappend through [timing_pin $driver] }
     }
     set through [lsort -unique $through]
-    foreach scene [sta::scenes] {
-        set line [format "%-18s" [$scene name]]
+    foreach scene [scene_names] {
+        set line [format "%-18s" $scene]
         foreach delay {max min} label {setup hold} {
             set paths {}
             if {[llength $through]} {
-                lappend paths {*}[find_timing_paths -path_delay $delay -scenes [$scene name] -through $through \
+                lappend paths {*}[find_timing_paths -path_delay $delay -scenes $scene -through $through \
                     -group_path_count 1]
             }
             if {[llength $ends]} {
-                lappend paths {*}[find_timing_paths -path_delay $delay -scenes [$scene name] -to $ends -group_path_count 1]
+                lappend paths {*}[find_timing_paths -path_delay $delay -scenes $scene -to $ends -group_path_count 1]
             }
             set slacks [lmap path $paths { sta::time_sta_ui [$path slack] }]
             set slacks [lmap slack $slacks { expr {[string is double -strict $slack] ? $slack : [continue]} }]
@@ -168,7 +168,7 @@ set start_dead [eco_dead_cells]
 puts "eco: start $start_db, [dict size $start_cells] cells, [dict size $start_fill] fill cells,\
     [dict size $start_wires] routed nets"
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "eco: timing of the start database, every mode at both corners"
 report_scene_slacks
 
@@ -361,14 +361,9 @@ foreach net [$block getNets] {
 puts "eco: $unwired more nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer \
-    -droute_time_limit $route_time_limit \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1
+route_in_detail [lindex [split $signal_layers -] 0] $top_signal_layer $route_time_limit $reports/eco_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "eco: timing with the new netlist routed, before repair"
 report_scene_slacks
 eco_touched_slacks [lmap inst $new_cells { $inst getName }] [eco_rerouted $start_wires [eco_wires]]
@@ -401,15 +396,12 @@ puts "eco: repair may change [expr {[llength [$block getInsts]] - [llength $fenc
     [llength $fenced_nets] nets are held"
 
 set held [eco_hold_start_cells $start_cells]
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -design_args [list -case_ports] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $route_time_limit -output_drc $reports/eco_drc.rpt]
+routed_repair_with_cases $setup_margin $hold_margin $platform/rcx_patterns.rules $route_time_limit $reports/eco_drc.rpt
 eco_release $held
 foreach inst $fenced_cells { $inst setDoNotTouch 0 }
 foreach net $fenced_nets { $net setDoNotTouch 0 }
 
-detailed_route -check_only -output_drc $reports/eco_drc.rpt
+route_violation_report $reports/eco_drc.rpt
 set drc_faults [eco_drc_count $reports/eco_drc.rpt]
 check_antennas -report_file $reports/eco_antenna.rpt
 
@@ -420,7 +412,7 @@ global_connect
 check_placement -verbose
 check_macros
 check_supplies
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
@@ -501,7 +493,7 @@ puts "eco: $drc_faults routing violations, $wiring_faults wiring faults"
 puts "eco: the list of changes is $reports/eco_changes.txt"
 
 # routed timing, after the database is saved, because extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "eco: timing of the ECO database, every mode at both corners"
 report_scene_slacks
 eco_touched_slacks [lmap entry [concat $added $resized $moved] { lindex $entry 0 }] $rerouted

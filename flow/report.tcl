@@ -14,7 +14,7 @@ if {$stage in {place cts}} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    timing_extraction $platform/rcx_patterns.rules
 }
 
 set out [open $report w]

@@ -17,7 +17,7 @@ report_scene_slacks
 # repair on the global routes
 global_route -start_incremental
 # scan_en and the other ports under case analysis keep all their loads unless asked, and their slew still counts
-repair_design -case_ports
+design_repair_with_cases
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -66,20 +66,13 @@ report_clock_tree func_ls clk_ls
 write_db $build_dir/grt.odb
 
 # detailed route
-detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer \
-    -droute_time_limit $route_time_limit \
-    -output_drc $build_dir/reports/route_drc.rpt \
-    -verbose 1
+route_in_detail [lindex [split $signal_layers -] 0] $top_signal_layer $route_time_limit $build_dir/reports/route_drc.rpt
 
 # repair on extracted wires, which read a few ps of hold worse than the global routes
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -design_args [list -case_ports] \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_time_limit $route_time_limit -output_drc $build_dir/reports/route_drc.rpt]
+routed_repair_with_cases $setup_margin $hold_margin $platform/rcx_patterns.rules $route_time_limit \
+    $build_dir/reports/route_drc.rpt
 
-detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
+route_violation_report $build_dir/reports/route_drc.rpt
 
 # the kit has no antenna rules, so this only confirms that none apply
 check_antennas -report_file $build_dir/reports/antenna.rpt
@@ -90,13 +83,13 @@ global_connect
 check_placement -verbose
 check_macros
 check_supplies
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_fault_count]
 
 write_db $build_dir/route.odb
 write_def $build_dir/route.def
 
 # routed timing, after the database is saved, because extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 report_scene_slacks
 report_clock_tree func_hs {clk_hs pclk}
 report_clock_tree func_ls clk_ls

@@ -176,12 +176,12 @@ proc report_capture_hold {label} {
     puts "scan eco: capture hold at FF, $label"
     foreach path [find_timing_paths -path_delay min -scenes scan_capture_fast -group_path_count 5 -endpoint_path_count 1 \
             -sort_by_slack] {
-        puts [format "scan eco:   %7.1f ps  %s -> %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] \
-            [get_full_name [$path pin]]]
+        puts [format "scan eco:   %7.1f ps  %s -> %s" [sta::time_sta_ui [$path slack]] \
+            [get_full_name [path_startpoint $path]] [get_full_name [$path pin]]]
     }
 }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "scan eco: timing of the start database, every mode at both corners"
 report_scene_slacks
 report_capture_hold "start"
@@ -305,7 +305,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # with the most setup slack among its last four, measured on the start database
 
 proc setup_slack {inst} {
-    set paths [find_timing_paths -path_delay max -through [sta::db_to_sta_pin [$inst findITerm QN]] -group_path_count 1]
+    set paths [find_timing_paths -path_delay max -through [timing_pin [$inst findITerm QN]] -group_path_count 1]
     set slacks [lmap path $paths { sta::time_sta_ui [$path slack] }]
     expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}
 }
@@ -481,14 +481,9 @@ foreach net [$block getNets] {
 }
 puts "scan eco: $unwired nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/scan_eco_congestion.rpt
-detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_signal_layer \
-    -droute_time_limit $route_time_limit \
-    -output_drc $reports/scan_eco_drc.rpt \
-    -verbose 1
+route_in_detail [lindex [split $signal_layers -] 0] $top_signal_layer $route_time_limit $reports/scan_eco_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "scan eco: timing with the new links routed, before hold repair"
 report_scene_slacks
 report_capture_hold "before repair"
@@ -525,7 +520,7 @@ eco_hold_repair $hold_margin $platform/rcx_patterns.rules $route_time_limit $rep
 foreach inst $held { $inst setPlacementStatus PLACED }
 foreach object $fenced { $object setDoNotTouch 0 }
 
-detailed_route -check_only -output_drc $reports/scan_eco_drc.rpt
+route_violation_report $reports/scan_eco_drc.rpt
 set drc_faults 0
 if {[file exists $reports/scan_eco_drc.rpt]} {
     set file [open $reports/scan_eco_drc.rpt]
@@ -601,7 +596,7 @@ puts "scan eco: nets rerouted [llength $rerouted]"
 puts "scan eco: $drc_faults routing violations, $wiring_faults wiring faults, $broken chains off their plan"
 puts "scan eco: the list of changes is $reports/eco_changes.txt"
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timing_extraction $platform/rcx_patterns.rules
 puts "scan eco: timing of the ECO database, every mode at both corners"
 report_scene_slacks
 report_capture_hold "after repair"

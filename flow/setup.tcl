@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_STEPS_HOOK)
 set lib_dir $platform/lib/NLDM
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -36,11 +36,11 @@ proc arrival_figures {pins clock scene side} {
 proc report_clock_tree {mode clocks} {
     set current [sta::cmd_mode_name]
     set timed $current
-    if {[sta::find_mode $mode] ne "NULL"} {
+    if {[mode_defined $mode]} {
         set_mode $mode
         set timed $mode
     }
-    set scenes [lmap scene [sta::scenes] { expr {[sta::scene_mode_name $scene] eq $timed ? [$scene name] : [continue]} }]
+    set scenes [mode_scene_names $timed]
     foreach clock $clocks {
         lassign [clock_sinks $clock] registers memories
         if {![llength $registers]} {
@@ -70,11 +70,11 @@ proc report_clock_tree {mode clocks} {
 
 # worst and total negative slack of each scene, setup and hold, in ps
 proc report_scene_slacks {} {
-    foreach scene [sta::scenes] {
-        set line [format "%-18s" [$scene name]]
+    foreach scene [scene_names] {
+        set line [format "%-18s" $scene]
         foreach delay {max min} label {setup hold} {
-            set worst [lmap path [find_timing_paths -path_delay $delay -scenes [$scene name] -group_path_count 1] { sta::time_sta_ui [$path slack] }]
-            set failing [find_timing_paths -path_delay $delay -scenes [$scene name] -slack_max 0 \
+            set worst [lmap path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] { sta::time_sta_ui [$path slack] }]
+            set failing [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
                 -group_path_count 100000 -endpoint_path_count 1]
             set total [tcl::mathop::+ 0 {*}[lmap path $failing { sta::time_sta_ui [$path slack] }]]
             append line [format "  %s worst %8.1f tns %10.1f (%d)" $label \

@@ -16,7 +16,7 @@ if {![info exists ::env(FLOW_CORNERS)]} {
     # -library of set_driving_cell: it names the slow corner's library, which stops the read at the fast corner
     foreach mode $modes {
         set path $views_dir/cymbal_rcb_$mode.sdc
-        write_sdc -mode $mode $path
+        write_mode_constraints $mode $path
         set file [open $path]
         set lines [split [read -nonewline $file] \n]
         close $file

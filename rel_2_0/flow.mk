@@ -50,7 +50,7 @@ $(REL20_NETLIST): $(REL20)/synth.sum
 	@mkdir -p $(REL20_FLOW)/synth
 	$(SYNTH_CMD) $(REL20_FLOW)/synth constraints/func_hs_$(REL20_GRADE).sdc $(eco_rtl_files) \
 		> $(REL20_FLOW)/synth/synth.log 2>&1 || { tail -30 $(REL20_FLOW)/synth/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(REL20_FLOW)/synth/synth.log || true
+	@grep -E "$(SYNTH_RELAXED)" $(REL20_FLOW)/synth/synth.log || true
 
 rel20-synth: $(REL20_NETLIST)
 

@@ -29,7 +29,7 @@ set counts {}
 foreach path $paths {
     set end [$path pin]
     if {[get_property $end direction] ne "input" || [get_name $end] in {SI SE}} continue
-    set start [$path startpoint]
+    set start [path_startpoint $path]
     if {[get_property $start is_port] || [get_property $end is_port]} continue
     set key "[tree $start] -> [tree $end] [pin_kind $end]"
     dict incr counts $key
@@ -38,7 +38,7 @@ foreach path $paths {
 puts $report "scan_capture $corner hold, the $count worst endpoints read, data pins of registers only (ps)"
 dict for {key path} $worst {
     puts $report [format "%-22s %5d paths read, worst %7.1f  %s -> %s" $key [dict get $counts $key] \
-        [sta::time_sta_ui [$path slack]] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        [sta::time_sta_ui [$path slack]] [get_full_name [path_startpoint $path]] [get_full_name [$path pin]]]
 }
 foreach key {"pclk -> core data" "core -> pclk data"} {
     if {![dict exists $worst $key]} {

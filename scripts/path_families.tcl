@@ -35,12 +35,12 @@ if {![llength $paths]} {
 
 set families {}
 foreach path $paths {
-    set key "[family_name [$path startpoint]] -> [family_name [$path pin]]"
+    set key "[family_name [path_startpoint $path]] -> [family_name [$path pin]]"
     set slack [ps [$path slack]]
     if {![dict exists $families $key]} {
         # cells of the worst path, each counted once, and the delay from the launch clock pin to the endpoint
         set cells {}
-        foreach point [$path points] {
+        foreach point [path_points $path] {
             set cell [get_cells -quiet -of_objects [$point pin]]
             if {$cell ne "" && [lsearch -exact $cells [get_full_name $cell]] < 0} {
                 lappend cells [get_full_name $cell]
@@ -55,7 +55,7 @@ foreach path $paths {
         }
         set logic [ps [$path data_arrival_time]]
         dict set families $key [dict create count 0 sum 0.0 worst $slack cells [llength $cells] logic $logic \
-            flavours $flavours start [get_full_name [$path startpoint]] end [get_full_name [$path pin]]]
+            flavours $flavours start [get_full_name [path_startpoint $path]] end [get_full_name [$path pin]]]
     }
     dict with families $key {
         incr count

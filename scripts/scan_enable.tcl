@@ -24,7 +24,7 @@ set_input_delay {*}$arrival -min 0 $enable
 
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} { lappend pins [sta::db_to_sta_pin [$inst findITerm SE]] }
+    if {[string match SDF* [[$inst getMaster] getName]]} { lappend pins [timing_pin [$inst findITerm SE]] }
 }
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
 set paths [find_timing_paths -from $enable -to $pins -path_delay $delay -group_path_count [llength $pins] \

@@ -26,12 +26,12 @@ puts $report [format "%-4s %8s %8s %8s %8s %8s %7s  %-16s %s" rank slack arrival
 set rank 0
 foreach path $paths {
     incr rank
-    set start [get_full_name [$path startpoint]]
+    set start [get_full_name [path_startpoint $path]]
     set end [get_full_name [$path pin]]
-    set stages [expr {[llength [$path points]] / 2}]
+    set stages [expr {[llength [path_points $path]] / 2}]
     puts $report [format "%-4d %8s %8s %8s %8s %8s %7d  %-16s %s -> %s" $rank [ps [$path slack]] \
-        [ps [$path data_arrival_time]] [ps [$path target_clk_delay]] [ps [$path check_crpr]] [ps [$path margin]] $stages \
-        [$path path_group_name] $start $end]
+        [ps [$path data_arrival_time]] [ps [$path target_clk_delay]] [ps [path_crpr $path]] [ps [$path margin]] \
+        $stages [path_group_name $path] $start $end]
 }
 puts $report "FIGURE worst_${delay}_slack_ps [ps [[lindex $paths 0] slack]]"
 

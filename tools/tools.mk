@@ -3,6 +3,8 @@
 THREADS ?= 8
 
 SYNTH_CMD = gatesyn tools/synth.tcl
+# the synthesis message that a clock was relaxed for a path far from meeting it
+SYNTH_RELAXED = FLOW-040
 LAYOUT_CMD = laypnr -threads $(THREADS) -no_splash -no_init -exit
 VIEW_CMD = openroad -threads $(THREADS) -no_splash -no_init -exit
 STREAM_CMD = klayout -zz
@@ -36,3 +38,9 @@ export ANNOTATED_LIMIT SDF_OPTIONS
 
 # proof of the RTL that a build reads against a reference RTL, through synthesis of both
 RTL_EQUIV_CMD = tools/rtl_equiv
+
+# the layout tool's own commands and options, as procedures for the flow and check scripts, which flow/setup.tcl
+# sources in every layout session
+LAYOUT_STEPS_HOOK = tools/layout_steps.tcl
+
+export LAYOUT_STEPS_HOOK
