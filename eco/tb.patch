@@ -158,9 +158,9 @@
 +    if (status[IRQ_CLOCK_LOST])
 +      fail("CLOCK_LOST set with both clocks running");
 +    irq_clear(8'b0010_1000);
-     model.late_outside = 0;
-     model.late_inside = 0;
-   endtask
+ 
+     // a late boundary seen shortly before the clear, or while it was written, may set the bit after it
+     missed_in_flight = $realtime - late_seen_at < merged;
 @@ -1216,7 +1253,7 @@
      if (check_first) begin
        apb_expect(0, A_CORE_STATUS, 0, 0, 1, rdata, err);

@@ -11,6 +11,7 @@ periods=${AIM_PERIODS:-}
 rows_runner=${SIMULATE_ROWS:-}
 rtl_list=${SWEEP_RTL_LIST:-rtl/files.f}
 model=${SWEEP_MODEL:-tb/rcb_model_pkg.sv}
+plusargs=${AIM_PLUSARGS:-}
 top=cymbal_rcb_tb
 
 case $seeds in
@@ -34,7 +35,8 @@ for period in $periods; do
     done
 done > "$dir/runs.txt"
 total=$(wc -l < "$dir/runs.txt")
-awk '{ print "--seed " $3 " +test=" $2 " +seed=" $3 " +period_ns=" $1 }' "$dir/runs.txt" > "$dir/rows.txt"
+awk -v more="$plusargs" '{ print "--seed " $3 " +test=" $2 " +seed=" $3 " +period_ns=" $1 (more == "" ? "" : " " more) }' \
+    "$dir/runs.txt" > "$dir/rows.txt"
 
 start=$(date +%s)
 SIM_JOBS=$jobs $rows_runner "$dir/runs" "$top" "$dir/bench.f" "$dir/rows.txt"

@@ -253,6 +253,9 @@ module cymbal_rcb_tb;
   int phase_settle = 0;
   int beats_checked = 0;
   realtime late_seen_at = 0;
+  realtime late_first_at = 0;
+  bit missed_in_flight = 0;
+  bit missed_dropped = 0;
   realtime wrap_seen_at = 0;
   realtime irq_rise_at = 0;
   int beats_unchecked = 0;
@@ -262,6 +265,26 @@ module cymbal_rcb_tb;
   int hop_log_edge[$];
   bit hop_log_phase[$];
   bit hop_base_phase = 0;
+
+  // detector registers as CORE_STATUS reads them, by core edge: correction and accumulator after edge e
+  localparam int STATUS_RING = 4096;
+  int status_corr[STATUS_RING];
+  int status_acc[STATUS_RING];
+  int status_tag[STATUS_RING] = '{default: -1};
+  int status_corr_last[2] = '{0, 0};
+  int status_acc_last[2] = '{0, 0};
+  bit status_decided = 0;
+  int status_sum = 0;
+  bit status_cleared = 1;
+
+  // the detector at the last start cycle: its last step and decision, and the accumulator before edge S. Detector
+  // edges are counted as cyc counts them, so edge S is last_start + 1: the monitor sees the last valid beat as it
+  // leaves the output register, one edge before the capture side takes it
+  int start_step_edge = -1;
+  int start_decision_edge = -1;
+  int start_decision = 0;
+  int start_acc = 0;
+  int start_corr = 0;
 
   // sequence schedule
   bit sched_on = 0;
@@ -284,6 +307,20 @@ module cymbal_rcb_tb;
   int data_mode = DATA_RANDOM;
   int plant_loop = 0;
   int plant_err = 0;
+
+  // a turn of the plant error at a chosen core edge, placed by the update aim against the start it predicts
+  int turn_at = -1;
+  int turn_to = 0;
+  int turn_seen = -1;
+  int turn_before_start = -1;
+
+  // a plant error that moves by one sample at every hop, between -plant_drift and +plant_drift
+  int plant_drift = 0;
+  int plant_drift_step = 1;
+
+  // each hop seen and the sample at which the plant takes its phase
+  int plant_hop[$];
+  int plant_switch[$];
   bit plant_phase = 0;
   int plant_at[$];
   bit plant_ph[$];
@@ -375,6 +412,52 @@ module cymbal_rcb_tb;
     end
   endfunction
 
+  function automatic int status_slot(int edge_index);
+    return edge_index & (STATUS_RING - 1);
+  endfunction
+
+  // the registers after this edge. The model takes a decision at the edge before the add, so the sum shows one
+  // edge after the model has it and the step and clear two
+  function automatic void status_record();
+    int slot;
+    slot = status_slot(cyc);
+    status_tag[slot] = cyc;
+    if (status_cleared) begin
+      status_corr[slot] = 0;
+      status_acc[slot] = 0;
+      status_corr_last = '{0, 0};
+      status_acc_last = '{0, 0};
+      status_decided = 0;
+    end else begin
+      status_corr[slot] = status_corr_last[1];
+      status_acc[slot] = status_decided ? status_sum : status_acc_last[1];
+      // element by element, oldest first, since a pattern that reads the array it assigns is not safe in every
+      // simulator
+      status_corr_last[1] = status_corr_last[0];
+      status_corr_last[0] = model.corr;
+      status_acc_last[1] = status_acc_last[0];
+      status_acc_last[0] = model.acc;
+      status_decided = model.decided;
+      status_sum = model.acc_sum;
+    end
+    model.decided = 0;
+  endfunction
+
+  // from edge first on, the correction is the one that the model holds after a start cycle (the clamp of an
+  // update, or 0 after a reset or restart, which also clear the accumulator)
+  function automatic void status_rewrite(int first, bit cleared);
+    for (int e = first; e <= cyc; e++) begin
+      status_tag[status_slot(e)] = e;
+      status_corr[status_slot(e)] = model.corr;
+      if (cleared)
+        status_acc[status_slot(e)] = 0;
+    end
+    status_corr_last = '{model.corr, model.corr};
+    if (cleared)
+      status_acc_last = '{0, 0};
+    status_cleared = 0;
+  endfunction
+
   function automatic void resume(int n);
     rcb_cfg_t c;
     int start;
@@ -387,7 +470,7 @@ module cymbal_rcb_tb;
     reset_pending = (window_kind == KIND_RESET && !reset_seen);
     as_update = (window_kind == KIND_UPDATE) || reset_pending;
     c = (window_kind == KIND_UPDATE) ? pending_cfg : core_cfg_now(rate_active);
-    start = start_from_first_beat(c, n, as_update ? model.corr : 0);
+    start = start_from_first_beat(c, n, as_update ? model.corr_at_start(c) : 0);
 
     // phase of the last hop before the start cycle, counted from the last reset or restart
     last_phase = hop_base_phase;
@@ -405,12 +488,19 @@ module cymbal_rcb_tb;
       fail($sformatf("update window: last valid beat %0d, start cycle %0d from the first valid beat %0d",
                      last_valid_n, start, n));
     restart_sched_live = sched_on;
-    if (as_update)
+    start_step_edge = model.step_edge;
+    start_decision_edge = model.decision_edge;
+    start_decision = model.decision_last;
+    start_acc = (status_tag[status_slot(start)] == start) ? status_acc[status_slot(start)] : 0;
+    start_corr = (status_tag[status_slot(start)] == start) ? status_corr[status_slot(start)] : 0;
+    if (as_update) begin
       model.update(start, c, last_phase);
-    else begin
+      status_rewrite(start + 2, 0);
+    end else begin
       model.restart(start, c);
       running = 0;
       swap_state = 0;
+      status_rewrite(start, 1);
     end
 
     anchored = 0;
@@ -477,6 +567,8 @@ module cymbal_rcb_tb;
     model.beat(n, 1, exp_data, exp_user);
     if (model.late_outside != late_before)
       late_seen_at = $realtime;
+    if (late_before == 0 && model.late_outside != 0)
+      late_first_at = $realtime;
     if (user !== exp_user)
       fail($sformatf("beat %0d tuser %b, expected %b", n, user, exp_user));
     // the tables hold no known value until they are written
@@ -555,6 +647,8 @@ module cymbal_rcb_tb;
       if (presetn !== 1'b1)
         clock_parked = 1;
       prev_hop = 0;
+      status_cleared = 1;
+      status_record();
       return;
     end
     reset_edges = 0;
@@ -574,8 +668,19 @@ module cymbal_rcb_tb;
         void'(hop_log_edge.pop_front());
         hop_base_phase = hop_log_phase.pop_front();
       end
+      if (plant_drift != 0) begin
+        if (plant_err + plant_drift_step > plant_drift || plant_err + plant_drift_step < -plant_drift)
+          plant_drift_step = -plant_drift_step;
+        plant_err += plant_drift_step;
+      end
       plant_at.push_back(cyc + plant_loop + plant_err);
       plant_ph.push_back(phase);
+      plant_hop.push_back(cyc);
+      plant_switch.push_back(cyc + plant_loop + plant_err);
+      if (plant_hop.size() > 64) begin
+        void'(plant_hop.pop_front());
+        void'(plant_switch.pop_front());
+      end
       if (sb_state == LIVE)
         model.put_hop(cyc, phase);
       if (sb_state == LIVE && !window_expected) begin
@@ -640,6 +745,7 @@ module cymbal_rcb_tb;
       window_since = cyc;
     end
     figures_step(n, valid, data, user);
+    status_record();
   endfunction
 
   function automatic int random_sample();
@@ -703,6 +809,11 @@ module cymbal_rcb_tb;
   always @(negedge core_clk) begin
     cyc = cyc + 1;
     cyc_time = $realtime;
+    if (cyc == turn_at) begin
+      plant_err = turn_to;
+      turn_seen = cyc;
+      turn_at = -1;
+    end
     if (checking)
       monitor_edge();
     drive_plant();
@@ -744,8 +855,14 @@ module cymbal_rcb_tb;
   int rs_edge;
   int pclk_edges = 0;
 
-  always @(posedge pclk)
+  // core cycle count at the setup edge of the current transfer and at the last pclk edges
+  int rq_setup_cyc;
+  int pclk_cycle[8];
+
+  always @(posedge pclk) begin
     pclk_edges++;
+    pclk_cycle[pclk_edges % 8] = cyc;
+  end
 
   function automatic bit is_register(logic [15:0] addr);
     return addr < 16'h0030;
@@ -761,6 +878,7 @@ module cymbal_rcb_tb;
     pwdata = rq_write ? rq_wdata : 32'h0;
     pstrb = rq_write ? rq_strb : 4'h0;
     @(posedge pclk);
+    rq_setup_cyc = cyc;
     #1;
     penable = 1;
     apb_waits = 0;
@@ -935,28 +1053,44 @@ module cymbal_rcb_tb;
   endtask
 
   // missed boundaries, queue overflow and dropped writes against the model
+  // a core reset drops an event still in the crossing, so late boundaries seen only shortly before it may never
+  // reach IRQ_STATUS
+  function automatic void events_at_reset();
+    if (model.late_outside != 0 && $realtime - late_first_at < 2 * EVENT_CROSSING_CYCLES * 10.0)
+      missed_dropped = 1;
+  endfunction
+
   task automatic check_status_bits(bit dropped_allowed = 0);
     logic [31:0] status;
     logic [31:0] settled;
     realtime asked;
+    realtime merged;
     asked = $realtime;
     irq_read(status);
-    // a boundary missed just before the read may still be crossing to pclk
-    if (!status[IRQ_MISSED] && model.late_outside != 0 && asked - late_seen_at < EVENT_CROSSING_NS) begin
-      pclk_wait(EVENT_CROSSING_CYCLES);
+
+    // a boundary missed just before the read may still be crossing to pclk. With a wrap every few pclk cycles the
+    // event can be merged into the transfer after the one in flight, so two crossings are allowed
+    merged = 2 * EVENT_CROSSING_CYCLES * 10.0;
+    if (!status[IRQ_MISSED] && model.late_outside != 0 && asked - late_seen_at < merged) begin
+      pclk_wait(2 * EVENT_CROSSING_CYCLES);
       irq_read(settled);
       status[IRQ_MISSED] = settled[IRQ_MISSED];
     end
-    if (status[IRQ_MISSED] !== (model.late_outside != 0)) begin
-      if (model.late_outside != 0 || model.late_inside == 0)
-        fail($sformatf("MISSED_BOUNDARY %b, model has %0d late boundaries outside windows and %0d inside",
-                       status[IRQ_MISSED], model.late_outside, model.late_inside));
-    end
+    // a late boundary on a beat with m_axis_tvalid low never sets it
+    if (status[IRQ_MISSED] !== (model.late_outside != 0) && !(status[IRQ_MISSED] && missed_in_flight)
+        && !(!status[IRQ_MISSED] && missed_dropped))
+      fail($sformatf("MISSED_BOUNDARY %b, model has %0d late boundaries on valid beats and %0d on flushed ones",
+                     status[IRQ_MISSED], model.late_outside, model.late_inside));
+
     if (status[IRQ_OVERFLOW])
       fail("QUEUE_OVERFLOW set, which no legal setting can reach");
     if (status[IRQ_DROPPED] && !dropped_allowed)
       fail("SEQ_WRITE_DROPPED set with no write that could be dropped");
     irq_clear(7'b010_1000);
+
+    // a late boundary seen shortly before the clear, or while it was written, may set the bit after it
+    missed_in_flight = $realtime - late_seen_at < merged;
+    missed_dropped = 0;
     model.late_outside = 0;
     model.late_inside = 0;
   endtask
@@ -1210,6 +1344,7 @@ module cymbal_rcb_tb;
     #($urandom_range(9000) / 1000.0);
     expect_window(KIND_RESET);
     phase_known = 0;
+    events_at_reset();
     rst_n = 0;
     repeat (length) @(posedge pclk);
     #0.5;
@@ -1464,30 +1599,52 @@ module cymbal_rcb_tb;
       fail($sformatf("no dwell of phase %0d", phase));
   endtask
 
-  task automatic check_corr(int expected);
-    logic [31:0] rdata;
+  // CORE_STATUS against the detector registers of one core cycle. The request leaves at the setup edge at the
+  // earliest and passes two core stages before the take edge, and the answer passes two pclk stages before the
+  // edge that completes the access, so the read returns the registers after one edge between those bounds
+  task automatic status_read(output logic [31:0] rdata, output int found);
+    int first;
+    int last;
+    string states;
     reg_read(A_CORE_STATUS, rdata);
-    if ($signed(rdata[6:0]) != expected || int'($signed(rdata[6:0])) != model.corr)
-      fail($sformatf("CORE_STATUS correction %0d, expected %0d, model %0d", $signed(rdata[6:0]), expected,
-                     model.corr));
-    if (rdata[8] != (model.acc < 0))
-      fail($sformatf("CORE_STATUS accumulator sign %0d, model accumulator %0d", rdata[8], model.acc));
+    first = rq_setup_cyc + 1;
+    last = pclk_cycle[(rs_edge - 2) % 8];
+    if (sb_state != LIVE || window_expected)
+      wait_live();
+    found = -1;
+    states = "";
+    for (int e = first; e <= last; e++) begin
+      int slot;
+      slot = status_slot(e);
+      if (status_tag[slot] != e) begin
+        fail($sformatf("bench setup: no detector state for edge %0d of a CORE_STATUS read", e));
+        return;
+      end
+      if (found < 0 && status_corr[slot] == int'($signed(rdata[6:0])) && rdata[8] == (status_acc[slot] < 0))
+        found = e;
+      if (e == first || status_corr[slot] != status_corr[status_slot(e - 1)]
+          || status_acc[slot] != status_acc[status_slot(e - 1)])
+        states = {states, $sformatf(" %0d:%0d/%0d", e, status_corr[slot], status_acc[slot])};
+    end
+    if (found < 0)
+      fail($sformatf("CORE_STATUS correction %0d, accumulator below 0 %0d, matches no core cycle from edge %0d to %0d (edge:correction/accumulator%s)",
+                     $signed(rdata[6:0]), rdata[8], first, last, states));
   endtask
 
-  // the correction may step while the read is in flight: either side of it is accepted
+  task automatic check_corr(int expected);
+    logic [31:0] rdata;
+    int found;
+    status_read(rdata, found);
+    if (int'($signed(rdata[6:0])) != expected)
+      fail($sformatf("CORE_STATUS correction %0d, expected %0d, model %0d", $signed(rdata[6:0]), expected,
+                     model.corr));
+  endtask
+
+  // the correction may step while the read is in flight
   task automatic check_corr_live();
     logic [31:0] rdata;
-    int corr_before;
-    int acc_before;
-    corr_before = model.corr;
-    acc_before = model.acc;
-    reg_read(A_CORE_STATUS, rdata);
-    if (int'($signed(rdata[6:0])) != corr_before && int'($signed(rdata[6:0])) != model.corr)
-      fail($sformatf("CORE_STATUS correction %0d, model %0d then %0d", $signed(rdata[6:0]), corr_before,
-                     model.corr));
-    if (rdata[8] != (acc_before < 0) && rdata[8] != (model.acc < 0))
-      fail($sformatf("CORE_STATUS accumulator sign %0d, model accumulator %0d then %0d", rdata[8], acc_before,
-                     model.acc));
+    int found;
+    status_read(rdata, found);
   endtask
 
   // every entry of a buffer, so that SEQ_LAST at its reset value plays known words
@@ -1675,6 +1832,7 @@ module cymbal_rcb_tb;
     core_wait(2);
     expect_window(KIND_RESET);
     phase_known = 0;
+    events_at_reset();
     rst_n = 0;
     pclk_wait(1);
     reg_write(A_DET_CFG, 32'h0002_0011);
@@ -1712,6 +1870,7 @@ module cymbal_rcb_tb;
           @(negedge core_clk);
           #0.25;
           fall_edge = pclk_edges;
+          events_at_reset();
           rst_n = 0;
           repeat (12) @(posedge pclk);
           @(negedge core_clk);
@@ -2372,6 +2531,8 @@ module cymbal_rcb_tb;
     traffic(1500);
     check_corr(9);
 
+    start_cycle_runs();
+
     // an 8-sample first dwell puts the second boundary one beat after the first valid beat, so the early window
     // of WINDOW 2 or 3 still holds flushed beats and the boundary must not be used
     for (int w = 2; w <= 3; w++) begin
@@ -2406,6 +2567,21 @@ module cymbal_rcb_tb;
   localparam int AIM_EDGES = 8;
   localparam real AIM_TICKS_PER_NS = 10000.0;
   int aim_dwell = 0;
+
+  // aim at detector events, by their forecast at the predicted start
+  localparam int AIM_PHASE = 0;
+  localparam int AIM_STEP = 1;
+  localparam int AIM_THRESH = 2;
+  localparam int AIM_FORECAST = 1200;
+  int aim_want = AIM_PHASE;
+  bit [15:0] aim_open = '0;
+  bit aim_blind = 0;
+  bit aim_lowering = 0;
+  int aim_sign = 1;
+  int fc_last = -1;
+  int fc_acc_start = 0;
+  int fc_corr_start = 0;
+  int fc_step_start = -1;
   bit aim_out[AIM_EDGES] = '{default: 0};
   bit aim_known[AIM_EDGES] = '{default: 0};
   int aim_offset[AIM_EDGES] = '{default: 0};
@@ -2567,9 +2743,17 @@ module cymbal_rcb_tb;
       longint horizon;
       int chosen;
       int guess;
+      int chosen_start;
+      int guess_start;
       chosen = -1;
       guess = -1;
+      chosen_start = -1;
+      guess_start = -1;
       horizon = longint'(core_period / aim_gcd(pclk_period, core_period)) * aim_loop;
+      if (aim_want != AIM_PHASE) begin
+        aim_forecast(cyc + AIM_FORECAST);
+        horizon = longint'(AIM_FORECAST) * core_period / pclk_period;
+      end
       for (longint n = 0; n < horizon && chosen < 0; n++) begin
         bit agreed;
         int start;
@@ -2578,17 +2762,26 @@ module cymbal_rcb_tb;
         aim_predict(aim_pclk_time + n * pclk_period, cyc, aim_ticks(cyc_time), pclk_period, core_period, agreed,
                     start, count, starts);
         for (int i = 0; i < count; i++)
-          if (aim_phase(starts[i], length) == phase && (aim_dwell == 0 || length == aim_dwell)) begin
-            if (agreed)
+          if (aim_fits(starts[i], phase)) begin
+            if (agreed) begin
               chosen = int'(n);
-            else if (guess < 0)
+              chosen_start = starts[i];
+            end else if (guess < 0) begin
               guess = int'(n);
+              guess_start = starts[i];
+            end
           end
       end
-      if (guess >= 0 && (chosen < 0 || chosen > aim_loop))
+      if (guess >= 0 && (chosen < 0 || chosen > aim_loop)) begin
         chosen = guess;
+        chosen_start = guess_start;
+      end
       if (chosen < 0)
         chosen = 0;
+
+      // a turn wanted at edge S + 1 - i of this update; S is last_start + 1 in the bench's count
+      if (turn_before_start >= 0 && chosen_start >= 0)
+        turn_at = chosen_start + 2 - turn_before_start;
       if (chosen > 0)
         pclk_wait(chosen);
     end
@@ -2603,6 +2796,321 @@ module cymbal_rcb_tb;
     reached = grid ? aim_phase(last_start, length) : -1;
     if (aim_dwell != 0 && length != aim_dwell)
       reached = -1;
+  endtask
+
+  // four dwells of alternating phase, from a core reset with the detector off. The last dwell is lengthened until a
+  // pass of the sequence is prime to 10 and 11 core cycles, the pclk period at the two grades, so that start cycles
+  // launched on consecutive pclk edges reach every cycle of the pass
+  task automatic start_sequence(int length);
+    logic [63:0] value;
+    bit accepted;
+    int last;
+    last = length;
+    while (aim_gcd(3 * length + last, 110) != 1)
+      last++;
+    reg_write(A_CTRL, 32'h2);
+    core_reset();
+    wait_live();
+    reg_write(A_SEQ_CTRL, 0);
+    value = {make_desc(last, 1), make_desc(length, 0), make_desc(length, 1), make_desc(length, 0)};
+    seq_entry(0, 0, value, -1, accepted);
+    pclk_wait(20);
+    reg_write(A_CTRL, 32'h3);
+  endtask
+
+  // detector forecast up to edge last, from the hops seen and the dwell grid. Hops to come take plant_err, or the
+  // drift from it, as the monitor will
+  function automatic void aim_forecast(int last);
+    int hops[$];
+    int switches[$];
+    int error;
+    int drift_step;
+    int at;
+    int index;
+    hops = plant_hop;
+    switches = plant_switch;
+    error = plant_err;
+    drift_step = plant_drift_step;
+    at = aim_hop_next;
+    index = 0;
+    while (at <= last) begin
+      if (plant_drift != 0) begin
+        if (error + drift_step > plant_drift || error + drift_step < -plant_drift)
+          drift_step = -drift_step;
+        error += drift_step;
+      end
+      hops.push_back(at);
+      switches.push_back(at + plant_loop + error);
+      at += aim_lengths[index];
+      index = (index + 1) % aim_lengths.size();
+    end
+    model.forecast(hops, switches, aim_hop_next, last, aim_blind);
+    fc_last = last;
+    fc_acc_start = model.acc;
+    fc_corr_start = model.corr;
+    fc_step_start = model.step_edge;
+  endfunction
+
+  // what an update reached at edge S, from the registers before S, the decision added at S and the last step:
+  // the step at S + 1 - i gives i, a THRESH update gives 2 (sign < 0) + decision at S when lowered with the
+  // accumulator at 2 sign, and 4 + decision at S when raised with the accumulator at 0, or 6 when that decision
+  // steps towards 0 from beyond the new CORR_MAX, which clamps at S + 1 after the step
+  function automatic int aim_outcome(int s_edge, int corr_before, int acc_before, bit present, int decision,
+                                     int last_step);
+    int limit;
+    int back;
+    case (aim_want)
+      AIM_STEP: begin
+        back = s_edge + 1 - last_step;
+        return (last_step >= 0 && back >= 0 && back < 16) ? back : -1;
+      end
+      AIM_THRESH: begin
+        if (aim_lowering) begin
+          if (acc_before != 2 * aim_sign || (present && decision != aim_sign))
+            return -1;
+          return 2 * (aim_sign < 0) + present;
+        end
+        if (acc_before != 0 || (present && decision == 0))
+          return -1;
+        limit = core_cfg_now(rate_active).corr_max;
+        if (present && (corr_before > limit && decision < 0 || corr_before < -limit && decision > 0))
+          return 6;
+        return 4 + present;
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic int start_outcome();
+    return aim_outcome(last_start + 1, start_corr, start_acc, start_decision_edge == last_start + 1, start_decision,
+                       start_step_edge);
+  endfunction
+
+  // a predicted start fits the phase, or an outcome still open in the forecast
+  function automatic bit aim_fits(int start, int phase);
+    int length;
+    int s_edge;
+    int acc_before;
+    bit present;
+    int decision;
+    int last_step;
+    int corr_before;
+    int code;
+    if (aim_want == AIM_PHASE)
+      return aim_phase(start, length) == phase && (aim_dwell == 0 || length == aim_dwell);
+    s_edge = start + 1;
+    if (s_edge > fc_last)
+      return 0;
+    acc_before = fc_acc_start;
+    corr_before = fc_corr_start;
+    present = 0;
+    decision = 0;
+    last_step = fc_step_start;
+    foreach (model.fc_add[i]) begin
+      if (model.fc_add[i] > s_edge)
+        break;
+      // registers after edge S - 1: a sum added there is not yet cleared, and a step shows one edge after its add
+      if (model.fc_add[i] == s_edge - 1)
+        acc_before = model.fc_sum[i];
+      else if (model.fc_add[i] < s_edge)
+        acc_before = model.fc_acc[i];
+      if (model.fc_add[i] <= s_edge - 2)
+        corr_before = model.fc_corr_after[i];
+      if (model.fc_add[i] == s_edge) begin
+        present = 1;
+        decision = model.fc_decision[i];
+      end
+      if (model.fc_step[i])
+        last_step = model.fc_add[i] + 1;
+    end
+    code = aim_outcome(s_edge, corr_before, acc_before, present, decision, last_step);
+    return code >= 0 && aim_open[code];
+  endfunction
+
+  // aimed updates until the event has fallen on every edge from S + 1 back over one dwell (S + 1 - length), and S on
+  // every dwell phase. The event is the last step of the old configuration, or with turn the turn of the plant error
+  // between +3 and -3. Each update aims at a phase still missing, then at a step still missing in the forecast, or
+  // places the turn against the start that it predicts. With random data (blind) a forecast boundary steps only when
+  // its decision is not 0, so some tries miss
+  task automatic step_sweep(string name, int length, bit turn, bit blind);
+    int reached;
+    int tries;
+    int phase;
+    int rel;
+    bit [15:0] phases_at;
+    bit [15:0] steps_at;
+    bit [15:0] phases_all;
+    bit [15:0] steps_all;
+    phases_all = (16'd1 << length) - 1;
+    steps_all = (16'd1 << (length + 1)) - 1;
+    phases_at = '0;
+    steps_at = '0;
+    // the phases first, each aimed, then the steps, which a settled loop offers now and then and random data steps
+    // at a forecast boundary only with a decision that is not 0, so that a blind run has twice the tries
+    tries = aim_tries(length) + (blind ? 6 : 3) * aim_tries(length + 1);
+    aim_dwell = length;
+    aim_blind = blind;
+    update_in_dwell(-1, reached);
+    for (int k = 0; k < tries && (phases_at != phases_all || steps_at != steps_all); k++) begin
+
+      // a settled loop repeats its steps at the same cycles after each start, so the wait varies
+      traffic(30 + $urandom_range(26));
+      phase = 0;
+      if (phases_at != phases_all) begin
+        while (phases_at[phase])
+          phase++;
+      end else if (!turn) begin
+        aim_want = AIM_STEP;
+        aim_open = steps_all & ~steps_at;
+      end
+      if (turn) begin
+        turn_before_start = 0;
+        while (steps_at[turn_before_start] && turn_before_start < length)
+          turn_before_start++;
+        turn_to = (plant_err > 0) ? -3 : 3;
+        turn_seen = -1;
+      end
+      update_in_dwell(phase, reached);
+      aim_want = AIM_PHASE;
+      turn_before_start = -1;
+      turn_at = -1;
+      if (reached >= 0)
+        phases_at[reached] = 1;
+      rel = turn ? turn_seen - (last_start + 1) : start_step_edge - (last_start + 1);
+      if ((turn ? turn_seen : start_step_edge) >= 0 && rel <= 1 && rel >= 1 - length)
+        steps_at[1 - rel] = 1;
+      if (trace)
+        $display("[%0t] %s: start %0d at phase %0d, %s at S + %0d, decision at S + %0d, correction %0d", $realtime,
+                 name, last_start, reached, turn ? "turn" : "last step", rel, start_decision_edge - last_start - 1,
+                 model.corr);
+      check_corr_live();
+    end
+    aim_dwell = 0;
+    aim_blind = 0;
+    if (phases_at != phases_all || steps_at != steps_all)
+      fail($sformatf("bench setup: %s updates reached the dwell phases %b and %s at S + 1 - i for i in %b", name,
+                     phases_at & phases_all, turn ? "turns" : "last steps", steps_at & steps_all));
+  endtask
+
+  // THRESH lowered from 3 to 1 by an update with the accumulator at +2 or -2 before edge S, with and without the
+  // decision that reaches the old THRESH added at S, and raised back to 3 with and without a decision at S. The
+  // correction rests at the old CORR_MAX of 2 against a plant error of 3 samples, so that every boundary decides the
+  // same way and the accumulator counts 1, 2, 0. The lowered configuration has a CORR_MAX of 8, so that a step that
+  // the old one would clamp shows in the correction
+  task automatic thresh_sweep(int window);
+    int reached;
+    int tries;
+    int code;
+    bit [6:0] open;
+    open = 7'h7F;
+    tries = 3 * aim_tries(7);
+    for (int k = 0; k < tries && open != 0; k++) begin
+      aim_sign = (open[1:0] != 0 || open[3:2] == 0) ? 1 : -1;
+
+      // 3 to 1 from the clamp
+      plant_err = 3 * aim_sign;
+      for (int wait_cycles = 0; wait_cycles < 2000 && model.corr != 2 * aim_sign; wait_cycles += 20)
+        traffic(20);
+      traffic(60);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'(window)});
+      aim_want = AIM_THRESH;
+      aim_lowering = 1;
+      aim_open = 16'(open[3:0]);
+      update_in_dwell(0, reached);
+      code = start_outcome();
+      if (code >= 0)
+        open[code] = 0;
+      if (trace)
+        $display("[%0t] THRESH 3 to 1: start %0d, accumulator %0d, decision %0d at S + %0d, correction %0d", $realtime,
+                 last_start, start_acc, start_decision, start_decision_edge - last_start - 1, model.corr);
+      check_corr_live();
+
+      // 1 to 3 while the correction swings about the plant error
+      traffic(40);
+      reg_write(A_DET_CFG, {10'b0, 6'd2, 4'b0, 8'd3, 2'b0, 2'(window)});
+      aim_lowering = 0;
+      aim_open = 16'(open & 7'h70);
+      update_in_dwell(0, reached);
+      code = start_outcome();
+      if (code >= 0)
+        open[code] = 0;
+      aim_want = AIM_PHASE;
+      if (trace)
+        $display("[%0t] THRESH 1 to 3: start %0d, accumulator %0d, decision %0d at S + %0d, correction %0d", $realtime,
+                 last_start, start_acc, start_decision, start_decision_edge - last_start - 1, model.corr);
+      check_corr_live();
+    end
+    if (open != 0)
+      fail($sformatf("bench setup: THRESH updates left open %b (3 to 1 at +2 without and with a decision at S, the same at -2, 1 to 3 without one, with one, with one that the new CORR_MAX clamps)",
+                     open));
+  endtask
+
+  // updates whose start cycle meets the detector's last decisions of the old configuration
+  task automatic start_cycle_runs();
+    int window;
+    bit [3:0] runs;
+
+    // +start_runs picks some of the four runs, so that each can be judged alone
+    if (!$value$plusargs("start_runs=%b", runs))
+      runs = 4'b1111;
+
+    // THRESH 1 from the core reset on, with a plant error that drifts a sample a dwell
+    if (runs[0]) begin
+      start_sequence(8);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'($urandom_range(3, 1))});
+      plant_err = 0;
+      plant_drift = 4;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      step_sweep("THRESH 1", 8, 0, 0);
+      plant_drift = 0;
+      check_status_bits();
+    end
+
+    // WINDOW 3 with random data, so that decisions of either sign come at random
+    if (runs[1]) begin
+      start_sequence(9);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd1, 2'b0, 2'd3});
+      data_mode = DATA_RANDOM;
+      plant_err = 3;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      step_sweep("random data", 9, 0, 1);
+      data_mode = DATA_CORRELATED;
+      check_status_bits();
+    end
+
+    // THRESH lowered and raised with the accumulator away from 0
+    if (runs[2]) begin
+      window = $urandom_range(3, 1);
+      start_sequence(9);
+      reg_write(A_DET_CFG, {10'b0, 6'd2, 4'b0, 8'd3, 2'b0, 2'(window)});
+      plant_err = 3;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      thresh_sweep(window);
+      check_status_bits();
+    end
+
+    // WINDOW 3, THRESH 3, the plant error turned between +3 and -3 before each update
+    if (runs[3]) begin
+      start_sequence(9);
+      reg_write(A_DET_CFG, {10'b0, 6'd8, 4'b0, 8'd3, 2'b0, 2'd3});
+      plant_err = 3;
+      configure(0, 4, 4, 0, 10);
+      core_reset();
+      set_plant_loop(core_cfg_now(0));
+      wait_live();
+      step_sweep("turned plant error", 9, 1, 0);
+      check_status_bits();
+    end
+    plant_err = 0;
   endtask
 
   task automatic run_delay();

@@ -101,6 +101,33 @@ package rcb_model_pkg;
     int pend_at[$];
     int pend_corr[$];
 
+    // detector events by core edge. The model takes the last beat n of a late window when the capture side takes
+    // it, and the block adds the decision one edge later (edge w + 2 of the detector table, with the beat taken at
+    // edge n + 14 in the bench's count); the step and clear follow one edge after the add
+    bit decided;
+    int acc_sum;
+    int decision_edge;
+    int decision_last;
+    int step_edge;
+    int step_last;
+
+    // hop of each boundary sample, so that a decision still to come can be matched with the plant
+    int mark_hop[RING];
+
+    // forecast of the detector events from the present state
+    int fc_add[$];
+    int fc_decision[$];
+    int fc_acc[$];
+    int fc_sum[$];
+    int fc_corr_after[$];
+    bit fc_step[$];
+    bit fc_blind;
+    int fc_corr;
+    int fc_acc_now;
+    int fc_used;
+    int fc_pend_at[$];
+    int fc_pend_corr[$];
+
     // counters for the scoreboard
     int late_outside;
     int late_inside;
@@ -114,6 +141,8 @@ package rcb_model_pkg;
       foreach (sign_tag[i]) sign_tag[i] = -1;
       foreach (beat_tag[i]) beat_tag[i] = -1;
       sign = 1;
+      decision_edge = -1;
+      step_edge = -1;
     endfunction
 
     function int slot(int index);
@@ -147,20 +176,33 @@ package rcb_model_pkg;
       corr = 0;
       acc = 0;
       corr_used = 0;
+      decision_edge = -1;
+      step_edge = -1;
       m_next = start;
       window_start = start;
     endfunction
 
+    // correction in force from edge S + 1 of an update: the last step of the old configuration, then the clamp to
+    // the new CORR_MAX
+    function int corr_at_start(rcb_cfg_t next);
+      if (corr > next.corr_max)
+        return next.corr_max;
+      if (corr < -next.corr_max)
+        return -next.corr_max;
+      return corr;
+    endfunction
+
     // configuration update: the queue restarts with the hops from the start cycle on, the sign takes the
-    // phase of the last hop before it, and correction and accumulator carry over
+    // phase of the last hop before it, and correction and accumulator carry over. Every decision of the old
+    // configuration has been taken by edge S, so the pointer of the hop of S uses the clamped correction
     function void update(int start, rcb_cfg_t new_cfg, bit last_phase);
+      corr = corr_at_start(new_cfg);
       cfg = new_cfg;
       hop_edge.delete();
       hop_phase.delete();
-      while (pend_corr.size() > 0) begin
-        corr_used = pend_corr.pop_front();
-        void'(pend_at.pop_front());
-      end
+      pend_corr.delete();
+      pend_at.delete();
+      corr_used = corr;
       sign = last_phase ? -1 : 1;
       if (m_next < start)
         m_next = start;
@@ -186,6 +228,7 @@ package rcb_model_pkg;
           if (!distance[15]) begin
             sign = hop_phase[0] ? -1 : 1;
             first = 1;
+            mark_hop[slot(m)] = hop_edge[0];
             if (m != pointer) begin
               if (m == current && current_valid)
                 late_outside++;
@@ -286,7 +329,15 @@ package rcb_model_pkg;
           if (decision < 0)
             decisions_down++;
           acc += decision;
+          decided = 1;
+          acc_sum = acc;
+          decision_edge = n + FIXED_LATENCY + 1;
+          decision_last = decision;
+
+          // compared once, with the THRESH and CORR_MAX of the beats' configuration
           if (acc >= cfg.thresh || acc <= -cfg.thresh) begin
+            step_edge = n + FIXED_LATENCY + 2;
+            step_last = (acc > 0) ? 1 : -1;
             corr += (acc > 0) ? 1 : -1;
             if (corr > cfg.corr_max)
               corr = cfg.corr_max;
@@ -297,6 +348,107 @@ package rcb_model_pkg;
             pend_corr.push_back(corr);
           end
         end
+      end
+    endfunction
+
+    // one boundary of the forecast. With correlated data a boundary decides towards the sample at which the plant
+    // switches; with random data (blind) its decision is unknown, so it is taken as 0 and marked as a possible step
+    function void fc_boundary(int m, int switch_at);
+      int decision;
+      decision = fc_blind ? 0 : (switch_at > m) ? 1 : (switch_at < m) ? -1 : 0;
+      fc_acc_now += decision;
+      fc_sum.push_back(fc_acc_now);
+      fc_add.push_back(m + cfg.delay_hi + cfg.window + FIXED_LATENCY);
+      fc_decision.push_back(decision);
+      if (fc_blind) begin
+        fc_step.push_back(1);
+      end else if (fc_acc_now >= cfg.thresh || fc_acc_now <= -cfg.thresh) begin
+        fc_step.push_back(1);
+        fc_corr += (fc_acc_now > 0) ? 1 : -1;
+        if (fc_corr > cfg.corr_max)
+          fc_corr = cfg.corr_max;
+        if (fc_corr < -cfg.corr_max)
+          fc_corr = -cfg.corr_max;
+        fc_acc_now = 0;
+        fc_pend_at.push_back(m + cfg.window + 11);
+        fc_pend_corr.push_back(fc_corr);
+      end else begin
+        fc_step.push_back(0);
+      end
+      fc_acc.push_back(fc_acc_now);
+      fc_corr_after.push_back(fc_corr);
+    endfunction
+
+    // detector events up to edge last, with every later beat valid and no update. hop_at and switch_at give each
+    // hop, seen or to come, and the sample at which the plant takes its phase; hops from edge future_from on are
+    // still to come
+    function void forecast(int hop_at[$], int switch_at[$], int future_from, int last, bit blind);
+      int queue[$];
+      int switches[$];
+      int n_done;
+      int m;
+      int pointer;
+      logic [15:0] distance;
+      fc_add.delete();
+      fc_decision.delete();
+      fc_acc.delete();
+      fc_sum.delete();
+      fc_corr_after.delete();
+      fc_step.delete();
+      fc_blind = blind;
+      fc_corr = corr;
+      fc_acc_now = acc;
+      fc_used = corr_used;
+      fc_pend_at = pend_at;
+      fc_pend_corr = pend_corr;
+      if (!cfg.det_en)
+        return;
+
+      // boundaries marked whose late window is still to come
+      n_done = m_next - 1 + cfg.delay_hi;
+      for (int n = n_done - cfg.window + 2; n <= n_done; n++)
+        if (beat_tag[slot(n)] == n && beat_first[slot(n)]) begin
+          bit usable;
+          int switch_of;
+          usable = 1;
+          for (int j = n - cfg.window; j <= n_done; j++)
+            if (!beat_ok(j))
+              usable = 0;
+          switch_of = n - cfg.delay_hi;
+          foreach (hop_at[i])
+            if (hop_at[i] == mark_hop[slot(n - cfg.delay_hi)])
+              switch_of = switch_at[i];
+          if (usable)
+            fc_boundary(n - cfg.delay_hi, switch_of);
+        end
+
+      // queued hops, then those to come
+      foreach (hop_edge[k]) begin
+        queue.push_back(hop_edge[k]);
+        switches.push_back(hop_edge[k] + cfg.loop);
+        foreach (hop_at[i])
+          if (hop_at[i] == hop_edge[k])
+            switches[k] = switch_at[i];
+      end
+      foreach (hop_at[i])
+        if (hop_at[i] >= future_from) begin
+          queue.push_back(hop_at[i]);
+          switches.push_back(switch_at[i]);
+        end
+      m = m_next;
+      while (queue.size() > 0 && m + cfg.delay_hi + cfg.window + FIXED_LATENCY <= last) begin
+        while (fc_pend_at.size() > 0 && fc_pend_at[0] <= m) begin
+          fc_used = fc_pend_corr.pop_front();
+          void'(fc_pend_at.pop_front());
+        end
+        pointer = queue[0] + cfg.loop + fc_used;
+        distance = 16'(m - pointer);
+        if (!distance[15]) begin
+          fc_boundary(m, switches[0]);
+          void'(queue.pop_front());
+          void'(switches.pop_front());
+        end
+        m++;
       end
     endfunction
 
