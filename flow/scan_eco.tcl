@@ -247,8 +247,8 @@ foreach name $added_flops {
     $inst setLocation {*}$location
     $inst setOrient $orient
     $inst setPlacementStatus PLACED
-    if {[scan_domain $inst] ne "pclk"} {
-        error "scan eco: $name is not on the pclk tree"
+    if {[scan_domain $inst] ni {core pclk}} {
+        error "scan eco: $name is on neither the core tree nor the pclk tree"
     }
     lappend new_flops $inst
 }
@@ -261,7 +261,8 @@ foreach inst $new_flops {
     say "scan eco: [$inst getName] swapped to [[$inst getMaster] getName], scan enable from the net of [$nearest getName]"
 }
 
-# each new flop joins the pclk part of the order where it lengthens the links least
+# each new flop joins its own tree's part of the order where it lengthens the links least; a core flop goes
+# before the last core flop, so that the lockup latch keeps its source
 
 set order $start_order
 set core_count [llength [lmap inst $order { expr {[scan_domain $inst] eq "core" ? 1 : [continue]} }]]
@@ -271,9 +272,12 @@ foreach inst [lrange $order $core_count end] {
     }
 }
 foreach inst $new_flops {
+    set core [expr {[scan_domain $inst] eq "core"}]
     set best -1
     set best_cost 0
-    for {set index [expr {$core_count + 1}]} {$index < [llength $order]} {incr index} {
+    set first [expr {$core ? 1 : $core_count + 1}]
+    set end [expr {$core ? $core_count : [llength $order]}]
+    for {set index $first} {$index < $end} {incr index} {
         set before [lindex $order [expr {$index - 1}]]
         set after [lindex $order $index]
         set cost [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
@@ -283,10 +287,11 @@ foreach inst $new_flops {
         }
     }
     set last [lindex $order end]
-    if {[distance $last $inst] < $best_cost} {
+    if {!$core && [distance $last $inst] < $best_cost} {
         set best [llength $order]
     }
     set order [linsert $order $best $inst]
+    incr core_count $core
     say "scan eco: [$inst getName] joins the order at [expr {$best + 1}] of [llength $order]"
 }
 

@@ -2,12 +2,12 @@
 REL20_SIGNOFF := signoff/cymbal_rcb_2_0.toml
 REL20_1000_SIGNOFF := signoff/cymbal_rcb_2_0_1ghz.toml
 
-.PHONY: signoff release rel20-ci
+.PHONY: signoff-2.1 release-2.1 rel20-ci
 
-# the newest release from a clean checkout. The [frozen] table of 2.0 compares with the 1.2 DEF, so the 1.0 layout,
+# release 2.1 from a clean checkout. The [frozen] table of 2.0 compares with the 1.2 DEF, so the 1.0 layout,
 # the 1.1 ECO and the scan ECO of 1.2 are built first; then the 2.0 layout and its views at both grades, the whole
 # sign-off of each grade, one after the other, and the own checks. Every check runs, and the target fails if any does
-signoff:
+signoff-2.1:
 	$(MAKE) gds
 	$(MAKE) eco-sources eco-gds
 	$(MAKE) eco12-sources eco12-gds
@@ -19,8 +19,8 @@ signoff:
 	exit $$status
 
 # the release bars of both grades on the layout that make signoff built; nothing may be open
-release:
-	@$(call require,release,$(REL20_GDS) $(REL20_FINAL_DEF) $(REL20_NETLIST) $(ECO12_FLOW)/final.def)
+release-2.1:
+	@$(call require,release-2.1,$(REL20_GDS) $(REL20_FINAL_DEF) $(REL20_NETLIST) $(ECO12_FLOW)/final.def)
 	status=0; \
 	signoff run $(REL20_SIGNOFF) --release || status=1; \
 	signoff run $(REL20_1000_SIGNOFF) --release || status=1; \
