@@ -8,10 +8,11 @@ import sys
 
 SECONDS_PER_YEAR = 365.25 * 24 * 3600
 
-# the fastest toggle of each input, as a clock and the least number of its cycles between two changes. A level
-# from pclk is a handshake request or answer, the drain or restart of the rate switch, or a mux request, and each
-# change waits for an answer through a synchronizer into pclk, so it changes at most once in two pclk cycles. A data
-# input into pclk is taken to change on every clk_hs cycle, and presetn on every pclk cycle
+# release 2.1's fastest toggle of each input, used when no --intervals table is given, as a clock and the least
+# number of its cycles between two changes. A level from pclk is a handshake request or answer, the drain or restart
+# of the rate switch, or a mux request, and each change waits for an answer through a synchronizer into pclk, so it
+# changes at most once in two pclk cycles. A data input into pclk is taken to change on every clk_hs cycle, and
+# presetn on every pclk cycle
 SOURCES = {
     ("data", "clk_hs"): ("pclk", 2),
     ("data", "clk_ls"): ("pclk", 2),
@@ -24,6 +25,33 @@ SOURCES = {
 }
 
 
+def read_intervals(path, failures):
+    intervals = {}
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    if not lines or lines[0].split("\t")[:4] != ["group", "clock", "interval", "unit"]:
+        raise ValueError(f"{path}: no header of group, clock, interval, unit and source")
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5 or not fields[4].strip():
+                raise ValueError
+            value = float(fields[2])
+            if not (math.isfinite(value) and value > 0):
+                raise ValueError
+        except ValueError:
+            failures.append(f"FAIL  {path}:{number}: unparsed line")
+            continue
+        key = (fields[0], fields[1])
+        if key in intervals:
+            failures.append(f"FAIL  {path}:{number}: a second interval for {fields[0]} on {fields[1]}")
+            continue
+        intervals[key] = (value, fields[3])
+    return intervals
+
+
 def years(log_years):
     return f"{10 ** log_years:,.3g}" if log_years < 9 else f"1e{log_years:.0f}"
 
@@ -33,14 +61,21 @@ def main():
     parser.add_argument("--resolution", required=True, help="resolution.tsv")
     parser.add_argument("--metastability", required=True, help="metastability.json")
     parser.add_argument("--years", type=float, required=True, help="least MTBF of one synchronizer")
+    parser.add_argument("--intervals", help="least interval between two changes of each group and clock, in place "
+                        "of the built-in rates")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+
+    failures = []
+    intervals = None
 
     try:
         with open(arguments.metastability) as handle:
             cells = json.load(handle)["cells"]
         with open(arguments.resolution) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
+        if arguments.intervals:
+            intervals = read_intervals(arguments.intervals, failures)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -48,24 +83,35 @@ def main():
         print(f"FAIL  {arguments.resolution} lists no synchronizer")
         return 1
 
-    failures = []
     results = {}
+    used = set()
+    missing = set()
     for row in rows:
         key = (row["group"], row["clock"])
         if row["first"] not in cells:
             failures.append(f"FAIL  {row['stem']}: no characterisation of {row['first']}")
             continue
-        if key not in SOURCES:
+        if intervals is None and key not in SOURCES:
             failures.append(f"FAIL  {row['stem']}: no data rate for {row['group']} on {row['clock']}")
+            continue
+        if intervals is not None and key not in intervals:
+            if key not in missing:
+                failures.append(f"FAIL  {row['stem']}: no interval for {row['group']} on {row['clock']}")
+                missing.add(key)
             continue
         tau = float(cells[row["first"]]["tau_ps"])
         window = float(cells[row["first"]]["window_ps"])
         periods = {clock: float(period) for clock, period in
                    (item.split("=") for item in row["clocks"].split(","))}
-        source, cycles = SOURCES[key]
+        periods["ns"] = 1000.0
+        if intervals is None:
+            source, cycles = SOURCES[key]
+        else:
+            cycles, source = intervals[key]
         if source not in periods:
             failures.append(f"FAIL  {row['stem']}: no period of {source} at {row['grade']}")
             continue
+        used.add(key)
         clock_rate = 1e12 / float(row["period"])
         data_rate = 1e12 / periods[source] / cycles
         resolution = float(row["resolution"])
@@ -81,6 +127,10 @@ def main():
         if group_key not in results or log_years < results[group_key]["log_years"]:
             results[group_key] = entry
 
+    if intervals is not None:
+        for group, clock in sorted(set(intervals) - used):
+            failures.append(f"FAIL  {arguments.intervals}: {group} on {clock} matches no synchronizer")
+
     lines = [f"{'group':8} {'clock':6} {'grade':8} {'worst pair':44} {'first stage':24} {'t_r':>8} {'tau':>6} "
              f"{'Tw':>8} {'f_clock':>9} {'f_data':>9} {'t_r/tau':>8} {'log10 MTBF (years)':>19} {'MTBF (years)':>14}"]
     for key in sorted(results, key=lambda key: (key[0], key[1], key[2])):
@@ -90,8 +140,9 @@ def main():
                      f"{entry['clock_rate'] / 1e6:7.1f}M {entry['data_rate'] / 1e6:7.1f}M {entry['exponent']:8.1f} "
                      f"{entry['log_years']:19.2f} {years(entry['log_years']):>14}")
         if entry["log_years"] < math.log10(arguments.years):
-            failures.append(f"FAIL  {entry['group']} on {entry['clock']} at {entry['grade']}: MTBF 10^"
-                            f"{entry['log_years']:.1f} years at {entry['stem']}, under {arguments.years:g} years")
+            figure = f"10^{entry['log_years']:.1f}" if intervals is None else years(entry["log_years"])
+            failures.append(f"FAIL  {entry['group']} on {entry['clock']} at {entry['grade']}: MTBF {figure} years "
+                            f"at {entry['stem']}, under {arguments.years:g} years")
     lines.append("")
     for key in sorted(results):
         entry = results[key]

@@ -1,0 +1,1 @@
+/^enable\tclk_ls\t/d
