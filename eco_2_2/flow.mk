@@ -5,7 +5,8 @@
 ECO22 := build/eco_2_2
 ECO22_PATCH ?= eco_2_2/rtl.patch
 ECO22_BENCH_PATCHES := eco_2_2/tb.patch
-ECO22_TEST_PATCHES := eco_2_2/lost_clock_tb.patch
+ECO22_TEST_PATCHES := eco_2_2/lost_clock_tb.patch eco_2_2/control_tb.patch
+ECO22_SRC_PATCHES := eco_2_2/xcheck_tb.patch
 ECO22_SRC := $(ECO22)/src
 ECO22_RTL := $(ECO22_SRC)/rtl
 ECO22_BENCH := $(ECO22)/bench
@@ -54,14 +55,15 @@ ifneq ($(abspath $(ECO_SRC)),$(abspath $(ECO22_SRC)))
 $(ECO22)/sources.sum: FORCE
 	@$(entry_sources)
 	@[ -f $(ECO12_SRC)/applied ] || $(MAKE) --no-print-directory eco12-sources
-	@$(call require,eco22-sources,$(ECO22_PATCH) $(ECO22_BENCH_PATCHES))
-	@$(call content_sum,$(ECO22_PATCH) $(ECO22_BENCH_PATCHES) \
+	@$(call require,eco22-sources,$(ECO22_PATCH) $(ECO22_BENCH_PATCHES) $(ECO22_SRC_PATCHES))
+	@$(call content_sum,$(ECO22_PATCH) $(ECO22_BENCH_PATCHES) $(ECO22_SRC_PATCHES) \
 		$$(find $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO12_SRC)/tb -type f | LC_ALL=C sort))
 
 $(ECO22_SRC)/applied: $(ECO22)/sources.sum
 	@rm -rf $(ECO22_SRC) $(ECO22_BENCH) $(ECO22)/sources.log && mkdir -p $(ECO22_SRC) $(ECO22_BENCH)
 	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO22_SRC)/ && cp -r $(ECO12_SRC)/tb $(ECO22_BENCH)/
 	@$(call eco22_apply,$(ECO22_PATCH),$(ECO22_SRC))
+	@for file in $(ECO22_SRC_PATCHES); do $(call eco22_apply,$$file,$(ECO22_SRC)); done
 	@for file in $(ECO22_BENCH_PATCHES); do $(call eco22_apply,$$file,$(ECO22_BENCH)); done
 	@{ sed "s#^$(ECO_SRC)/rtl/#$(ECO22_RTL)/#" $(ECO_SRC)/rtl.f; \
 		for file in $(ECO22_RTL)/*.sv; do grep -qx "$(ECO_SRC)/rtl/$${file##*/}" $(ECO_SRC)/rtl.f || echo $$file; done; \
