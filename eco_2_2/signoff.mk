@@ -15,7 +15,7 @@ ECO22_CASES := eco22-unscanned-case eco22-chain-balance-case
 # sign-off groups that judge the layout between ECO runs
 ECO22_SIGNOFF_ONLY ?= lock,design,frozen,slack,electrical,placement
 
-.PHONY: eco22-checks eco22-signoff-only eco22-frozen-items eco22-worst-paths eco22-cases $(REL22_ECO_CHECKS) \
+.PHONY: eco22-picture eco22-checks eco22-signoff-only eco22-frozen-items eco22-worst-paths eco22-cases $(REL22_ECO_CHECKS) \
 	$(ECO22_LAYOUT_CHECKS) $(ECO22_CASES)
 
 eco22-rate-switch eco22-rate-switch-annotated eco22-lost-clock eco22-scan-entry-exit $(ECO22_LAYOUT_CHECKS) \
@@ -92,3 +92,11 @@ eco22-frozen-items:
 	awk '$$1 ~ /^(removed|resized|moved)$$/ { print $$1, $$2 } $$1 == "link" { print "link", $$2 }' \
 		$(ECO22_STITCHED)/reports/eco_changes.txt; } \
 		| sed -e 's/ {/ /' -e 's/}$$//' -e 's#\\/#.#g' -e 's#\\##g' -e 's#/SI$$##' -e 's#/D$$##' | sort -u
+
+# the routed block with the cells that the netlist stage added marked
+$(ECO22_FLOW)/eco_marked.png: $(ECO22_GDS) flow/eco_picture.py
+	$(STREAM_CMD) -rd gds_file=$(ECO22_GDS) -rd changes_file=$(ECO22_PATCHED)/reports/eco_changes.txt -rd units=1000 \
+		-rd png_file=$@ -rd width=1200 -r flow/eco_picture.py > $(ECO22_FLOW)/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO22_FLOW)/eco_picture.log; exit 1; }
+
+eco22-picture: $(ECO22_FLOW)/eco_marked.png

@@ -6,6 +6,7 @@ REL22_SYNC_INTERVALS := rel_2_2/sync_intervals.tsv
 
 REL22_SYNC_CHECKS += rel22-sync-mtbf rel22-sync-intervals
 REL22_SYNC_CASES += rel22-sync-mtbf-case rel22-sync-intervals-case
+REL22_CI_CHECKS += rel22-sync-intervals rel22-sync-intervals-case
 
 .PHONY: rel22-sync-resolution rel22-sync-mtbf rel22-sync-mtbf-case rel22-sync-intervals rel22-sync-intervals-case
 
