@@ -408,6 +408,57 @@ that sign-off and CI may take. The changed runs are test=delay and test=detector
        row is corrected.
      - test=delay at both grades (R24, R25) and at the four periods of the sweep; R4 above
 
+Release 2.2
+-----------
+
+Release 2.2 settles the detector in the cycles around a start cycle, fixes the block by a functional ECO on the 2.0
+layout and makes the failing probes of run R24 runs of the signed-off testbench. Its plan was read against the
+requirements, the whole plan and run R24, for faults in ordinary operation, at limits and mode changes, and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A specification settled from the block's present behaviour wherever that meets the data rule cannot choose
+       between the failing cases. With THRESH lowered from 3 to 1 at S and the accumulator at +2, stepping just after
+       S and stepping at the next window both keep every beat's sign consistent, and a decision from beats that are
+       not valid (mutant 1/12) would be written into the specification, so the block could never be found at fault.
+     - serious
+     - The cycles around S are settled from the requirements and the stated pipeline before any trace of the block
+       was read, with a second rule: no decision uses a beat that is not valid. The interface states which threshold,
+       which correction (also across a rate switch) and which status are in force around S (Cycles around a start
+       cycle). The block was then judged against it and found at fault in three places.
+     - the interface's cycle tables; the model; the traces of R26; the four new runs at both grades (R28, R29)
+   * - J2
+     - The testbench runs clk_hs at the signed-off period, and the turned plant error failed only at 0.910 and
+       0.952 ns, so as a sign-off run it would pass whether or not its cause is fixed. THRESH 1 from the core reset, a
+       common software start, was not among the runs, and a random mutant draw cannot be required to catch mutant
+       1/12 on RTL that an ECO patch changes.
+     - serious
+     - Every probe is a run of test=detector, aimed at both signed-off periods, that places its event on every cycle
+       of its range around S and fails on a cycle left unreached. The sweep at the four periods stays in make
+       signoff with the 2.0 aim and the 2.1 detector as its must-fail cases. Mutant 1/12 is a planted fault of both
+       sign-off configurations, and review draw 1 is run again.
+     - make rel22-aim-sweep, rel22-aim-sweep-case, rel22-unfixed-case, rel22-window-fault-case (R26); the faults check
+       and the mutant draw at both grades (R28, R29)
+   * - J3
+     - A register that the ECO adds, such as one that holds the threshold of a decision, would pass the shift, balance
+       and capture checks while left off the chains, and stitched into one chain without moving the cut points it
+       breaks the balance within one register.
+     - serious
+     - Every register that the ECO adds is scanned and stitched, the cut points move to keep the chains within one
+       register, each changed link is in the [frozen] table, the ECO writes its own stitching log, and the unscanned
+       flops stay the 44 listed.
+     - make eco22-scan-shift, eco22-capture-test, eco22-unscanned-case, eco22-chain-balance-case; frozen at both
+       grades (R27, R29)
+
 Not reached
 -----------
 

@@ -773,3 +773,21 @@ Release 2.1
 Release 2.1 is the 2.0 block unchanged: the same DEF, GDS and views at both grades, so the arrivals, budgets and scan
 chains above hold for it. Only the testbench that signs it off changed. The synchronizer resolution times and MTBF
 that the chip's own crossings can be compared with are in the interface document ("Synchronizers").
+
+Release 2.2
+-----------
+
+Release 2.2 is an ECO of the 2.0 block with the same outline, pins, pin order, macros and clock tree, so the port
+budgets above hold for it; its views are under ``build/eco_2_2``. Its clock arrivals moved by under 1 ps (mean clk_hs
+register arrival 203.3 ps at SS). Four things change for the chip:
+
+* ID reads 0x52430102, so software can tell the detector of 2.2 from that of 1.1 to 2.1.
+* A change of DET_CFG.THRESH or CORR_MAX by an UPDATE never moves the correction by itself, and the correction that a
+  decision in flight at the update reaches is the one the new configuration starts from (interface, Cycles around a
+  start cycle). A tracking loop can be started at THRESH 1 and raised once it has locked.
+* A rate switch takes at least 11 pclk cycles in DRAIN, about 80 ns more than before when the core halts at once.
+* rst_n and presetn must each stay high for at least 2 us after a release, and must be asserted and released only
+  while RATE.STATE reads RUN and at least 2 us after a switch ended, for the synchronizers' MTBF (interface,
+  Synchronizers).
+
+The scan chains hold 746 or 745 flops (5,963 in all), and the stitching log is ``build/eco_2_2/flow/stitch.log``.

@@ -462,8 +462,8 @@ strobe is high. Accesses outside the map end with PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x52430101
-     - block identifier, releases 1.1, 1.2 and 2.0 at both grades (0x52430100 in release 1.0)
+     - 0x52430102
+     - block identifier, release 2.2 at both grades (0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1)
    * - 0x004
      - CTRL
      - RW
@@ -699,6 +699,10 @@ IRQ_STATUS.SWITCH_DONE.
 
 A RATE write in any other state changes nothing and ends without error. SWITCH_DONE is set only for switches that
 software requested.
+
+From release 2.2 DRAIN lasts at least 11 pclk cycles, even when the core halts sooner. Two changes of a mux enable are
+then at least 26 pclk cycles apart, and two releases of the core reset at least 29, which the synchronizers on clk_hs
+need for their MTBF at 1.1 GHz (see Synchronizers).
 
 Every wait of the state machine on a converter clock is bounded in pclk cycles. SWITCH waits for the new clock's
 enable for max(SWITCH_TIMEOUT, 16) cycles. DRAIN (for the core to halt and the crossings to empty), STOP (for the old clock's
@@ -1071,14 +1075,100 @@ edge. Each figure is the larger of data rise and data fall.
      - 23.3 ps
      - 12.4 ps
 
-Every input from pclk is a handshake request or answer, the drain or restart of the rate switch, or a mux request,
-and each change of it waits for an answer through a synchronizer into pclk. Such an input therefore changes at most
-once in two pclk cycles (f_data of 50 MHz). A data input into pclk is taken to change on every clk_hs cycle, and
-presetn on every pclk cycle. These are the fastest rates that the protocols allow. The mux requests change only at a
-rate switch and the core reset synchronizer only at a reset or a restart, which in use come far less often, and the
-MTBF of those rows scales with the inverse of that rate. ``make rel21-sync-mtbf`` gives the table below and compares
-each row with 100 years. At the 1.1 GHz grade the mux enable synchronizers and the core reset synchronizer on clk_hs
-stay under 100 years at these rates.
+The data rate f_data of each synchronizer is the inverse of the shortest interval between two changes of its input
+that the protocols allow. For a reset synchronizer it is the shortest interval between two releases, because the
+assertion is asynchronous and never resolved. The intervals below are derived from the RTL and are kept in
+``rel_2_2/sync_intervals.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - receiving clock
+     - shortest interval
+     - set by
+   * - data, on the core clock
+     - clk_hs, clk_ls
+     - 1 pclk cycle (10 ns)
+     - a configuration or command request raised at one pclk edge and withdrawn at the next, when the core reset
+       is seen there (the abort of rcb_handshake_src). The event acknowledge waits 3 pclk cycles for each answer
+       and the drain changes at most once in 9
+   * - data, on pclk
+     - pclk
+     - 1 clk_hs cycle
+     - the status and enable bits, which come from core registers and are not spaced by any protocol
+   * - core reset
+     - clk_hs, clk_ls
+     - 29 pclk cycles (290 ns)
+     - the end of RESTART of one rate switch to the end of RESTART of the next
+   * - APB reset
+     - pclk
+     - 2,000 ns
+     - the spacing of presetn that the chip must keep (see below)
+   * - mux enable
+     - clk_hs, clk_ls
+     - 26 pclk cycles (260 ns)
+     - the request for a clock raised on entering SWITCH to the same request withdrawn on entering STOP of the next
+       switch
+
+The first stage of a mux enable synchronizer takes the request for its clock gated by the other clock's enable. Its
+input therefore changes once a switch, with the request: it falls on entering STOP when its clock is the old one, and
+rises on entering SWITCH when its clock is the new one.
+
+The rate switch sets the two intervals of the core clock. In a healthy switch its fixed waits are RESTART, of 5 pclk
+cycles, and from release 2.2 DRAIN, of at least 11. Every other step waits for an answer through a synchronizer into
+pclk, which takes 3 pclk edges because the core side answers within one pclk cycle. With software writing RATE as soon as the state is RUN, the steps take
+these cycles, counted from the end of RESTART:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - pclk cycles
+     - waits for
+   * - RESTART, after the core reset is released
+     - 6
+     - the release seen in pclk (3), then the configuration request, its load and the ready status seen in pclk (3)
+   * - RUN
+     - 1
+     - the RATE write, which reaches the state machine one edge after its setup phase
+   * - DRAIN
+     - 11
+     - its own count (the halt status is seen in pclk after 3, and the configuration crossing has emptied by then)
+   * - STOP
+     - 3
+     - the fall of the old clock's enable, seen in pclk
+   * - SWITCH
+     - 3
+     - the rise of the new clock's enable, seen in pclk
+   * - RESTART
+     - 5
+     - its own count, to the release of the core reset
+
+The core reset is therefore released at most once in 29 pclk cycles. A mux request raised on entering SWITCH is
+withdrawn no sooner than 26 cycles later (SWITCH, RESTART, the wait for ready, RUN and DRAIN), and one withdrawn on
+entering STOP is raised again no sooner than 32 cycles later. ``make rel22-sync-intervals`` measures both in an RTL
+simulation of 40 back-to-back switches at each grade, with RATE written at either parity of the pclk edges, and fails
+on an interval shorter than the table. A switch that times out is longer, because DRAIN, STOP and RESTART wait at
+least 256 cycles and the fallback adds 39. Only SWITCH can end sooner, after 17 cycles, and then only because the new
+clock did not run, so that its synchronizer was not clocked.
+
+rst_n and presetn are not spaced by any protocol, so the chip must space them. Once released, rst_n and presetn must
+each stay high for at least 2,000 ns (200 pclk cycles). Both resets must also be asserted and released only while
+RATE.STATE reads RUN and at least 2,000 ns after the last switch ended, and no switch may be requested within 2,000 ns
+after either is released.
+
+A release then reaches the core reset synchronizer, the APB reset synchronizer and, through the clear that both resets
+together apply, each mux enable synchronizer at most once in 2,000 ns, and never within 2,000 ns of a RESTART or of a
+change of a mux request. The worst synchronizer that a release reaches is the mux enable on clk_hs in the 1.1 GHz
+grade, with an MTBF of 10.8 years at one change in 20 ns. One release in 2,000 ns gives it 1,080 years, and the core
+reset synchronizer 1,190 years, ten times the bound. The bound alone would need 185 ns. A reset that breaks into a
+switch, as in Events during a switch, falls outside this budget. It is a single event, on which a synchronizer fails
+with a probability of about 6 x 10\ :sup:`-17`.
+
+``make rel22-sync-mtbf`` computes the MTBF of every synchronizer at these intervals from the resolution times and the
+characterisation above, and compares each row with 100 years. ``make rel21-sync-mtbf`` keeps the rates that release
+2.1 assumed.
 
 .. list-table::
    :header-rows: 1
@@ -1090,44 +1180,49 @@ stay under 100 years at these rates.
      - MTBF, 1.0 GHz grade
    * - data, on the core clock
      - clk_hs
-     - 50 MHz
-     - 837 years
-     - 66,200 years
+     - 100 MHz
+     - 418 years
+     - 33,100 years
    * - data, on the core clock
      - clk_ls
-     - 50 MHz
-     - over 10^9 years
-     - over 10^9 years
+     - 100 MHz
+     - 5 x 10\ :sup:`9` years
+     - 5 x 10\ :sup:`9` years
    * - data, on pclk
      - pclk
      - clk_hs
-     - over 10^100 years
-     - over 10^100 years
+     - over 10\ :sup:`100` years
+     - over 10\ :sup:`100` years
    * - core reset
      - clk_hs
-     - 50 MHz
-     - 11.9 years
-     - 650 years
+     - 3.45 MHz
+     - 172 years
+     - 9,410 years
    * - core reset
      - clk_ls
-     - 50 MHz
-     - 3.7 x 10^7 years
-     - 3.7 x 10^7 years
+     - 3.45 MHz
+     - 5.4 x 10\ :sup:`8` years
+     - 5.4 x 10\ :sup:`8` years
    * - APB reset
      - pclk
-     - 100 MHz
-     - over 10^100 years
-     - over 10^100 years
+     - 0.5 MHz
+     - over 10\ :sup:`100` years
+     - over 10\ :sup:`100` years
    * - mux enable
      - clk_hs
-     - 50 MHz
-     - 10.8 years
-     - 592 years
+     - 3.85 MHz
+     - 141 years
+     - 7,700 years
    * - mux enable
      - clk_ls
-     - 50 MHz
-     - 2.6 x 10^7 years
-     - 2.6 x 10^7 years
+     - 3.85 MHz
+     - 3.3 x 10\ :sup:`8` years
+     - 3.3 x 10\ :sup:`8` years
+
+On the 2.1 RTL, whose DRAIN ends with the halt, the mux enable on clk_hs changed every 18 pclk cycles and its
+synchronizer reached 97.5 years at 1.1 GHz, under the bound. The longer DRAIN of 2.2 gives it 141 years, and the core
+reset synchronizer on clk_hs 172 years. Both margins are thin: a tau larger by 1.0% and 1.6% would bring them to 100
+years. The table is computed on the 2.2 layout (run R27).
 
 The first stage of a reset synchronizer holds D high and goes metastable on the release of RESETN, whose window was not
 characterised, so its D window stands in for it. Over the fitted decade of offsets the slope still rises by a few

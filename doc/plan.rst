@@ -552,3 +552,98 @@ the RTL that the corrected testbench must catch on data at both grades. ``make r
 
 The sign-off configurations of 2.0 serve 2.1 unchanged, and ``make signoff`` builds and signs off 2.1. Releases 1.0,
 1.1 and 1.2 read the same testbench, so each is signed off again with it on its released DEF.
+
+Release 2.2: the detector at a configuration update settled
+------------------------------------------------------------
+
+Release 2.2 settles what the detector does in the core cycles around a start cycle S, fixes the block where it departs
+from that, and makes the cases that run R24 left open into runs of the signed-off testbench. The interface document
+states the cycles (Cycles around a start cycle). In short, the loop filter compares its accumulator with THRESH once,
+in the cycle after a decision is added, so a change of THRESH alone never moves the correction. A decision still in
+flight at S completes with the THRESH and CORR_MAX of the beats it was made from. The correction in force from edge
+S + 1 (corr_S, after that step and the clamp to the new CORR_MAX) ends the flushed window and places the hop of S, and
+does not change again until the first step of the new configuration. No correction is carried across a rate switch.
+MISSED_BOUNDARY is set only by a late boundary on a valid beat, and a CORE_STATUS read returns the registers of one
+core cycle.
+
+Block
+~~~~~
+
+The 2.1 block departs from this in three places, each traced cycle by cycle in run R26:
+
+* the accumulator was compared with THRESH in every cycle, so a THRESH lowered below the accumulator stepped the
+  correction at S without a decision, and the decision in flight was compared with the new THRESH;
+* the flushed window was loaded at S from the correction before the step of the decision in flight, while the hop of
+  S was compared with the stepped one, so the first valid beat came one beat early or late;
+* a late boundary raised MISSED_BOUNDARY at the sign stage, before the beat was known to be flushed.
+
+The fix is a patch of the 2.0 RTL, ``eco_2_2/rtl.patch``. The detector compares the sum with THRESH as a decision is
+added and steps an edge later, keeps the THRESH and CORR_MAX of each decision, and clamps to a new CORR_MAX one cycle
+late so that a step in flight stays within the old one first. The datapath keeps the flushed window closed from S and
+takes its length three cycles later from a register, once the step in flight has been made. The late flag travels
+with its beat beside tuser, and the event is raised as the beat is taken. The same patch makes DRAIN last at least 11
+pclk cycles (see Synchronizers below) and sets ID to 0x52430102. It adds 53 registers, all scanned. Each new cone is
+short, because the ECO's netlist update keeps old gates sized for short paths (run R27).
+
+Testbench
+~~~~~~~~~
+
+The reference model clamps the correction to the new CORR_MAX at an update and places the hop of S with corr_S. The
+testbench derives each start cycle from corr_S, judges CORE_STATUS against the detector registers of one core edge
+between the request's setup edge and its answer, and compares MISSED_BOUNDARY with the late boundaries on valid beats.
+test=detector gains four runs, each aimed by the update aim of release 2.1 and each failing on a cycle of its range
+left unreached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - event and range
+     - how it is placed
+   * - THRESH 1 from the core reset, 8-sample dwells, plant error drifting a sample a dwell
+     - the last correction step of the old configuration at every edge from S + 1 to S - 7, and S on every phase
+     - the aim forecasts the detector from the model and the dwell grid and picks a start whose last step falls on a
+       missing edge
+   * - WINDOW 3 sweep with random data, 9-sample dwells
+     - the same, from S + 1 to S - 8
+     - the same forecast, blind to the decisions, with twice the tries
+   * - THRESH lowered from 3 to 1 and raised from 1 to 3, the accumulator at +2 or -2
+     - seven outcomes at S: lowered at +2 and at -2 with and without a decision in flight, raised with none, with
+       one, and with one that the new CORR_MAX clamps
+     - the correction held at a CORR_MAX of 2 against a plant error of 3, so that the accumulator counts 1, 2, 0
+   * - the plant error turned between +3 and -3, WINDOW 3, THRESH 3
+     - the turn at every edge from S + 1 to S - 8, and S on every phase
+     - the turn is scheduled against the start that the aim predicts
+
+``+start_runs`` selects some of the four runs. ``make rel22-aim-sweep`` runs test=delay and test=detector at 0.909,
+0.910, 0.952 and 1.0 ns over 25 seeds on the 2.2 RTL and stays part of ``make signoff``. Its cases are the 2.0 aim
+(``make rel22-aim-sweep-case``, the latency of the update before carried over, which must miss phases at 0.910 and
+0.952 ns), the 2.1 detector (``make rel22-unfixed-case``, each run alone on the 2.1 RTL must fail on the start cycle,
+tuser or tdata at the periods where R24 saw its probe fail) and mutant 1/12 (``make rel22-window-fault-case``). Mutant
+1/12 is also a planted fault of both sign-off configurations, which the sign-off command must see fail
+test=detector.
+
+ECO
+~~~
+
+The patch is brought into the routed 2.0 database as the 1.1 ECO was, and its new registers are scanned and stitched
+as in 1.2, with the cut points moved so that the chains stay balanced within one register (``eco_2_2/``). Each grade
+has its own configuration (``signoff/cymbal_rcb_2_2.toml``, ``signoff/cymbal_rcb_2_2_1ghz.toml``) with the locked limits
+and a [frozen] table against the 2.0 DEF. The rate-switch, lost-clock, scan-shift, capture and scan entry and exit
+checks of 2.0 run on the ECO netlist at both grades.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The MTBF of each synchronizer is now taken at the shortest interval between two changes of its input that the protocol
+allows, or that the chip must keep for rst_n and presetn, which no protocol spaces (interface, Synchronizers). On the
+2.1 RTL a back-to-back rate switch changes a mux enable every 18 pclk cycles, and the clk_hs enable synchronizer at
+1.1 GHz then reaches 97.5 years, under the 100-year bound, which is a design fault. DRAIN now lasts at least 11 pclk
+cycles, so the mux enables change at most once in 26 cycles and the core reset is released at most once in 29.
+``make rel22-sync-mtbf`` checks every synchronizer of the 2.2 layout against 100 years.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.1 share the detector RTL and the testbench, so each is signed off again with the 2.2 testbench on
+its released DEF. Their detector run fails on the faults that 2.2 fixes, and stays as each release's listed miss.
