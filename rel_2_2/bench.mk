@@ -90,3 +90,25 @@ rel22-window-fault-case: eco22-sources
 	status=0; \
 	$(call rel22_failed_runs,$(REL22)/cases/window/sweep,beat [0-9]* t(user|data),bench setup,0.909 1.0); \
 	exit $$status
+
+# the CORE_STATUS checks of 2.1, the cause of the random-data failures of run R24 that was the testbench's: on the 2.2
+# RTL, the random-data run must fail on CORE_STATUS alone
+REL22_STATUS_OLD := tests/cases/status_2_1.patch
+
+REL22_OWN_CASES += rel22-status-case
+REL22_CI_CHECKS += rel22-status-case
+
+.PHONY: rel22-status-case
+
+rel22-status-case: eco22-sources
+	@rm -rf $(REL22)/cases/status_2_1 && mkdir -p $(REL22)/cases/status_2_1
+	@cp $(REL22_BENCH) $(REL22)/cases/status_2_1/cymbal_rcb_tb.sv
+	@$(ECO_PATCH_CMD) --fuzz=0 -d $(REL22)/cases/status_2_1 cymbal_rcb_tb.sv < $(REL22_STATUS_OLD) \
+		> $(REL22)/cases/status_2_1/patch.log 2>&1 \
+		|| { cat $(REL22)/cases/status_2_1/patch.log; echo "status_2_1: $(REL22_STATUS_OLD) does not apply"; exit 1; }
+	@$(call rel22_sweep,$(REL22)/cases/status_2_1/sweep,$(REL22)/cases/status_2_1/cymbal_rcb_tb.sv,$(REL22_RTL_LIST),\
+		detector,$(REL22_AIM_PERIODS),5,+start_runs=0010) > $(REL22)/cases/status_2_1/sweep.out 2>&1 \
+		&& { echo "status_2_1: the sweep passed"; exit 1; }; \
+	status=0; \
+	$(call rel22_failed_runs,$(REL22)/cases/status_2_1/sweep,CORE_STATUS,update window|tuser|tdata|bench setup,$(REL22_AIM_PERIODS)); \
+	exit $$status
