@@ -79,3 +79,35 @@ cymbal_rcb_2_0_1ghz,setup_slack_ns,0.120976
 cymbal_rcb_2_0_1ghz,synth_cells,33201
 cymbal_rcb_2_0_1ghz,timed_endpoints,51555
 cymbal_rcb_2_0_1ghz,wire_length_um,257597
+cymbal_rcb_2_2,bench_cycles,71176
+cymbal_rcb_2_2,bench_latency_cycles,13
+cymbal_rcb_2_2,bench_samples_per_cycle,2
+cymbal_rcb_2_2,cell_area_um2,5592.32
+cymbal_rcb_2_2,core_area_um2,23340.1
+cymbal_rcb_2_2,die_area_um2,24706
+cymbal_rcb_2_2,excepted_endpoints,5886
+cymbal_rcb_2_2,exceptions,23
+cymbal_rcb_2_2,hold_slack_ns,0.009297
+cymbal_rcb_2_2,max_delays_ns,12.159
+cymbal_rcb_2_2,period_ns,0.909
+cymbal_rcb_2_2,power_mw,50.9524
+cymbal_rcb_2_2,setup_slack_ns,0.008877
+cymbal_rcb_2_2,synth_cells,33298
+cymbal_rcb_2_2,timed_endpoints,51973
+cymbal_rcb_2_2,wire_length_um,260435
+cymbal_rcb_2_2_1ghz,bench_cycles,69599
+cymbal_rcb_2_2_1ghz,bench_latency_cycles,13
+cymbal_rcb_2_2_1ghz,bench_samples_per_cycle,2
+cymbal_rcb_2_2_1ghz,cell_area_um2,5592.32
+cymbal_rcb_2_2_1ghz,core_area_um2,23340.1
+cymbal_rcb_2_2_1ghz,die_area_um2,24706
+cymbal_rcb_2_2_1ghz,excepted_endpoints,5886
+cymbal_rcb_2_2_1ghz,exceptions,23
+cymbal_rcb_2_2_1ghz,hold_slack_ns,0.009297
+cymbal_rcb_2_2_1ghz,max_delays_ns,12.25
+cymbal_rcb_2_2_1ghz,period_ns,1
+cymbal_rcb_2_2_1ghz,power_mw,48.2301
+cymbal_rcb_2_2_1ghz,setup_slack_ns,0.099877
+cymbal_rcb_2_2_1ghz,synth_cells,33298
+cymbal_rcb_2_2_1ghz,timed_endpoints,51973
+cymbal_rcb_2_2_1ghz,wire_length_um,260435
