@@ -2985,6 +2985,27 @@ module cymbal_rcb_tb;
                  model.corr);
       check_corr_live();
     end
+
+    // with turn, more updates aimed at the last step of the old configuration over the same range, with the plant
+    // error turned before each as in the sweep of release 2.1, so that the correction still moves at the update. A
+    // step left unreached here fails nothing; the turns above are the run's range
+    if (turn) begin
+      bit [15:0] last_steps;
+      last_steps = '0;
+      for (int k = 0; k < 3 * aim_tries(length + 1) && last_steps != steps_all; k++) begin
+        plant_err = (plant_err > 0) ? -3 : 3;
+        traffic(30 + $urandom_range(26));
+        aim_want = AIM_STEP;
+        aim_open = steps_all & ~last_steps;
+        update_in_dwell(0, reached);
+        aim_want = AIM_PHASE;
+        rel = start_step_edge - (last_start + 1);
+        if (start_step_edge >= 0 && rel <= 1 && rel >= 1 - length)
+          last_steps[1 - rel] = 1;
+        check_corr_live();
+      end
+      $display("[%0t] %s: last steps at S + 1 - i for i in %b", $realtime, name, last_steps & steps_all);
+    end
     aim_dwell = 0;
     aim_blind = 0;
     if (phases_at != phases_all || steps_at != steps_all)
