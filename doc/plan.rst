@@ -613,7 +613,9 @@ left unreached:
      - the correction held at a CORR_MAX of 2 against a plant error of 3, so that the accumulator counts 1, 2, 0
    * - the plant error turned between +3 and -3, WINDOW 3, THRESH 3
      - the turn at every edge from S + 1 to S - 8, and S on every phase
-     - the turn is scheduled against the start that the aim predicts
+     - the turn is scheduled against the start that the aim predicts. More updates are then aimed at the last
+       step of the old configuration over the same range, with the plant error turned before each as in the 2.1
+       sweep, so that the correction still moves at the update; those steps are not required
 
 ``+start_runs`` selects some of the four runs. ``make rel22-aim-sweep`` runs test=delay and test=detector at 0.909,
 0.910, 0.952 and 1.0 ns over 25 seeds on the 2.2 RTL and stays part of ``make signoff``. Its cases are the 2.0 aim

@@ -5,15 +5,18 @@ One row for each run that decided something. Runs R11 to R14 belong to release 1
 beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22
 belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it.
 Runs R23 to R25 belong to release 2.1, which signs off the 2.0 layout again with the testbench's update aim corrected,
-and R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
+and R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Runs R26 to R29 belong to release 2.2, which fixes the
+detector by an ECO on the 2.0 layout, and R28 ran the testbench checks of releases 1.0 to 2.1 again with its
+testbench. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
 standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
 (``cymbal_rcb_1_1``), R18 (``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for
-the 0.909 ns bench) are kept in
+the 0.909 ns bench) and R28 (``cymbal_rcb_2_2`` and ``cymbal_rcb_2_2_1ghz``) are kept in
 ``signoff.csv`` (written by the sign-off command with
 --record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
 without the supply grid and fill, and ``r20_layout.png`` that of release 2.0 (make rel20-gds), whose DEF is the same in
 R20 and R21. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the
-cells and chain links that the 1.2 ECO changed.
+cells and chain links that the 1.2 ECO changed. ``r27_eco.png`` marks the cells that the 2.2 ECO's netlist
+stage added (make eco22-picture, from the DEF of R27 to R29).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +255,44 @@ cells and chain links that the 1.2 ECO changed.
      - 0
      - 5,547
      - r25_signoff_2_1.rst
+   * - R26
+     - 2.2 start-cycle specification, traces of the 2.1 detector, testbench runs and sweeps in simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r26_start_cycle.rst
+   * - R27
+     - 2.2 functional ECO on the routed 2.0 database, scan stitched, checks of 2.0 on its netlist
+     - +8.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,592
+     - r27_eco_2_2.rst
+   * - R28
+     - 2.2 whole sign-off at both grades in the development tree, with the record and the release bars; earlier
+       releases with the 2.2 testbench; mutant draw 1
+     - +8.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,592
+     - r28_signoff_2_2.rst
+   * - R29
+     - 2.2 from a clean checkout: make signoff, SIGNOFF PASS at both grades; own checks pass but the rate switch with
+       routed delays at 1.1 GHz FF (open), so make signoff exits 2
+     - +8.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,592
+     - r28_signoff_2_2.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same

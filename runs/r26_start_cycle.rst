@@ -120,6 +120,10 @@ ends one beat early (beat 29704 for 29705)::
     S+18  st=0 v=0 u=00 | dec+=0 dec-=0 acc=0 corr=1 th=3 up=0 dn=0 | win=13 ptr=6736 cnt=6736 pop=1 hop=0 | model corr=1 acc=0 used=0 hist=1/0
     S+19  st=0 v=0 u=00 | dec+=0 dec-=0 acc=0 corr=1 th=3 up=0 dn=0 | win=12 ptr=6745 cnt=6737 pop=0 hop=0 | model corr=1 acc=0 used=0 hist=1/0
 
+A first version of the turned-plant-error run placed only the turn on each edge of its range; the 2.1 detector then
+passed it (0 of 20), since a turn near S does not put a step near S. The run now also aims updates at the last step
+of the old configuration with the plant error turned before each, as the 2.1 sweep did, without requiring them.
+
 Two more testbench faults showed in the new runs and were fixed in the testbench: a MISSED_BOUNDARY event that a core
 reset drops while it crosses to pclk, or that arrives after the clear of the check before, counted against the block;
 and, in the compiled simulator that the sign-off command uses, a two-edge history that assigned an array from itself
@@ -155,10 +159,10 @@ the fallback count those states' length.
 Results
 -------
 
-On the 2.2 RTL, in the simulator: test=detector and test=delay at 0.909, 0.910, 0.952 and 1.0 ns pass 1,600 of 1,600
-runs over 200 seeds, and all 12 sign-off tests pass over 12 seeds at both grades (288 of 288). In the compiled
-simulator that the sign-off command uses, all 12 tests with their sign-off seeds and test=detector over seeds 1 to 14
-pass at both grades. The cases:
+On the final 2.2 RTL, in the simulator: test=detector and test=delay at 0.909, 0.910, 0.952 and 1.0 ns pass 1,600 of
+1,600 runs over 200 seeds, and all 12 sign-off tests pass over 12 seeds at both grades (288 of 288) and over 50 seeds
+(make rel22-bench-sweep, 600 of 600 at each grade). In the compiled simulator that the sign-off command uses, the
+sign-off bench passes 18 of 18 and its netlist runs 24 of 24 at both grades (R28). The cases:
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +175,11 @@ pass at both grades. The cases:
      - 9 of 12 runs fail at 0.910 and 0.952 ns, each on the bench's reach, none on data
    * - rel22-unfixed-case
      - the 2.1 RTL under the 1.2 testbench, each new run alone, 5 seeds at four periods
-     - THRESH 1 15 of 20, random data 19 of 20, THRESH change 20 of 20, turned plant error 18 of 20 fail, every one
+     - THRESH 1 15 of 20, random data 19 of 20, THRESH change 20 of 20, turned plant error 14 of 20 fail, every one
        on the start cycle, tuser or tdata, none on the bench's reach
    * - rel22-window-fault-case
      - mutant 1/12 in the 2.2 RTL
      - 10 of 10 runs fail at 0.909 and 1.0 ns, on tuser
+   * - rel22-status-case
+     - the CORE_STATUS checks of 2.1 in the 2.2 testbench, the random-data run alone on the 2.2 RTL
+     - 20 of 20 runs fail at the four periods, each on CORE_STATUS and on nothing else

@@ -16,15 +16,50 @@ hold the delay lines, the coefficient tables and the hop sequences, and APB4 on 
 Targets and results
 -------------------
 
-Release 2.1 is the 1.1 GHz speed grade of the block signed off: the layout of release 2.0 (clk_hs at 909 ps, the 1.1
-RTL laid out again on the 1.2 outline and pins), its DEF and views byte for byte, with the testbench's update aim corrected so that the
-delay run completes at 0.909 ns. The same layout is also signed off at the 1.0 GHz grade. The 2.1 figures come from the
-sign-off of run R25, which built everything from a clean checkout, and the aim from run R24
-([runs/r24_aim_2_1.rst](runs/r24_aim_2_1.rst), [runs/r25_signoff_2_1.rst](runs/r25_signoff_2_1.rst)). The 2.0 figures
-come from runs R21 and R22 (commit d09e6b9, [runs/r21_signoff_2_0.rst](runs/r21_signoff_2_0.rst)), and the closure from
-run R20 ([runs/r20_grade_1100mhz.rst](runs/r20_grade_1100mhz.rst)). The layout figures are the same in 2.0 and 2.1,
-because the DEF is. All were judged by the sign-off command at SS 0.63 V 100 C for setup and FF for hold, with
-extracted parasitics and 5% OCV.
+Release 2.2 settles what the early-late detector does in the cycles around a configuration update, a reset and a rate
+switch, and fixes the block where it departed from that, by a functional ECO on the routed 2.0 layout at both grades.
+The figures of 2.2 come from runs R28 (the sign-off of the ECO in the development tree, with the release bars) and R29
+(make signoff from a clean checkout), the specification and diagnosis from run R26 and the ECO from run R27
+([runs/r26_start_cycle.rst](runs/r26_start_cycle.rst), [runs/r27_eco_2_2.rst](runs/r27_eco_2_2.rst),
+[runs/r28_signoff_2_2.rst](runs/r28_signoff_2_2.rst)). The 2.1 figures beside them come from run R25. All were judged
+by the sign-off command at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV.
+
+| target | limit | 2.2, 1.1 GHz (R28, R29) | 2.2, 1.0 GHz (R28, R29) | 2.1, 1.1 GHz (R25) | 2.1, 1.0 GHz (R25) | from |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS; with the 2.2 testbench SIGNOFF FAIL (R28, below) | the same | sign-off |
+| release bars | nothing open | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off --release |
+| clk_hs period | 0.909 ns / 1.0 ns | 0.909 ns (goal met) | 1.0 ns | 0.909 ns (goal met) | 1.0 ns | sign-off goals |
+| setup slack, func_hs | >= 0 | +8.9 ps | +99.9 ps | +30.0 ps | +121.0 ps | sign-off slack |
+| setup slack, func_ls (800 MHz) | >= 0 | +313 ps | +313 ps | +314 ps | +314 ps | sign-off slack |
+| setup slack, scan_shift and scan_capture | >= 0 | +614 ps | +705 ps | +614 ps | +705 ps | sign-off slack |
+| hold slack, every mode, FF | >= 0 | +9.3 ps | +9.3 ps | +12.0 ps | +12.0 ps | sign-off slack |
+| start-cycle runs: THRESH 1 from reset, WINDOW 3 with random data, THRESH to 1 and from 1, turned plant error | every cycle of the range reached, every run passes | pass in test=detector | pass | the 2.1 detector fails them (R26) | the same | sign-off bench |
+| the same at 0.909, 0.910, 0.952 and 1.0 ns, 25 seeds, with the delay run | every run passes | 200 of 200; the 2.0 aim, the 2.1 detector, the 2.1 CORE_STATUS checks and mutant 1/12 each fail | the same | | | make rel22-aim-sweep and its cases |
+| mutant 1/12 (a WINDOW 3 boundary used with only its oldest beat valid) | caught at both grades | planted fault caught by test=detector | caught | survived the sign-off bench | caught | sign-off faults |
+| bench, twelve runs | every run passes | 18 of 18 (RTL, synthesized, routed) | 18 of 18 | 18 of 18 | 18 of 18 | sign-off bench |
+| coverage, lines / branches | 90% | 99.7% / 99.3% | 99.2% / 98.5% | 99.65% / 99.25% | 99.2% / 98.5% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 30 of 30, 20 of 20; review draw 1: 27 of 30, 16 of 20 | 30 of 30, 20 of 20; draw 1: 27 of 30, 16 of 20 | 30 of 30, 20 of 20; draw 1: 26 of 30, 17 of 20 | draw 1: 27 of 30, 17 of 20 | sign-off mutants |
+| bench over 50 seeds | every run passes | 600 of 600 | 600 of 600 | 600 of 600 | 600 of 600 | make rel22-bench-sweep |
+| synchronizer MTBF at the protocols' rates | 100 years | 141 years worst (mux enable on clk_hs) | 7,700 years worst | 97.5 years (mux enable on clk_hs, at the same rates) | 5,330 years | make rel22-sync-mtbf, rel22-sync-intervals |
+| scanned flops, chain balance | 44 unscanned, within one register | 5,963 of 6,007, 746 x 3 and 745 x 5, the 53 registers of 2.2 in chains | the same | 5,911 of 5,955, 739 x 7 and 738 | the same | make eco22-scan-shift |
+| ECO against 2.0 | only the ECO's cells change | 122 start cells removed, resized or moved, 53 registers added, 106 chain links | the same | | | sign-off frozen |
+| routed utilization | 55.0 to 57.0% | 56.66% | the same | 56.46% | the same | make eco22-utilization |
+| SLVT share | 28% of cells | 7.82% | the same | 7.71% | the same | make eco22-slvt |
+| core skew, insertion delay | 80 ps, 350 ps | 20.4 ps, 232.1 ps | the same | 18.4 ps, 230.0 ps | the same | make eco22-clock-check |
+| scan_en against the tester window | setup at SS, hold at FF | +4,432 / +10.1 ps | the same | +4,432 / +9.9 ps | the same | make eco22-scan-enable |
+| rate switch, lost clock, scan shift, capture, scan entry and exit, four-state check | as 2.0 | pass on the ECO's netlist | pass | pass | pass | make eco22-rate-switch and the other eco22 checks |
+| the same rate switch with routed delays, SS and FF | no root phase under half of clk_hs, referred to the clock pins | SS passes (454.5 ps); FF fails: one high phase 454.5 ps referred, under the rule by less than 0.05 ps, 464.5 ps at the root (open) | passes at SS and FF (500 ps referred) | passes | passes | make eco22-rate-switch-annotated |
+| static IR drop, worst rail | 3% | 2.40% (estimate) | 2.27% (estimate) | 2.40% (estimate) | 2.27% (estimate) | sign-off ir |
+| power, func_hs workload, TT | recorded | 51.0 mW | 48.2 mW | 50.9 mW | 48.1 mW | sign-off power |
+| DRC, LVS, equivalence, crossings | clean | clean | clean | clean | clean | sign-off |
+
+The cell count after synthesis is 33,298 for 2.2, 97 more than for 2.0. Memory timing, power and drop rest on
+typical-only macro views and are estimates, as before.
+
+The table below keeps the figures of 2.1 (run R25, the aim from R24), 2.0 (runs R21 and R22, the closure from R20) and
+1.2 (R18) as they were released, with the testbench of each release. The layout figures of 2.0 and 2.1 are the same,
+because the DEF is ([runs/r25_signoff_2_1.rst](runs/r25_signoff_2_1.rst),
+[runs/r21_signoff_2_0.rst](runs/r21_signoff_2_0.rst), [runs/r20_grade_1100mhz.rst](runs/r20_grade_1100mhz.rst)).
 
 | target | limit | 2.1, 1.1 GHz (R25) | 2.1, 1.0 GHz (R25) | 2.0, 1.1 GHz (R21) | 2.0, 1.0 GHz (R21) | 1.2 (R18) | from |
 |---|---|---|---|---|---|---|---|
@@ -109,6 +144,54 @@ ATPG tool is on the machine.
 
 Status
 ------
+
+**Release 2.2.** The layout is an ECO of the routed 2.0 database at both grades (the DEF has sha256
+9f86dd57e38bfcfe1745775fd4540913a2f6233b8def4a363172e48bc4483c9f, the same in R28 and in the clean build of R29).
+Run R29 built every release from a clean checkout with `make signoff`, which gave SIGNOFF PASS at the 1.1 GHz grade
+(`signoff/cymbal_rcb_2_2.toml`, with the 0.909 ns period goal) and at the 1.0 GHz grade
+(`signoff/cymbal_rcb_2_2_1ghz.toml`), with the bench, the netlist runs, coverage, the mutant draw and the planted
+mutant 1/12 at each grade's own period. Every own check of 2.2 passed in the same run but one, so `make signoff`
+exited 2: the rate switch with routed delays (`make eco22-rate-switch-annotated`) failed at the 1.1 GHz grade at FF,
+on one root high phase that, referred back to the clock pins, reads 454.5 ps against the rule of 454.5 ps, short by
+less than 0.05 ps (464.5 ps at the root itself); it passed at SS and at both corners of the 1.0 GHz grade. This is an
+open item of 2.2 (below). Under the release bars
+(`signoff run CONFIG --release`, run R28 on the same DEF) both grades gave SIGNOFF PASS with nothing open. The pending
+list is empty. The ID register reads 0x52430102.
+
+Software starts a tracking loop at a low THRESH and raises it once the loop has locked, and can change a delay at any
+moment. Release 2.1 left open what the detector does when such an update meets its last decisions: four probes of run
+R24 failed, and it was not settled whether the block or the testbench was wrong. The interface now states the cycles
+around a start cycle (Cycles around a start cycle), settled from the requirements and the stated pipeline before any
+trace of the block was read. Judged against it, the 2.1 block was wrong in three places (run R26). It compared the loop
+filter's accumulator with THRESH in every cycle, so a THRESH lowered below the accumulator stepped the correction with
+no decision, and a decision in flight was compared with the new THRESH. It ended the flushed window with the
+correction before the step of a decision in flight while placing the hop of S with the stepped one, so the first valid
+beat came one beat early or late and a tuser marker one beat off. And it raised MISSED_BOUNDARY for late boundaries on
+beats that were then flushed. The CORE_STATUS failures of R24 were the testbench's own, which took the model's state at
+the wrong edge. The patch `eco_2_2/rtl.patch` fixes the block, and the model and testbench follow the specification.
+The probes are now four runs of test=detector, aimed at every cycle of their range around S at both grades, and
+mutant 1/12 is a planted fault that the sign-off must see caught.
+
+The synchronizers' MTBF is now taken at the shortest interval between two changes that each protocol allows, and for
+rst_n and presetn at a spacing of 2 us that the chip must keep. On the 2.1 block a back-to-back rate switch changes a
+mux enable every 18 pclk cycles, and the enable synchronizer on clk_hs then reaches 97.5 years at 1.1 GHz, under the
+100-year bound. In 2.2 DRAIN lasts at least 11 pclk cycles, and the worst synchronizer reaches 141 years.
+
+The layout tool's own commands, which the released flow scripts called, now stand in `tools/layout_steps.tcl`, and every
+release rebuilt to its released DEF byte for byte after the move (sha256 05c5e052 for 1.0, 0e718dfb for 1.1, 31a611bd
+for 1.2, e9082854 for 2.0 and 2.1).
+
+Releases 1.0 to 2.1 share the detector RTL and the testbench, so each was signed off again with the 2.2 testbench on
+its released DEF (bench, netlist runs, coverage and mutants; R28). Each fails test=detector on the start-cycle check,
+the fault of the window's correction that 2.2 fixes, and with it coverage and mutants, which need every run to pass.
+That is the listed miss of each earlier release:
+
+| release | verdict with the 2.2 testbench | fault named |
+|---|---|---|
+| 2.1 and 2.0, 1.1 GHz and 1.0 GHz | SIGNOFF FAIL: test=detector on RTL and netlists, coverage, mutants | the flushed window ends with the correction before a step in flight; the accumulator compared with THRESH in every cycle; MISSED_BOUNDARY on flushed beats |
+| 1.2 | the same | the same |
+| 1.1 | the same | the same |
+| 1.0 | the same | the same, and the hangs that 1.1 removed |
 
 **Release 2.1, commit 9f555a4.** The DEF and the hand-off views are those of 2.0, byte for byte (the DEF has sha256
 e9082854dea8bd03c5595c433866594a65ec697b9d8de0a43af108899db2c167), and so is the GDS but for the write times that the
@@ -210,7 +293,41 @@ wrongly as R11; the change is to comments and a reason string only.
 
 **Release 1.0, commit 4500d1e**, stays buildable and signed off (`make signoff-1.0`, run R15, with the DEF of R09).
 
-Known limits of 2.1:
+Known limits of 2.2 (those of 2.1 and 2.0 below hold too, but where noted):
+
+- Open: the rate switch with routed delays fails at the 1.1 GHz grade at FF on the ECO's netlist (R29). One high
+  phase of the core clock root, referred back to the clock pins with the leg delays that the testbench learns, reads
+  454.5 ps against the rule of 454.5 ps, short by less than 0.05 ps; at the root itself that phase is 464.5 ps. The
+  rule is met at SS and at the 1.0 GHz grade, and in 2.1 at both corners. The longer DRAIN of 2.2 moves the switches
+  against the clocks, and the root cell's delay depends on the state of its other inputs, so a learned leg delay may
+  differ from the one of a given edge by a few femtoseconds to hundredths of a picosecond. Not diagnosed further, and
+  the check was not changed; `make signoff` therefore exits 2.
+
+- Setup of func_hs at SS at the 1.1 GHz grade has 8.9 ps left, on the loop filter's new sum-and-compare path (2.1 had
+  30.0 ps on a multiplier path). The ECO's netlist update keeps old gates sized for short paths, and its repair touches
+  new cells only (R27).
+- The synchronizer MTBF margins are thin at 1.1 GHz: 141 years for the mux enable on clk_hs and 172 for the core reset,
+  which a tau larger by 1.0% and 1.6% would bring to 100 years. The characterisation is that of 2.1 (one corner, one
+  slew and load, a fit over one decade), and the 2 us spacing of rst_n and presetn is a requirement on the chip that the
+  block cannot check. `make rel22-sync-intervals` measures only back-to-back successful switches.
+- The CORE_STATUS check accepts a read that equals the detector registers of any one core edge between the request's
+  setup edge and the answer, about three pclk cycles, since a testbench cannot see the core's take edge.
+- The random-data run reaches its range by chance: the aim cannot foresee its decisions, so it has twice the tries; in
+  2,000 runs of that run alone at four periods none ran out. The turned-plant-error run requires only its turns; the
+  last steps that it then aims at with the plant error turned before each update are not required, and are printed.
+- MISSED_BOUNDARY on flushed beats, the third fault of 2.1, was found by reading the RTL against the specification; the
+  new runs fail the 2.1 block first on the start cycle and never reach it.
+- The interface gives no rule for a LOOP + corr_S + D_hi below about -1, where the hop of S would be marked late inside
+  the window.
+- Releases 1.0 to 2.1 fail the 2.2 testbench's detector run (above). CI therefore runs only their lock and design checks,
+  and `make rel22-unfixed-case` shows the 2.1 detector failing each new run. Their own checks that read the testbench
+  (the 2.1 aim sweep and its cases, the 2.0 bench sweep) fail the same way, and the 2.0 aim patch
+  (`tests/cases/aim_2_0.patch`) no longer applies to the current testbench; 2.2 restates it as
+  `tests/cases/aim_2_0_latency.patch`.
+- `scripts/sync_intervals.py` and the new testbenches repeat set-up lines of other checks and benches (the DUT's port
+  list, the result loop), as `duplicates` lists.
+
+Known limits of 2.1 (the first, second and fifth are closed by 2.2):
 
 - Mutant 1/12 of draw 1 survives the signed-off bench at 1.1 GHz (R24). `make rel21-window-sweep`, which catches it at
   both grades, is an own check outside the sign-off bench, so the sign-off's mutant check does not count it.
@@ -235,7 +352,8 @@ Known limits of 2.1:
   themselves, at the routed slews (11.1 to 47.9 ps at the second stages' D), pass `make rel21-sync-resolution`.
 - `scripts/aim_sweep.sh` repeats the result loop of `scripts/bench_sweep.sh`, which is frozen with release 1.0.
 
-Known limits of 2.0 (the open delay run and its sweep are closed by 2.1; the others hold for 2.1):
+Known limits of 2.0 (the open delay run and its sweep are closed by 2.1, and the layout tool's commands in
+`flow/route.tcl` by 2.2; the others hold for 2.1):
 
 - scan_en hold at FF against the tester window is +9.9 ps, and the flow does not repair it: on the layouts of R20 that
   were later changed it missed by 20 and 46 ps. It is checked on every build by `make rel20-scan-enable`.
@@ -308,7 +426,10 @@ Known limits of 1.2 (those of 1.1 and 1.0 hold too, but where noted):
 Hand-off views
 --------------
 
-`make rel20-gds rel20-views rel20-sdf` writes every view of 2.0 from its routed database under `build/rel_2_0/flow`,
+`make eco22-gds eco22-views eco22-sdf` writes every view of 2.2 in the same places under `build/eco_2_2/flow` (1.1 GHz)
+and `build/eco_2_2/grade_1000` (1.0 GHz), with the stitching log `build/eco_2_2/flow/stitch.log`, and `make
+eco22-picture` marks the cells that the ECO added (`runs/r27_eco.png`). `make rel20-gds rel20-views rel20-sdf` writes
+every view of 2.0 from its routed database under `build/rel_2_0/flow`,
 with the constraints and timing models of all four modes at the 1.1 GHz grade in `build/rel_2_0/flow/views` and at the
 1.0 GHz grade in `build/rel_2_0/grade_1000/views`. The abstract, netlist, parasitics, pin order and SDF are the same
 for both grades. `make eco12-gds eco12-views eco12-sdf` writes those of 1.2 under `build/eco_1_2/flow`, `make eco-gds
@@ -350,20 +471,20 @@ The views of 1.2 are in the same places under `build/eco_1_2/flow/views`, with t
 Building and testing
 --------------------
 
-The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and mutants checks, the
-layout flow through global placement (which stops on unconstrained endpoints, unmatched constraints, illegal macros and
-unconnected supplies), equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the
-floorplan and scan check, the source-only checks of 1.1 (its bench, coverage and mutants under the sign-off command,
-and the lost-clock cases on the patched RTL), those of 1.2 (its bench, coverage and mutants), and those of 2.0 (the
-bench, coverage and mutants under the sign-off command at both grades, and the proof of the 2.0 RTL against the 1.1
-RTL), and those of 2.1 (the aim sweep at four periods with its case, the planted delay fault and the WINDOW 3 sweep's
-case).
+The test command is `make ci`. It runs the layout flow through global placement (which stops on unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies), equivalence of the placed netlist with the
+RTL, the early sign-off on the placed design, the floorplan and scan check, the lost-clock cases of 1.1 on its patched
+RTL, the lock and design checks of every release's configuration, and the source-only checks of 2.2: the bench,
+coverage and mutants under the sign-off command at both grades, the proof of the 2.0 RTL against the 1.1 RTL, the
+start-cycle sweep at four periods with its four cases, and the synchronizer interval check with its case. The
+benches of 1.0 to 2.1 are left out, because they fail the 2.2 testbench's detector run (above).
 
 Each release is built from a clean checkout:
 
 | release | build and sign off | release bars | configuration |
 |---|---|---|---|
-| 2.1, both grades | `make signoff` | `make release` | `signoff/cymbal_rcb_2_0.toml` (1.1 GHz), `signoff/cymbal_rcb_2_0_1ghz.toml` (1.0 GHz) |
+| 2.2, both grades | `make signoff` | `make release` | `signoff/cymbal_rcb_2_2.toml` (1.1 GHz), `signoff/cymbal_rcb_2_2_1ghz.toml` (1.0 GHz) |
+| 2.1, both grades | `make signoff-2.1`; with its own testbench, `make signoff` at commit 9f555a4 | `make release-2.1`; `make release` at 9f555a4 | `signoff/cymbal_rcb_2_0.toml` (1.1 GHz), `signoff/cymbal_rcb_2_0_1ghz.toml` (1.0 GHz) |
 | 2.0, both grades | the layout of 2.1; with its own testbench, `make signoff` at commit d09e6b9 | `make release` at d09e6b9 | the same |
 | 1.2 | `make signoff-1.2` | `make release-1.2` | `signoff/cymbal_rcb_1_2.toml` |
 | 1.1 | `make eco-signoff` | `make eco-release` | `signoff/cymbal_rcb_1_1.toml` |
@@ -372,9 +493,11 @@ Each release is built from a clean checkout:
 `make signoff` builds the newest release: every 1.0 stage to its routed database, the 1.1 functional ECO on it
 (`eco/rtl.patch` on a copy of the RTL, synthesized and taken into the routed database by `flow/eco_patch.tcl`), the 1.2
 scan ECO on that (`flow/scan_eco.tcl`), whose DEF the 2.0 floorplan and [frozen] table read, then the 2.0 layout (the
-1.1 RTL synthesized at 909 ps and run through the released stages by `flow/grade.tcl`), its GDS, the views of both
-grades and the SDF, the whole sign-off of each grade with the 2.1 testbench, one after the other, and the own checks
-of 2.0 and 2.1.
+1.1 RTL synthesized at 909 ps and run through the released stages by `flow/grade.tcl`), its GDS, views and SDF, and the
+2.2 ECO on the routed 2.0 database (`eco_2_2/rtl.patch` through `flow/eco_patch.tcl`, its new registers scanned by
+`flow/scan_eco.tcl`), its GDS, the views of both grades and the SDF, the whole sign-off of each grade with the 2.2
+testbench, one after the other, and the own checks of 2.2 (`REL22_OWN_CHECKS`). `make signoff-2.1` signs off 2.1 in the
+same way. The 2.2 checks' cases are run by `make rel22-own-check-cases`.
 `make signoff-1.2` stops at 1.2 and signs it off with its own checks, `make eco-signoff` does the same for 1.1 and
 `make signoff-1.0` for 1.0.
 Each takes `SIGNOFF_FLAGS=--record` to renew its rows of `runs/signoff.csv`. The 1.1 testbench and tests are patches
@@ -384,7 +507,9 @@ checks are seen to fail on bad inputs by `make own-check-cases`, `make lost-cloc
 for 1.2 `make eco12-scan-shift-case`, `eco12-chain-balance-case`, `eco12-capture-test-case`,
 `eco12-scan-entry-exit-case` and `eco12-scan-enable-case`, and for 2.0 `make rel20-own-check-cases`,
 `rel20-rtl-equiv-case`, and for 2.1 `make rel21-aim-sweep-case`, `rel21-delay-fault-case` and
-`rel21-window-sweep-case`. The rate switch with routed delays also needs Icarus
+`rel21-window-sweep-case`, and for 2.2 `make rel22-own-check-cases` (`rel22-aim-sweep-case`, `rel22-unfixed-case`,
+`rel22-window-fault-case`, `rel22-status-case`, `rel22-sync-mtbf-case`, `rel22-sync-intervals-case`, `eco22-unscanned-case` and
+`eco22-chain-balance-case`). The rate switch with routed delays also needs Icarus
 Verilog, and the capture test and chain balance check need Python 3.
 
 The project needs the sign-off command `signoff` and the installed synthesis, layout, simulation and equivalence tools
@@ -401,9 +526,11 @@ with the ASAP7 platform in `$FLOW_HOME`. The tools, their versions and the step 
 | `eco_1_2/` | release 1.2: the bench patch, its design description, the make targets of the scan ECO, its checks and its sign-off, and the registers it scans |
 | `rel_2_0/` | release 2.0: its design description, the make targets of its layout, checks, tests, RTL proof and sign-off, and the patches that give the period-dependent tests the grade's period |
 | `rel_2_1/` | release 2.1: the make targets of the aim sweep, its cases and the WINDOW 3 sweep, and that sweep's bench patch |
+| `eco_2_2/` | release 2.2: the RTL patch, the test patches for the new ID, the design descriptions and the make targets of the ECO and of the 2.0 checks on it |
+| `rel_2_2/` | release 2.2: the make targets of its sign-off, the start-cycle sweep and its cases, the synchronizer checks, and the table of synchronizer intervals |
 | `constraints/` | SDC for func_hs, func_ls, scan_shift and scan_capture, arranged by clock and interface, and the 1.1 GHz grade's file and mode files (`*_1100mhz.sdc`) |
 | `flow/` | the layout scripts, one file a stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0, and the specification's limits |
+| `signoff/` | sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0 and 2.2, and the specification's limits |
 | `doc/` | the plan, the interface specification, the floorplan, the integration notes and the design review |
 | `runs/` | the run table and a record of each deciding run |
