@@ -167,11 +167,14 @@ Every own check of 2.2 then ran (``REL22_OWN_CHECKS``) and passed but one: the r
 
 It passed at SS (454.5 ps referred; 483.5 / 425.5 ps high and low at the root) and at both corners of the 1.0 GHz
 grade (500 ps referred), with 41 switches each. The failing phase is a full high phase of clk_hs right after a
-switch: 464.5 ps at the root, and short of the rule by less than the report's 0.05 ps once the learned rise and fall
-delays of the root are taken off. The root cell's delay depends on the state of its other inputs, so the delay learned
-from one edge can differ slightly from that of another; the longer DRAIN of 2.2 moves the switches against the clocks.
-This was not diagnosed further and the check was not changed, so ``make signoff`` exited 2 after 78 minutes. It is an
-open item of 2.2. Every other own check passed: the start-cycle sweep (200 of 200), the rate switch without delays
+switch. The corner was run again alone with the testbench printing times to 0.1 fs (45 minutes)::
+
+    ERROR: .../rate_switch_tb.sv:91: 33554903.0000 root high phase of 454.5000 ps at the ports (464.5050 ps at the root)
+
+Referred to the clock pins the phase equals the rule of 454.5 ps to 0.1 fs, below the simulation's 1 fs time
+precision, so the failure comes from the testbench's floating-point compare of two equal times: the longer DRAIN of
+2.2 moves the switches against the clocks and produced this exact tie. The check was not changed, so ``make
+signoff`` exited 2 after 78 minutes. It is an open item of 2.2. Every other own check passed: the start-cycle sweep (200 of 200), the rate switch without delays
 and the lost clock at both grades on the RTL and netlist, scan shift, capture, scan entry and exit, the clock check,
 utilization, SLVT, the views check, scan_en, pointer latency, the four-state check, the control test, the bench over
 50 seeds (600 of 600 at each grade), and the synchronizer resolution, MTBF and interval checks.

@@ -48,7 +48,7 @@ by the sign-off command at SS 0.63 V 100 C for setup and FF for hold, with extra
 | core skew, insertion delay | 80 ps, 350 ps | 20.4 ps, 232.1 ps | the same | 18.4 ps, 230.0 ps | the same | make eco22-clock-check |
 | scan_en against the tester window | setup at SS, hold at FF | +4,432 / +10.1 ps | the same | +4,432 / +9.9 ps | the same | make eco22-scan-enable |
 | rate switch, lost clock, scan shift, capture, scan entry and exit, four-state check | as 2.0 | pass on the ECO's netlist | pass | pass | pass | make eco22-rate-switch and the other eco22 checks |
-| the same rate switch with routed delays, SS and FF | no root phase under half of clk_hs, referred to the clock pins | SS passes (454.5 ps); FF fails: one high phase 454.5 ps referred, under the rule by less than 0.05 ps, 464.5 ps at the root (open) | passes at SS and FF (500 ps referred) | passes | passes | make eco22-rate-switch-annotated |
+| the same rate switch with routed delays, SS and FF | no root phase under half of clk_hs, referred to the clock pins | SS passes (454.5 ps); FF fails: one high phase 454.5000 ps referred, equal to the rule to 0.1 fs, failed by the testbench's floating-point compare (open) | passes at SS and FF (500 ps referred) | passes | passes | make eco22-rate-switch-annotated |
 | static IR drop, worst rail | 3% | 2.40% (estimate) | 2.27% (estimate) | 2.40% (estimate) | 2.27% (estimate) | sign-off ir |
 | power, func_hs workload, TT | recorded | 51.0 mW | 48.2 mW | 50.9 mW | 48.1 mW | sign-off power |
 | DRC, LVS, equivalence, crossings | clean | clean | clean | clean | clean | sign-off |
@@ -152,9 +152,10 @@ Run R29 built every release from a clean checkout with `make signoff`, which gav
 (`signoff/cymbal_rcb_2_2_1ghz.toml`), with the bench, the netlist runs, coverage, the mutant draw and the planted
 mutant 1/12 at each grade's own period. Every own check of 2.2 passed in the same run but one, so `make signoff`
 exited 2: the rate switch with routed delays (`make eco22-rate-switch-annotated`) failed at the 1.1 GHz grade at FF,
-on one root high phase that, referred back to the clock pins, reads 454.5 ps against the rule of 454.5 ps, short by
-less than 0.05 ps (464.5 ps at the root itself); it passed at SS and at both corners of the 1.0 GHz grade. This is an
-open item of 2.2 (below). Under the release bars
+on one root high phase that, referred back to the clock pins, reads 454.5000 ps against the rule of 454.5 ps (464.505
+ps at the root itself); it passed at SS and at both corners of the 1.0 GHz grade. A rerun printing to 0.1 fs showed
+the phase equal to the rule at that precision, so the miss lies below the simulation's 1 fs time precision, in the
+testbench's floating-point compare. This is an open item of 2.2 (below). Under the release bars
 (`signoff run CONFIG --release`, run R28 on the same DEF) both grades gave SIGNOFF PASS with nothing open. The pending
 list is empty. The ID register reads 0x52430102.
 
@@ -297,11 +298,11 @@ Known limits of 2.2 (those of 2.1 and 2.0 below hold too, but where noted):
 
 - Open: the rate switch with routed delays fails at the 1.1 GHz grade at FF on the ECO's netlist (R29). One high
   phase of the core clock root, referred back to the clock pins with the leg delays that the testbench learns, reads
-  454.5 ps against the rule of 454.5 ps, short by less than 0.05 ps; at the root itself that phase is 464.5 ps. The
-  rule is met at SS and at the 1.0 GHz grade, and in 2.1 at both corners. The longer DRAIN of 2.2 moves the switches
-  against the clocks, and the root cell's delay depends on the state of its other inputs, so a learned leg delay may
-  differ from the one of a given edge by a few femtoseconds to hundredths of a picosecond. Not diagnosed further, and
-  the check was not changed; `make signoff` therefore exits 2.
+  454.5000 ps against the rule of 454.5 ps; at the root itself that phase is 464.505 ps. A rerun of that corner that
+  printed times to 0.1 fs gave the same 454.5000 ps, so the phase equals the rule below the simulation's 1 fs time
+  precision and the failure comes from the testbench's floating-point compare of two equal times. The rule is met at
+  SS and at the 1.0 GHz grade, and in 2.1 at both corners; the longer DRAIN of 2.2 moves the switches against the
+  clocks and made this exact tie. The check was not changed, so `make signoff` exits 2.
 
 - Setup of func_hs at SS at the 1.1 GHz grade has 8.9 ps left, on the loop filter's new sum-and-compare path (2.1 had
   30.0 ps on a multiplier path). The ECO's netlist update keeps old gates sized for short paths, and its repair touches
