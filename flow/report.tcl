@@ -19,20 +19,22 @@ if {$stage in {place cts}} {
 
 set out [open $report w]
 puts $out "$stage $mode"
+# worst_slack and total_negative_slack give the time unit of the libraries, ps
 foreach corner {slow fast} delay {max min} {
     puts $out [format "%-6s wns %10.1f ps  tns %12.1f ps" $corner \
-        [sta::worst_slack_cmd $delay] [sta::total_negative_slack_cmd $delay]]
+        [worst_slack -$delay] [total_negative_slack -$delay]]
 }
 
-# failing endpoints grouped by register, bit indices dropped, so each pipeline stage shows once
+# failing endpoints grouped by register, bit indices dropped, so each pipeline stage shows once. A path end gives
+# its slack in seconds, which time_sta_ui turns into ps
 set stages {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0 -sort_by_slack] {
     set endpoint [get_full_name [$path pin]]
     set register [regsub -all {\[[0-9]+\]} [file dirname $endpoint] {}]
-    set start [regsub -all {\[[0-9]+\]} [file dirname [get_full_name [[$path start_path] pin]]] {}]
+    set start [regsub -all {\[[0-9]+\]} [file dirname [get_full_name [$path startpoint]]] {}]
     set key "$start -> $register"
     if {![dict exists $stages $key]} {
-        dict set stages $key [list [$path slack] 0]
+        dict set stages $key [list [sta::time_sta_ui [$path slack]] 0]
     }
     dict set stages $key [list [lindex [dict get $stages $key] 0] [expr {[lindex [dict get $stages $key] 1] + 1}]]
 }
