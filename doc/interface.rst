@@ -784,6 +784,10 @@ rising one, as every buffer of the tree does, so the low phase at its output is 
 at all (471 ps from a 500 ps low phase of clk_hs at SS, run R08). Both resets together clear the first synchronizer
 stage at once, and each enable then falls at the next falling edge of its own clock.
 
+Phases are compared with the rule in whole steps of the simulation's time precision, 1 fs in the tests of release 2.0
+and later and 1 ps in those of 1.0 to 1.2. Every full phase of a steady clk_hs, referred to its pin, is exactly half the
+period and meets the rule, and a phase fails once it is one step or more short of it.
+
 Events during a switch
 ~~~~~~~~~~~~~~~~~~~~~~
 

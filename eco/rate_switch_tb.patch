@@ -1,6 +1,6 @@
 --- a/tests/rate_switch/rate_switch_tb.sv
 +++ b/tests/rate_switch/rate_switch_tb.sv
-@@ -111,6 +111,8 @@
+@@ -131,6 +131,8 @@
    int      hs_slip = 0;
    int      ls_slip = 0;
    int      pclk_slip = 0;
@@ -9,7 +9,7 @@
    bit      ls_run = 1'b1;
    bit      ls_hold = 1'b0;
    realtime hs_rise = -1;
-@@ -120,12 +122,17 @@
+@@ -140,12 +142,17 @@
      #1;
      #(hs_start);
      forever begin
@@ -33,7 +33,7 @@
      end
    end
  
-@@ -221,20 +228,30 @@
+@@ -241,20 +248,30 @@
    // index 2 * leg + value, and an edge without exactly one enable on takes the shorter delay of its direction
    function automatic realtime root_delay(input logic value);
      realtime since [2];
@@ -69,7 +69,7 @@
      return (shortest < 0) ? 0 : shortest;
    endfunction
  
-@@ -285,7 +302,8 @@
+@@ -305,7 +322,8 @@
      if (settle_watch && rst_n === 1'b1) begin
        if ($realtime - root_rise > settle_max)
          settle_max = $realtime - root_rise;
@@ -79,7 +79,7 @@
          fail($sformatf("outputs changed %0t ps after the root edge, after they were read", $realtime - root_rise));
      end
  
-@@ -623,15 +641,18 @@
+@@ -643,15 +661,18 @@
    int switches_down = 0;
    int switches_at_180 = 0;
    int timeouts = 0;
@@ -101,7 +101,7 @@
      #1;
      if (irq !== 1'b0)
        fail("irq still high after the status was cleared");
-@@ -657,7 +678,8 @@
+@@ -677,7 +698,8 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -111,7 +111,7 @@
        fail($sformatf("RATE %h after a switch to %0d", data, target));
      check_irq(32'h2);
      wait_edges(4);
-@@ -682,9 +704,10 @@
+@@ -702,9 +724,10 @@
      wait_switch_start();
      wait_ready();
      rd(RATE, data);
@@ -124,7 +124,7 @@
      wait_edges(4);
      if (rate_now !== 1'b0)
        fail("core clock is not clk_hs after the timeout");
-@@ -694,6 +717,74 @@
+@@ -714,6 +737,74 @@
      ls_run = 1'b1;
    endtask
  
@@ -199,7 +199,7 @@
    task automatic reset_core_alone();
      @(posedge pclk);
      #(draw(1, 2 * PCLK_HALF - 1));
-@@ -715,6 +806,7 @@
+@@ -735,6 +826,7 @@
      repeat (4) @(posedge pclk);
      #1;
      presetn = 1'b1;
@@ -207,7 +207,7 @@
      @(posedge pclk);
      rd(RATE, data);
      if (data[1:0] !== {rate, rate})
-@@ -742,6 +834,7 @@
+@@ -762,6 +854,7 @@
      #1;
      rst_n = 1'b1;
      presetn = 1'b1;
@@ -215,7 +215,7 @@
      wait_ready();
      $display("%0t both resets", $time);
      wait_traffic(50, 100);
-@@ -769,6 +862,7 @@
+@@ -789,6 +882,7 @@
      int core_reset_at [2];
      int apb_reset_at;
      int both_at;
@@ -223,7 +223,7 @@
      int index;
      bit skip_power_cycle;
      bit timeout_done;
-@@ -807,6 +901,8 @@
+@@ -827,6 +921,8 @@
      core_reset_at[1] = 2 * draw(2, 18) + 1;
      apb_reset_at = 2 * draw(2, 18) + 1;
      both_at = 2 * draw(2, 18) + 1;
@@ -232,7 +232,7 @@
      skip_power_cycle = $test$plusargs("no_power_cycle");
  `ifdef ANNOTATED
      // LOOP 0 takes lo_phase back into the converter within one cycle, sooner than the port budgets allow
-@@ -855,6 +951,10 @@
+@@ -875,6 +971,10 @@
          reset_apb_alone();
          apb_reset_done = 1'b1;
        end
@@ -243,7 +243,7 @@
        if (index == both_at && !skip_power_cycle) begin
          reset_both();
          restore_registers();
-@@ -871,6 +971,8 @@
+@@ -891,6 +991,8 @@
      $display("FIGURE switches_to_hs %0d", switches_down);
      $display("FIGURE switches_at_180 %0d", switches_at_180);
      $display("FIGURE switch_timeouts %0d", timeouts);
@@ -252,7 +252,7 @@
      $display("FIGURE valid_runs %0d", runs);
      $display("FIGURE valid_beats %0d", valid_beats);
      $display("FIGURE core_cycles %0d", edges);
-@@ -890,6 +992,8 @@
+@@ -911,6 +1013,8 @@
        fail("switch count short");
      if (timeouts != 1)
        fail("timeout case not run");

@@ -10,7 +10,7 @@ ECO22_SCANNED := $(ECO22_OWN)/scanned_registers.txt
 REL22_ECO_CHECKS := eco22-rate-switch eco22-rate-switch-annotated eco22-lost-clock eco22-scan-shift \
 	eco22-capture-test eco22-scan-entry-exit
 ECO22_LAYOUT_CHECKS := eco22-utilization eco22-slvt eco22-clock-check eco22-views-check eco22-scan-enable
-ECO22_CASES := eco22-unscanned-case eco22-chain-balance-case
+ECO22_CASES := eco22-unscanned-case eco22-chain-balance-case eco22-rate-switch-step-case
 
 # sign-off groups that judge the layout between ECO runs
 ECO22_SIGNOFF_ONLY ?= lock,design,frozen,slack,electrical,placement
@@ -19,7 +19,7 @@ ECO22_SIGNOFF_ONLY ?= lock,design,frozen,slack,electrical,placement
 	$(ECO22_LAYOUT_CHECKS) $(ECO22_CASES)
 
 eco22-rate-switch eco22-rate-switch-annotated eco22-lost-clock eco22-scan-entry-exit $(ECO22_LAYOUT_CHECKS) \
-eco22-worst-paths: eco22-sources
+eco22-worst-paths eco22-rate-switch-step-case: eco22-sources
 	@$(eco22_as_rel20) $(@:eco22-%=rel20-%)
 
 # the 2.0 chain check, then every register that 1.2 or the ECO scanned in the chains

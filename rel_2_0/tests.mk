@@ -22,11 +22,11 @@ REL20_LOST_CLOCK_GRADES ?= $(REL20_TEST_GRADES)
 REL20_RELOAD_CYCLES := 24576
 
 REL20_OWN_CHECKS += rel20-rate-switch rel20-rate-switch-annotated rel20-lost-clock rel20-control-reload
-REL20_OWN_CASES += rel20-rate-switch-case rel20-rate-switch-annotated-case rel20-lost-clock-case \
+REL20_OWN_CASES += rel20-rate-switch-case rel20-rate-switch-step-case rel20-rate-switch-annotated-case rel20-lost-clock-case \
 	rel20-control-reload-case
 
 .PHONY: rel20-test-sources rel20-rate-switch rel20-rate-switch-annotated rel20-lost-clock rel20-control-reload \
-	rel20-rate-switch-case rel20-rate-switch-annotated-case rel20-lost-clock-case rel20-control-reload-case
+	rel20-rate-switch-case rel20-rate-switch-step-case rel20-rate-switch-annotated-case rel20-lost-clock-case rel20-control-reload-case
 
 # the 1.1 copy is built when missing and otherwise taken as it stands, as for the scan entry test; the lost-clock
 # and control tests come from tests/, which 1.1 did not patch
@@ -53,11 +53,14 @@ $(REL20_CELL_MODELS): scripts/cell_models.sh
 
 rel20_rtl_list = printf -- "-f $(ECO_SRC)/rtl.f\n-f models/files.f\n$(1)\n"
 
+# half of a grade's clk_hs period and one step of the bench's time precision (1 fs), in ps: $(1) grade
+rel20_step_rule = $$(awk -v period=$(rel20_hs_period_$(1)) 'BEGIN { printf "%.3f", period / 2 + 0.001 }')
+
 # a run counts only at its grade: the bench must report the period it was given and half of it as its rule.
 # $(1) log, $(2) period in ps
 define rel20_grade_held
 { { grep -qx "FIGURE hs_period_ps $(2).0" $(1) \
-	&& grep -qx "FIGURE min_phase_rule_ps $$(awk -v period=$(2) 'BEGIN { printf "%.1f", period / 2 }')" $(1); } \
+	&& grep -qx "FIGURE min_phase_rule_ps $$(awk -v period=$(2) 'BEGIN { printf "%.3f", period / 2 }')" $(1); } \
 	|| { echo "$(1): not run at $(2) ps with half of it as the rule"; false; }; }
 endef
 
@@ -88,7 +91,7 @@ rel20-rate-switch-case: $(REL20_SRC)/applied
 	@status=0; \
 	for case in rising_sync:"root (high|low) phase|root glitch" \
 			short_window:"high band lost, repeated or of wrong sign|odd .* expected" \
-			rule_1000mhz:"root (high|low) phase of 454.5 ps"; do \
+			rule_1000mhz:"root (high|low) phase of 454.500 ps"; do \
 		name=$${case%%:*}; pattern=$${case#*:}; dir=$(REL20_TESTS)/cases/rate_switch_$$name; \
 		rm -rf $$dir && mkdir -p $$dir; \
 		if [ $$name = rule_1000mhz ]; then \
@@ -109,6 +112,49 @@ rel20-rate-switch-case: $(REL20_SRC)/applied
 			echo "$$name failed without its message"; tail -5 $$dir/sim.log; status=1; \
 		fi; \
 	done; \
+	exit $$status
+
+# the bench compares root phases with its rule in whole steps of the time precision (1 fs). Every full clk_hs phase,
+# at the root without delays and referred to the clock pins with them, is exactly half the period, so a rule one
+# step over half the period puts each of them one step short: the RTL and the netlist at FF must then fail at both
+# grades, each on a full phase printed at exactly half the period. Both netlist runs start side by side
+rel20-rate-switch-step-case: ANNOTATED := $(REL20_ANNOTATED)
+rel20-rate-switch-step-case: $(REL20_SRC)/applied $(REL20_ANNOTATED)/netlist.f
+	@$(call require,$@,$(REL20_VIEWS)/cymbal_rcb_fast.sdf)
+	@dir=$(REL20_TESTS)/cases/rate_switch_step; rm -rf $$dir && mkdir -p $$dir; \
+	$(call rel20_rtl_list,$(REL20_RATE_SWITCH_TB)) > $$dir/rtl.f; \
+	pids=; \
+	$(foreach grade,$(REL20_TEST_GRADES),mkdir -p $$dir/$(grade); \
+	( $(call annotated_runs,$$dir/$(grade),fast,$(REL20_VIEWS)/cymbal_rcb_CORNER.sdf \
+		+hs_period_ps=$(rel20_hs_period_$(grade)) +min_phase_ps=$(call rel20_step_rule,$(grade)) +no_power_cycle); \
+	exit $$status ) > $$dir/$(grade)_netlist.out 2>&1 & \
+	pids="$$pids $$!";) \
+	status=0; \
+	$(foreach grade,$(REL20_TEST_GRADES), \
+	half=$$(awk -v period=$(rel20_hs_period_$(grade)) 'BEGIN { printf "%.3f", period / 2 }'); \
+	log=$$dir/$(grade)_rtl.log; \
+	if $(SIMULATE) --seed $(SEED) $$log rate_switch_tb $$dir/rtl.f +seed=$(SEED) +no_power_cycle \
+			+hs_period_ps=$(rel20_hs_period_$(grade)) +min_phase_ps=$(call rel20_step_rule,$(grade)) \
+			&& grep -q "^RATE SWITCH PASS" $$log; then \
+		echo "$(grade), rtl: passed a rule one step over half the period"; status=1; \
+	elif grep -Eq "root (high|low) phase of $$half ps$$" $$log; then \
+		echo "$(grade), rtl: $$(grep -Em1 "root (high|low) phase of $$half ps$$" $$log)"; \
+		grep -E "^FIGURE min_phase_rule|^FIGURE min_root|^RATE SWITCH" $$log; \
+	else \
+		echo "$(grade), rtl: failed without a phase of $$half ps"; tail -5 $$log; status=1; \
+	fi;) \
+	for pid in $$pids; do wait $$pid; done; \
+	$(foreach grade,$(REL20_TEST_GRADES), \
+	half=$$(awk -v period=$(rel20_hs_period_$(grade)) 'BEGIN { printf "%.3f", period / 2 }'); \
+	log=$$dir/$(grade)/fast.log; \
+	if grep -q "^RATE SWITCH PASS" $$log; then \
+		echo "$(grade), netlist at FF: passed a rule one step over half the period"; status=1; \
+	elif grep -Eq "root (high|low) phase of $$half ps at the ports" $$log; then \
+		echo "$(grade), netlist at FF: $$(grep -Em1 "root (high|low) phase of $$half ps at the ports" $$log)"; \
+		grep -E "^FIGURE min_phase_rule|^FIGURE min_root|^RATE SWITCH|^run time" $$log; \
+	else \
+		echo "$(grade), netlist at FF: failed without a phase of $$half ps at the ports"; tail -5 $$log; status=1; \
+	fi;) \
 	exit $$status
 
 # the annotated list as the 1.0 rule writes it for the 2.0 netlist, with the patched bench in place of the 1.0 one

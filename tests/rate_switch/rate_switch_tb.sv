@@ -6,6 +6,10 @@ module rate_switch_tb;
   localparam int LS_HALF = 625;
   localparam int PCLK_HALF = 5000;
   localparam int MIN_PHASE = 500;
+  // root phases are compared with the rule in whole steps of the time precision of the `timescale above, 1 ps, so
+  // that a phase fails only when it is at least one step short of the rule. Every time of the run is a whole number
+  // of steps, and rounding a difference of two times to that number undoes the rounding of the subtraction
+  localparam real TIME_STEP_PS = 1.0;
   localparam int CYCLE_LIMIT = 50000;
   localparam int SWITCHES_EACH_WAY = 20;
   localparam int LATENCY = 13;
@@ -86,6 +90,22 @@ module rate_switch_tb;
     failures++;
     $error("%0t %s", $time, what);
   endtask
+
+  // a span of time in whole steps of the time precision; a real assigned to an integer rounds to the nearest
+  function automatic longint steps(input realtime span);
+    return span / TIME_STEP_PS;
+  endfunction
+
+  // TIME_STEP_PS must be the precision that the `timescale gives: a delay of 0.4 of a step rounds to nothing, and a
+  // delay of one step is one step
+  initial begin
+    #(0.4 * TIME_STEP_PS);
+    if ($realtime != 0)
+      $fatal(1, "the time precision is finer than TIME_STEP_PS");
+    #(TIME_STEP_PS);
+    if (steps($realtime) != 1)
+      $fatal(1, "the time precision is not TIME_STEP_PS");
+  end
 
   // random numbers, the same for every simulator
   int unsigned seed = 1;
@@ -191,7 +211,7 @@ module rate_switch_tb;
         end else begin
           if ($realtime - root_last < min_phase)
             min_phase = $realtime - root_last;
-          if ($realtime - root_last < MIN_PHASE)
+          if (steps($realtime - root_last) < steps(MIN_PHASE))
             fail($sformatf("root %s phase of %0t ps", root_value ? "high" : "low", $realtime - root_last));
         end
       end
@@ -260,7 +280,7 @@ module rate_switch_tb;
             min_low = $realtime - root_last;
           if (refer - root_refer_last < min_phase)
             min_phase = refer - root_refer_last;
-          if (refer - root_refer_last < MIN_PHASE)
+          if (steps(refer - root_refer_last) < steps(MIN_PHASE))
             fail($sformatf("root %s phase of %0t ps at the ports (%0t ps at the root)", root_value ? "high" : "low",
                            refer - root_refer_last, $realtime - root_last));
         end
@@ -874,6 +894,7 @@ module rate_switch_tb;
     $display("FIGURE valid_runs %0d", runs);
     $display("FIGURE valid_beats %0d", valid_beats);
     $display("FIGURE core_cycles %0d", edges);
+    $display("FIGURE time_step_ps %0.3f", TIME_STEP_PS);
     $display("FIGURE min_root_phase_ps %0d", int'(min_phase));
 `ifdef ANNOTATED
     $display("FIGURE min_root_high_ps %0d", int'(min_high));
