@@ -10,7 +10,7 @@ REL22_OWN_CHECKS += $(REL22_ECO_CHECKS) $(ECO22_LAYOUT_CHECKS) eco22-pointer-lat
 REL22_OWN_CASES += $(ECO22_CASES) $(REL22_SYNC_CASES)
 
 .PHONY: signoff release rel22-ci rel22-bench-sweep rel22-own-check-cases eco22-pointer-latency eco22-xcheck \
-	eco22-control-reload
+	eco22-control-reload rel22-placement-picture
 
 eco22-pointer-latency eco22-xcheck eco22-control-reload: eco22-sources
 	@$(eco22_as_rel20) $(@:eco22-%=rel20-%)
@@ -63,3 +63,18 @@ rel22-ci: eco22-sources
 	signoff run $(REL22_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(REL22)/signoff_ci
 	signoff run $(REL22_1000_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(REL22)/signoff_ci_1000
 	$(MAKE) rel20-rtl-equiv $(REL22_CI_CHECKS)
+
+# the placement of 2.2 without wires: macros, standard cells, the clock tree and its two roots, and the ECO's cells
+REL22_PICTURE := $(ECO22_FLOW)/placement.png
+REL22_PICTURE_LEFS := $(foreach name,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+	asap7sc7p5t_28_SL_1x_220121a fakeregfile_64x64 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+
+rel22-placement-picture:
+	@$(call require,$@,$(ECO22_FLOW)/final.def $(ECO22_PATCHED)/reports/eco_changes.txt)
+	@roots=$$(sed -n 's#^set clock_roots {\(.*\)}$$#\1#p' flow/settings.tcl | sed 's#/Y\b##g'); \
+	[ -n "$$roots" ] || { echo "$@: no clock roots in flow/settings.tcl"; exit 1; }; \
+	$(STREAM_CMD) -rd def_file=$(ECO22_FLOW)/final.def -rd changes_file=$(ECO22_PATCHED)/reports/eco_changes.txt \
+		-rd lef_list="$(REL22_PICTURE_LEFS)" -rd root_list="$$roots" -rd png_file=$(REL22_PICTURE) -rd width=1000 \
+		-r flow/placement_picture.py > $(ECO22_FLOW)/placement_picture.log 2>&1 \
+		|| { tail -20 $(ECO22_FLOW)/placement_picture.log; exit 1; }
+	@cat $(ECO22_FLOW)/placement_picture.log
