@@ -31,7 +31,7 @@ set stages {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max 0 -sort_by_slack] {
     set endpoint [get_full_name [$path pin]]
     set register [regsub -all {\[[0-9]+\]} [file dirname $endpoint] {}]
-    set start [regsub -all {\[[0-9]+\]} [file dirname [get_full_name [$path startpoint]]] {}]
+    set start [regsub -all {\[[0-9]+\]} [file dirname [get_full_name [path_startpoint $path]]] {}]
     set key "$start -> $register"
     if {![dict exists $stages $key]} {
         dict set stages $key [list [sta::time_sta_ui [$path slack]] 0]
