@@ -56,11 +56,12 @@ rel20_rtl_list = printf -- "-f $(ECO_SRC)/rtl.f\n-f models/files.f\n$(1)\n"
 # half of a grade's clk_hs period and one step of the bench's time precision (1 fs), in ps: $(1) grade
 rel20_step_rule = $$(awk -v period=$(rel20_hs_period_$(1)) 'BEGIN { printf "%.3f", period / 2 + 0.001 }')
 
-# a run counts only at its grade: the bench must report the period it was given and half of it as its rule.
-# $(1) log, $(2) period in ps
+# a run counts only at its grade: the bench must report the period it was given and half of it as its rule, which
+# the rate-switch test prints to 1 fs and the lost-clock test to 0.1 ps. $(1) log, $(2) period in ps
 define rel20_grade_held
 { { grep -qx "FIGURE hs_period_ps $(2).0" $(1) \
-	&& grep -qx "FIGURE min_phase_rule_ps $$(awk -v period=$(2) 'BEGIN { printf "%.3f", period / 2 }')" $(1); } \
+	&& awk -v half=$$(awk -v period=$(2) 'BEGIN { print period / 2 }') '$$1 == "FIGURE" && $$2 == "min_phase_rule_ps" \
+		{ found = 1; rule = $$3 } END { exit !(found && rule == half) }' $(1); } \
 	|| { echo "$(1): not run at $(2) ps with half of it as the rule"; false; }; }
 endef
 
