@@ -649,3 +649,15 @@ Earlier releases
 
 Releases 1.0 to 2.1 share the detector RTL and the testbench, so each is signed off again with the 2.2 testbench on
 its released DEF. Their detector run fails on the faults that 2.2 fixes, and stays as each release's listed miss.
+
+Release 2.2.1: the rate-switch check at the time precision
+-----------------------------------------------------------
+
+Release 2.2.1 is the 2.2 layout, byte for byte in its DEF, views and GDS but for the write times in the GDS headers,
+with its rate-switch check corrected. Every full clk_hs phase referred to its pin is exactly half the period, so it
+ties with the rule, and the test compared real times whose subtraction can round either way. Each copy of the test
+(1.0, 1.1 and 2.0, which 1.2 and 2.2 run) compares phases with the rule in whole steps of its time precision, so a phase
+fails only when it is at least one step short, and a case holds the RTL and the routed netlist at FF to a rule one
+step over half the period, which must fail at both grades. Each earlier release's rate-switch checks run again on its
+own netlist, with and without routed delays. The layout report of failing setup paths is mended, and the README is a
+short page on the newest release, with every release's figures and limits in the release reference.

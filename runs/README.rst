@@ -1,22 +1,23 @@
 Runs
 ====
 
-One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0
-beside it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22
-belong to release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it.
-Runs R23 to R25 belong to release 2.1, which signs off the 2.0 layout again with the testbench's update aim corrected,
-and R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Runs R26 to R29 belong to release 2.2, which fixes the
-detector by an ECO on the 2.0 layout, and R28 ran the testbench checks of releases 1.0 to 2.1 again with its
-testbench. Slack is the worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the
-standard-cell area, taps included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13
-(``cymbal_rcb_1_1``), R18 (``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for
-the 0.909 ns bench) and R28 (``cymbal_rcb_2_2`` and ``cymbal_rcb_2_2_1ghz``) are kept in
-``signoff.csv`` (written by the sign-off command with
+One row for each run that decided something. Runs R11 to R14 belong to release 1.1, and R11 rebuilt release 1.0 beside
+it. Runs R15 to R19 belong to release 1.2, and R15 rebuilt releases 1.0 and 1.1 beside it. Runs R20 to R22 belong to
+release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off releases 1.0, 1.1 and 1.2 beside it. Runs
+R23 to R25 belong to release 2.1, which signs off the 2.0 layout again with the testbench's update aim corrected, and
+R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Runs R26 to R29 belong to release 2.2, which fixes
+the detector by an ECO on the 2.0 layout, and R28 ran the testbench checks of releases 1.0 to 2.1 again with its
+testbench. Run R30 belongs to release 2.2.1, which keeps the 2.2 layout and corrects its rate-switch check. Slack is the
+worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the standard-cell area, taps
+included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13 (``cymbal_rcb_1_1``), R18
+(``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for the 0.909 ns bench) and R28
+(``cymbal_rcb_2_2`` and ``cymbal_rcb_2_2_1ghz``) are kept in ``signoff.csv`` (written by the sign-off command with
 --record). ``layout.png`` is the routed block of release 1.2 from R18, written by ``flow/picture.tcl`` (make eco12-gds)
 without the supply grid and fill, and ``r20_layout.png`` that of release 2.0 (make rel20-gds), whose DEF is the same in
-R20 and R21. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the
-cells and chain links that the 1.2 ECO changed. ``r27_eco.png`` marks the cells that the 2.2 ECO's netlist
-stage added (make eco22-picture, from the DEF of R27 to R29).
+R20 and R21. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_scan_eco.png`` the cells and chain links
+that the 1.2 ECO changed. ``r27_eco.png`` marks the cells that the 2.2 ECO's netlist stage added (make eco22-picture,
+from the DEF of R27 to R29). ``r30_placement.png``, the README's picture, is the placement of 2.2 without wires, drawn
+by ``flow/placement_picture.py`` (make rel22-placement-picture) from the DEF of the R30 build, which is that of R27.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +294,16 @@ stage added (make eco22-picture, from the DEF of R27 to R29).
      - 0
      - 5,592
      - r28_signoff_2_2.rst
+   * - R30
+     - 2.2.1 from a clean checkout: make signoff, SIGNOFF PASS at both grades and every own check (the rate switch
+       compared in steps of the time precision); release bars; earlier releases' rate-switch checks
+     - +8.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,592
+     - r30_release_2_2_1.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
