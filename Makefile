@@ -738,3 +738,6 @@ include eco_2_2/signoff.mk
 include rel_2_2/bench.mk
 include rel_2_2/sync.mk
 include rel_2_2/release.mk
+
+# release 3.0: power recovery, the register banks of 2.2 clock gated and laid out anew on the 2.2 floorplan
+include rel_3_0/flow.mk

@@ -54,6 +54,8 @@ $(REL20_NETLIST): $(REL20)/synth.sum
 
 rel20-synth: $(REL20_NETLIST)
 
+# a later layout on these rules may name another script for a stage as REL20_SCRIPT_<stage>
+
 # each stage is redone when the content of its inputs changes: $(1) stage, $(2) database it reads, $(3) scripts,
 # $(4) files that are only required, $(5) more settings
 define rel20_stage_rule
@@ -62,7 +64,7 @@ $(REL20)/$(1).sum: $(2) FORCE
 	@$$(call content_sum,$(2) $(4) $(REL20_CONSTRAINTS) $(FLOW_LIBRARY) $(3) tools/tools.mk)
 
 $(REL20_FLOW)/$(1).odb: $(REL20)/$(1).sum
-	$$(call rel20_layout,flow/$(1).tcl,$(REL20_FLOW)/$(1).log,$(5))
+	$$(call rel20_layout,$$(or $$(REL20_SCRIPT_$(1)),flow/$(1).tcl),$(REL20_FLOW)/$(1).log,$(5))
 
 rel20-$(1): $(REL20_FLOW)/$(1).odb
 endef
@@ -77,7 +79,7 @@ $(eval $(call rel20_stage_rule,floorplan,$(REL20_NETLIST),flow/floorplan.tcl flo
 	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; fix_clock_roots"))
 $(eval $(call rel20_stage_rule,place,$(REL20_FLOW)/floorplan.odb,flow/place.tcl flow/scan.tcl flow/clock_roots.tcl,,\
 	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; free_clock_roots"))
-$(eval $(call rel20_stage_rule,cts,$(REL20_FLOW)/place.odb,$(TIMING_LIBRARY) flow/cts.tcl))
+$(eval $(call rel20_stage_rule,cts,$(REL20_FLOW)/place.odb,$(TIMING_LIBRARY) flow/cts.tcl $(REL20_SCRIPT_cts)))
 $(eval $(call rel20_stage_rule,route,$(REL20_FLOW)/cts.odb,$(TIMING_LIBRARY) flow/route.tcl))
 
 # timing of a stage in each mode at the grade, for the run records
