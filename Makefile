@@ -742,3 +742,4 @@ include rel_2_2/release.mk
 # release 3.0: power recovery, the register banks of 2.2 clock gated and laid out anew on the 2.2 floorplan
 include rel_3_0/flow.mk
 include rel_3_0/power.mk
+include rel_3_0/gates.mk
