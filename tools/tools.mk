@@ -44,3 +44,6 @@ RTL_EQUIV_CMD = tools/rtl_equiv
 LAYOUT_STEPS_HOOK = tools/layout_steps.tcl
 
 export LAYOUT_STEPS_HOOK
+
+# proof of one unit of the RTL against its reference form, with library clock gates taken as enables
+UNIT_EQUIV_CMD = tools/unit_equiv
