@@ -743,3 +743,4 @@ include rel_2_2/release.mk
 include rel_3_0/flow.mk
 include rel_3_0/power.mk
 include rel_3_0/gates.mk
+include rel_3_0/equiv.mk

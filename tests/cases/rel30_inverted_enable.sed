@@ -1,0 +1,1 @@
+s/^\(\s*\.enable\s*\)(load),$/\1(!load),/
