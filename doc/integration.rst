@@ -791,3 +791,55 @@ register arrival 203.3 ps at SS). Four things change for the chip:
   Synchronizers).
 
 The scan chains hold 746 or 745 flops (5,963 in all), and the stitching log is ``build/eco_2_2/flow/stitch.log``.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the 2.2 function with clock gates on the register banks that hold their value. It drops
+into the place of a 2.2 block: the outline, the pins with their layers and order, the macro places, the bumps and the
+M8 and M9 mesh are those of 2.2, which the sign-off of each grade holds frozen against the 2.2 DEF. Placement, the
+clock trees and routing are new, so the chip times a 3.0 block from its own views and balances its external registers
+again. The views of the 1.1 GHz grade are in ``build/rel_3_0/flow/views`` and those of the 1.0 GHz grade in
+``build/rel_3_0/grade_1000/views`` (``make rel30-views``); the SDF of the first serves both grades.
+
+.. list-table:: Mean register arrival, 2.2 (run R30) and 3.0 (run R31), report figures clock_arrival_<clock>_<mode>_<corner>_ns
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS 2.2 (ps)
+     - SS 3.0 (ps)
+     - FF 2.2 (ps)
+     - FF 3.0 (ps)
+   * - clk_hs
+     - func_hs
+     - 203.3
+     - 208.7
+     - 125.5
+     - 127.8
+   * - clk_ls
+     - func_ls
+     - 201.7
+     - 206.9
+     - 124.6
+     - 126.7
+   * - pclk
+     - func_hs and func_ls
+     - 173.5
+     - 173.3
+     - 107.4
+     - 106.5
+   * - scan_clk
+     - scan_shift and scan_capture
+     - 209.9
+     - 214.3
+     - 129.4
+     - 131.1
+
+The core clocks arrive about 5 ps later at SS and 2 ps later at FF than in 2.2, because the registers behind a gate
+take the gate's delay, against which the rest of the tree is balanced. The mean counts every core register, gated or
+not. pclk moves by under 1 ps. The port budgets of release 2.0 hold, counted from these arrivals.
+
+The scan chains hold 746 or 745 flops (5,963 in all), the same 44 flops stay unscanned, and the lockup latch
+scan_lockup_6 sits where a chain passes from the core tree to the pclk tree. The stitching log is
+``build/rel_3_0/flow/place.log``. The software and tester notes of 2.2 hold unchanged, but ID reads 0x52430103.

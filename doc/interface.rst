@@ -3,7 +3,10 @@ Cymbal-RCB interface
 
 This is what the block shows at its ports and registers in release 2.0, whose function is that of release 1.1. Release
 2.0 comes in two speed grades, with clk_hs at 1.1 GHz or at 1.0 GHz, and the text holds at both unless Speed grades
-gives a figure for each. Where release 1.0 differs, the text says so.
+gives a figure for each. Where release 1.0 differs, the text says so. Release 3.0 has the function, registers,
+latency and port budgets of release 2.2 and draws less power, because register banks that hold their value have
+clock gates. Software can tell it from 2.2 only by ID (0x52430103). The gates are seen at the tester, in capture (Test
+modes).
 Everything that a testbench needs to check the block from outside is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
 Times on the APB side count rising edges of pclk.
 
@@ -462,8 +465,9 @@ strobe is high. Accesses outside the map end with PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x52430102
-     - block identifier, release 2.2 at both grades (0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1)
+     - 0x52430103
+     - block identifier, release 3.0 at both grades (0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1,
+       0x52430102 in release 2.2)
    * - 0x004
      - CTRL
      - RW
@@ -1280,6 +1284,12 @@ A test pattern loads every chain by shift, applies the functional inputs, strobe
 capture pulse and unloads the chains by the next shift. In capture, rst_n and presetn act directly as data inputs of
 the registers that they reset.
 
+From release 3.0 the register banks that hold their value between writes (the coefficient taps, the hop-queue
+entries, the sequencer's word registers and the core's configuration shadow registers) have clock gates. scan_en is
+their test enable, so every gate is open while scan_en is high and a shift clocks every scan flop. In capture each gate
+follows its functional enable, so a gated register takes its functional input at the capture pulse only where the
+loaded state writes it, and otherwise keeps the value that was shifted in.
+
 Scanned registers
 ~~~~~~~~~~~~~~~~~
 
@@ -1312,7 +1322,8 @@ Chains
 ~~~~~~
 
 Eight chains run from scan_in[n] to scan_out[n]. From release 1.2 they hold 739 scan flops each in chains 0 to 6 and
-738 in chain 7, so their lengths differ by at most one. Where a chain passes from the core tree to the pclk tree it has
+738 in chain 7, so their lengths differ by at most one. In releases 2.2 and 3.0 chains 0 to 2 hold 746 and chains 3 to
+7 hold 745. Where a chain passes from the core tree to the pclk tree it has
 a lockup latch, transparent while the core clock is low. The scan flops have only an inverted output, so a chain
 with an odd count of them shows its data inverted at scan_out: in release 1.2 scan_out[0] to scan_out[6] are
 inverted and scan_out[7] shows the data as shifted in (in 1.0 and 1.1 scan_out[0] as shifted in, the rest inverted). The routed layout's stitching log names every chain's length and order.
