@@ -17,6 +17,8 @@ LOCKUP_CELLS = re.compile(r"^DLLx\d+_ASAP7_75t_(R|L|SL)$")
 PATH_CELLS = re.compile(r"^(BUF|HB|INV)\w*_ASAP7_75t_(R|L|SL)$")
 SYNTHESIS_SUFFIX = re.compile(r"\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|ADFF|ADFFE|DFFSR|DFFSRE)_[A-Z0-9]+_$")
 SIGNAL = re.compile(r"^([A-Za-z_]\w*)((?:\[\d+\])*)$")
+# a register declared in a generate block, such as g_coef[3].tap_coef_q[5]
+GENERATE_BLOCK = re.compile(r"^[A-Za-z_]\w*(\[\d+\])?$")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 
 # registers of the handshake case, by RTL name
@@ -221,8 +223,9 @@ def rtl_reference(name, rtl):
     suffix = SYNTHESIS_SUFFIX.search(name)
     if suffix:
         parts = name[:suffix.start()].split("/")
-        signal = SIGNAL.match(parts[-1])
-        if not signal or any(not part for part in parts):
+        *blocks, last = parts[-1].split(".")
+        signal = SIGNAL.match(last)
+        if not signal or any(not part for part in parts) or not all(GENERATE_BLOCK.match(block) for block in blocks):
             raise MapError(f"{name}: no RTL signal in the name")
         indices = re.findall(r"\[(\d+)\]", signal.group(2))
         module = rtl.scope(parts[:-1], name)
@@ -230,7 +233,7 @@ def rtl_reference(name, rtl):
         if len(indices) not in (unpacked, unpacked + 1):
             raise MapError(f"{name}: {len(indices)} indices on {signal.group(1)}, which has {unpacked} unpacked "
                            "dimensions")
-        element = ".".join(parts[:-1] + [signal.group(1)]) + "".join(f"[{index}]" for index in indices[:unpacked])
+        element = ".".join(parts[:-1] + blocks + [signal.group(1)]) + "".join(f"[{index}]" for index in indices[:unpacked])
         bit = int(indices[unpacked]) if len(indices) > unpacked else None
         return element, bit, element if bit is None else f"{element}[{bit}]", enum
     if "$" in name:
