@@ -217,6 +217,7 @@ ci:
 	signoff run $(REL20_SIGNOFF) --only lock,design --out $(REL20)/signoff_ci
 	signoff run $(REL20_1000_SIGNOFF) --only lock,design --out $(REL20)/signoff_ci_1000
 	$(MAKE) rel22-ci
+	$(MAKE) rel30-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own
@@ -744,3 +745,4 @@ include rel_3_0/flow.mk
 include rel_3_0/power.mk
 include rel_3_0/gates.mk
 include rel_3_0/equiv.mk
+include rel_3_0/signoff.mk

@@ -22,6 +22,9 @@ REL20_LOST_CLOCK_GRADES ?= $(REL20_TEST_GRADES)
 REL20_RELOAD_CYCLES := 24576
 
 REL20_OWN_CHECKS += rel20-rate-switch rel20-rate-switch-annotated rel20-lost-clock rel20-control-reload
+# a later RTL may need its own copy of a case's patch, named *_<case>.patch
+REL20_RATE_SWITCH_CASE_PATCHES ?=
+
 REL20_OWN_CASES += rel20-rate-switch-case rel20-rate-switch-step-case rel20-rate-switch-annotated-case rel20-lost-clock-case \
 	rel20-control-reload-case
 
@@ -99,7 +102,9 @@ rel20-rate-switch-case: $(REL20_SRC)/applied
 			list=$(ECO_SRC)/rtl.f; rule=+min_phase_ps=$$(($(rel20_hs_period_1000mhz) / 2)); \
 		else \
 			cp -r $(ECO_SRC)/rtl $$dir/; list=$$dir/rtl.f; rule=; \
-			$(ECO_PATCH_CMD) -s -p0 -d $$dir < tests/cases/rate_switch_$$name.patch \
+			patch=tests/cases/rate_switch_$$name.patch; \
+			for own in $(REL20_RATE_SWITCH_CASE_PATCHES); do case $$own in *_$$name.patch) patch=$$own;; esac; done; \
+			$(ECO_PATCH_CMD) -s -p0 -d $$dir < $$patch \
 				|| { echo "$$name: the patch does not apply"; status=1; continue; }; \
 			sed "s#^$(ECO_SRC)/rtl/#$$dir/rtl/#" $(ECO_SRC)/rtl.f > $$list; \
 		fi; \

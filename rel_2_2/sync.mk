@@ -22,6 +22,9 @@ rel22-sync-mtbf: rel22-sync-resolution $(REL21_SYNC_CHARACTERISATION)/metastabil
 	@$(call require,$@,$(REL22_SYNC_INTERVALS))
 	@$(call rel22_sync_mtbf,$(REL21_SYNC_CHARACTERISATION)/metastability.json,$(REL22_SYNC_INTERVALS),$(REL22_SYNC))
 
+# the row that the 5-cycle RESTART of 2.1 fails first on the 2.2 layout; a later layout may fail another first
+REL22_SYNC_RESTART_FAIL ?= FAIL  enable on clk_hs at 1100mhz: MTBF
+
 # each case must fail on a row that passes with the committed table: the rates of release 2.1 on the core reset,
 # the 5-cycle RESTART of releases 1.1 to 2.1 on the clk_hs enable, a table without the clk_ls enable row, and a tau
 # of 45 ps on the data synchronizers
@@ -42,7 +45,7 @@ rel22-sync-mtbf-case:
 	grep -q "^FIGURE log10_mtbf_years" $$dir/sound/check.out || { echo "the committed table gave no MTBF"; \
 		tail -5 $$dir/sound/check.out; exit 1; }; \
 	for case in rel21_rates:"FAIL  reset on clk_hs at 1100mhz: MTBF" \
-			restart_2_1:"FAIL  enable on clk_hs at 1100mhz: MTBF" \
+			restart_2_1:"$(REL22_SYNC_RESTART_FAIL)" \
 			interval_missing:"FAIL  .*no interval for enable on clk_ls" \
 			slow_flop:"FAIL  data on clk_hs at 1100mhz: MTBF"; do \
 		name=$${case%%:*}; pattern=$${case#*:}; \

@@ -22,7 +22,8 @@ REL30_GDS := $(REL30_FLOW)/final.gds
 # sources with the 2.0 and 1.1 rules
 rel30_as_rel20 = $(MAKE) --no-print-directory REL20=$(REL30) REL20_SRC=$(REL30)/tests_src \
 	REL20_TEST_PATCHES="$(REL20_TEST_PATCHES) $(ECO22_TEST_PATCHES) $(REL30_TEST_PATCHES)" \
-	REL20_SCRIPT_cts=flow/cts_banks.tcl ECO_SRC=$(REL30_SRC) -o $(REL30_SRC)/applied -o $(REL30_NETLIST)
+	REL20_SCRIPT_cts=flow/cts_banks.tcl REL20_RATE_SWITCH_CASE_PATCHES=tests/cases/rel30_rate_switch_short_window.patch \
+	ECO_SRC=$(REL30_SRC) -o $(REL30_SRC)/applied -o $(REL30_NETLIST)
 
 rel30_rtl_files = $(REL30_RTL)/$(notdir $(RTL_PACKAGE)) \
 	$$(LC_ALL=C ls $(REL30_RTL)/*.sv | LC_ALL=C sort | grep -vxF $(REL30_RTL)/$(notdir $(RTL_PACKAGE)))

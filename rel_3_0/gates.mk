@@ -6,6 +6,9 @@ REL30_MODES := func_hs func_ls scan_shift scan_capture
 rel30_views_1100mhz := $(REL30_FLOW)/views
 rel30_views_1000mhz := $(REL30)/grade_1000/views
 
+REL30_OWN_CHECKS += rel30-gate-enables
+REL30_OWN_CASES += rel30-gate-enables-case
+
 # one mode at one grade, quiet but for the report's verdict and figures: $(1) folder, $(2) grade, $(3) mode,
 # $(4) database. Sets status to 1 on a failure
 define rel30_gate_run

@@ -1,5 +1,9 @@
-# power breakdown of sign-off folders
-POWER_SIGNOFF_DIRS ?= build/signoff/cymbal_rcb_2_2 build/signoff/cymbal_rcb_2_2_1ghz
+# power breakdown of sign-off folders, by default those of 3.0; the breakdown of 2.2 reads the 2.2 folders that make
+# signoff-2.2 writes
+POWER_SIGNOFF_DIRS ?= build/signoff/cymbal_rcb_3_0 build/signoff/cymbal_rcb_3_0_1ghz
+
+REL30_OWN_CHECKS += rel30-power-breakdown
+REL30_OWN_CASES += rel30-power-breakdown-case
 REL30_POWER_DIR ?= build/rel_3_0/power
 REL30_POWER_OPTIONS ?= --banks 20 --below 0.01
 REL30_POWER_CASE := tests/cases/rel30_power_truncated_activity.sed

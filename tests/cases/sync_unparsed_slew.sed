@@ -1,1 +1,1 @@
-/^SYNC .* u_core\/u_drain_sync\/g_bit\[0\] /s/ 26\.49 / nan /
+/^SYNC .* u_core\/u_drain_sync\/g_bit\[0\] /s/ [0-9][0-9]*\.[0-9][0-9]* / nan /
