@@ -164,7 +164,7 @@ HANDOFF_VIEWS := $(BLOCK_VIEWS) $(foreach corner,$(CORNERS),$(call corner_views,
 views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
 # release 1.0 from a clean checkout to GDS, then the sign-off command and the project's own checks; every check
-# runs, and the target fails if any of them does. make signoff builds the newest release (eco_1_2/signoff.mk)
+# runs, and the target fails if any of them does. make signoff builds the newest release (rel_3_0/release.mk)
 SIGNOFF_FLAGS ?=
 
 signoff-1.0:
@@ -746,3 +746,4 @@ include rel_3_0/power.mk
 include rel_3_0/gates.mk
 include rel_3_0/equiv.mk
 include rel_3_0/signoff.mk
+include rel_3_0/release.mk

@@ -9,7 +9,7 @@ REL22_OWN_CHECKS += $(REL22_ECO_CHECKS) $(ECO22_LAYOUT_CHECKS) eco22-pointer-lat
 	rel22-bench-sweep $(REL22_SYNC_CHECKS)
 REL22_OWN_CASES += $(ECO22_CASES) $(REL22_SYNC_CASES)
 
-.PHONY: signoff release rel22-ci rel22-bench-sweep rel22-own-check-cases eco22-pointer-latency eco22-xcheck \
+.PHONY: signoff-2.2 release-2.2 rel22-ci rel22-bench-sweep rel22-own-check-cases eco22-pointer-latency eco22-xcheck \
 	eco22-control-reload rel22-placement-picture
 
 eco22-pointer-latency eco22-xcheck eco22-control-reload: eco22-sources
@@ -26,10 +26,10 @@ rel22-bench-sweep: eco22-sources
 	done; \
 	exit $$status
 
-# the newest release from a clean checkout. The [frozen] table of 2.2 compares with the 2.0 DEF, which compares with
-# the 1.2 one, so every earlier layout is built first; then the ECO, its views at both grades, the whole sign-off of
-# each grade, one after the other, and the own checks. Every check runs, and the target fails if any does
-signoff:
+# release 2.2 from a clean checkout. The [frozen] table of 2.2 compares with the 2.0 DEF, which compares with the
+# 1.2 one, so every earlier layout is built first; then the ECO, its views at both grades, the whole sign-off of each
+# grade, one after the other, and the own checks. Every check runs, and the target fails if any does
+signoff-2.2:
 	$(MAKE) gds
 	$(MAKE) eco-sources eco-gds
 	$(MAKE) eco12-sources eco12-gds
@@ -41,8 +41,8 @@ signoff:
 	for check in $(REL22_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# the release bars of both grades on the layout that make signoff built; nothing may be open
-release:
+# the release bars of both grades on the layout that make signoff-2.2 built; nothing may be open
+release-2.2:
 	@$(call require,release,$(ECO22_GDS) $(ECO22_FLOW)/final.def $(ECO22_FINAL_NETLIST) $(REL20_FINAL_DEF))
 	status=0; \
 	signoff run $(REL22_SIGNOFF) --release || status=1; \
