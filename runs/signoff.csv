@@ -114,32 +114,32 @@ cymbal_rcb_2_2_1ghz,wire_length_um,260435
 cymbal_rcb_3_0,bench_cycles,71176
 cymbal_rcb_3_0,bench_latency_cycles,13
 cymbal_rcb_3_0,bench_samples_per_cycle,2
-cymbal_rcb_3_0,cell_area_um2,5425.71
+cymbal_rcb_3_0,cell_area_um2,5439.1
 cymbal_rcb_3_0,core_area_um2,23340.1
 cymbal_rcb_3_0,die_area_um2,24706
 cymbal_rcb_3_0,excepted_endpoints,5716
 cymbal_rcb_3_0,exceptions,23
-cymbal_rcb_3_0,hold_slack_ns,0.011365
+cymbal_rcb_3_0,hold_slack_ns,0.01112
 cymbal_rcb_3_0,max_delays_ns,12.159
 cymbal_rcb_3_0,period_ns,0.909
-cymbal_rcb_3_0,power_mw,48.2003
-cymbal_rcb_3_0,setup_slack_ns,0.034366
+cymbal_rcb_3_0,power_mw,48.1741
+cymbal_rcb_3_0,setup_slack_ns,0.031443
 cymbal_rcb_3_0,synth_cells,31328
 cymbal_rcb_3_0,timed_endpoints,52307
-cymbal_rcb_3_0,wire_length_um,252900
+cymbal_rcb_3_0,wire_length_um,247449
 cymbal_rcb_3_0_1ghz,bench_cycles,69599
 cymbal_rcb_3_0_1ghz,bench_latency_cycles,13
 cymbal_rcb_3_0_1ghz,bench_samples_per_cycle,2
-cymbal_rcb_3_0_1ghz,cell_area_um2,5425.71
+cymbal_rcb_3_0_1ghz,cell_area_um2,5439.1
 cymbal_rcb_3_0_1ghz,core_area_um2,23340.1
 cymbal_rcb_3_0_1ghz,die_area_um2,24706
 cymbal_rcb_3_0_1ghz,excepted_endpoints,5716
 cymbal_rcb_3_0_1ghz,exceptions,23
-cymbal_rcb_3_0_1ghz,hold_slack_ns,0.011365
+cymbal_rcb_3_0_1ghz,hold_slack_ns,0.01112
 cymbal_rcb_3_0_1ghz,max_delays_ns,12.25
 cymbal_rcb_3_0_1ghz,period_ns,1
-cymbal_rcb_3_0_1ghz,power_mw,45.7377
-cymbal_rcb_3_0_1ghz,setup_slack_ns,0.125366
+cymbal_rcb_3_0_1ghz,power_mw,45.7076
+cymbal_rcb_3_0_1ghz,setup_slack_ns,0.122443
 cymbal_rcb_3_0_1ghz,synth_cells,31328
 cymbal_rcb_3_0_1ghz,timed_endpoints,52307
-cymbal_rcb_3_0_1ghz,wire_length_um,252900
+cymbal_rcb_3_0_1ghz,wire_length_um,247449
