@@ -459,6 +459,62 @@ the budgets.
      - make eco22-scan-shift, eco22-capture-test, eco22-unscanned-case, eco22-chain-balance-case; frozen at both
        grades (R27, R29)
 
+Release 3.0
+-----------
+
+Release 3.0 recovers power on the 2.2 floorplan by clock gating register banks, with a recovery stage after it if
+needed and the 2.2 sign-off testbench locked. The plan for it, and for the 2.2.1 rate-switch compare, was read against
+the requirements and the whole plan, for faults in ordinary operation, at limits and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Gates that synthesis infers exist only in the netlist, under names the tool makes up and with a test enable
+       tied by a synthesis setting. The RTL simulations would hold no gate, a constraint or check that finds gates
+       through the wrapper would miss them, and the proof of the netlist against the RTL would rest on the tool's
+       hints.
+     - serious
+     - Every gate is an rcb_clock_gate instance in the RTL with its enable and test enable written out, in a patch
+       whose reason is the power breakdown; synthesis infers none. ID gives a new revision. The function is shown
+       unchanged by the locked testbench with coverage and mutants, and proved unit by unit against 2.2.
+     - the sign-off bench, coverage, mutants and equiv at both grades; make rel30-unit-equiv and
+       rel30-unit-equiv-case (R31)
+   * - K2
+     - Read as the whole test set, "the testbench of 2.2" would run the rate-switch test without the 2.2.1 compare, and
+       the rate switch with routed delays at 1.1 GHz FF would again compare tied real times.
+     - serious
+     - The locked part is the sign-off testbench (testbench, model, 2.2 bench patch, planted fault). The own checks
+       run as 2.2.1 leaves them, with the compare in whole steps of the time precision.
+     - the 3.0 rate switch with routed delays at both grades and corners, and the one-step-short case (R31)
+   * - K3
+     - Gating removes hold multiplexers and adds gates, so the cell count falls and the SLVT share rises; from above
+       about 26.9% it would pass 28%.
+     - not a fault
+     - 2.2's share is 7.82% (R28), so the gates cannot take it to 28%.
+     - the SLVT share of the 3.0 layout (R31)
+   * - K4
+     - The cut from the changeable part was given as about 8%; it is 8.5% at 1.1 GHz and 9.2% at 1.0 GHz, so the
+       1.0 GHz grade binds, and the count of flops taking every core edge included the pclk flops.
+     - minor
+     - The goals are derived from the R28 figures (48.40 and 45.82 mW), the plan says about 9% and that the 1.0 GHz
+       grade binds, and only core flops are counted as taking core edges.
+     - the breakdown of 2.2 and 3.0 at both grades (R31)
+   * - K5
+     - A recovery stage guarded only by the worst setup slack can downsize a leaf buffer of late registers: setup into
+       them improves, the worst slack stays, and skew, clock slew and hold into them each lose about 15 ps.
+     - minor
+     - After the stage the worst setup slack at SS, hold at FF in every mode, the core skew, the insertion delay and
+       the clock slew are each no worse than before it.
+     - not exercised: gating alone met both goals, so no recovery stage was run (R31)
+
 Not reached
 -----------
 
@@ -467,3 +523,9 @@ read-mux path cell by cell. Scan-mode entry and exit with live clocks, which the
 specified in the interface document from release 1.2 and tested by make scan-entry-exit. From release 2.0 the interface
 document gives the resolution time of each synchronizer at SS. From release 2.1 it gives them at the routed slews,
 and the MTBF from a characterisation of the first-stage cells at one corner (run R23).
+
+The review of 3.0 did not reach the insertion margin left for the gates in the tree, the synchronizer figures on a new
+layout, how the crossings check treats held data whose enable now drives a gate, or zero-delay activity through the
+gates. Run R31 measured the first two (insertion and skew by make rel30-clock-check, every synchronizer's MTBF by
+make rel30-sync-mtbf), and the sign-off's crossings check passed at both grades. The activity still comes from a run
+without cell delays, so glitches at the gated clocks and their enables are not in the power figures.

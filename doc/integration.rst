@@ -814,29 +814,29 @@ again. The views of the 1.1 GHz grade are in ``build/rel_3_0/flow/views`` and th
    * - clk_hs
      - func_hs
      - 203.3
-     - 208.7
+     - 205.3
      - 125.5
-     - 127.8
+     - 127.3
    * - clk_ls
      - func_ls
      - 201.7
-     - 206.9
+     - 203.5
      - 124.6
-     - 126.7
+     - 126.2
    * - pclk
      - func_hs and func_ls
      - 173.5
-     - 173.3
+     - 173.0
      - 107.4
-     - 106.5
+     - 107.0
    * - scan_clk
      - scan_shift and scan_capture
      - 209.9
-     - 214.3
+     - 211.2
      - 129.4
-     - 131.1
+     - 130.7
 
-The core clocks arrive about 5 ps later at SS and 2 ps later at FF than in 2.2, because the registers behind a gate
+The core clocks arrive about 2 ps later than in 2.2 at both corners, because the registers behind a gate
 take the gate's delay, against which the rest of the tree is balanced. The mean counts every core register, gated or
 not. pclk moves by under 1 ps. The port budgets of release 2.0 hold, counted from these arrivals.
 

@@ -661,3 +661,135 @@ fails only when it is at least one step short, and a case holds the RTL and the 
 step over half the period, which must fail at both grades. Each earlier release's rate-switch checks run again on its
 own netlist, with and without routed delays. The layout report of failing setup paths is mended, and the README is a
 short page on the newest release, with every release's figures and limits in the release reference.
+
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 is the 2.2 block with the clock power of its idle registers recovered, on the same floorplan, at both
+grades. The goals are 5% under the power of 2.2 on the workload of the sign-off testbench at TT: at most 48.4 mW at
+1.1 GHz and 45.8 mW at 1.0 GHz (50.95 and 48.23 mW in run R28).
+
+Power of 2.2
+~~~~~~~~~~~~
+
+The sign-off's power check of 2.2 breaks down as follows (run R30, ``make rel30-power-breakdown`` on the 2.2 sign-off
+folders). Every group includes its own leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 GHz (mW)
+     - 1.0 GHz (mW)
+   * - clock network (trees, roots, gates)
+     - 3.42
+     - 3.11
+   * - registers
+     - 10.21
+     - 9.25
+   * - combinational cells
+     - 7.85
+     - 7.07
+   * - macros, as their views give
+     - 8.48
+     - 7.80
+   * - macros, as assumed on top of the views
+     - 21.00
+     - 21.00
+   * - total (leakage 1.07 mW of it)
+     - 50.95
+     - 48.23
+
+The macro figures rest on the memories' typical-only views and an assumed allowance, so they are estimates, and no
+change of the block moves them. The 5% therefore comes from about 21.5 mW at 1.1 GHz and 19.4 mW at 1.0 GHz, and
+the 1.0 GHz grade binds harder. An idle core flop draws about 1.3 uW at 1.1 GHz through its clock pin alone, and 5,134
+flops take every core edge. The activity of the workload shows four groups of core banks that change on fewer than 3
+in 1,000 core edges:
+
+.. list-table:: Gated banks, 2.2 figures at 1.1 GHz (run R30)
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - gates
+     - enable
+     - value-change share
+     - flop power (mW)
+   * - coefficient taps of the four branches, u_branch_*.g_coef[i]
+     - 512
+     - 32
+     - load, the core's start register
+     - 6.6e-6
+     - 0.695
+   * - hop-queue ring entries, u_sign.g_ring[i]
+     - 782
+     - 46
+     - the queue's push at the entry's write index
+     - 2.6e-4
+     - 0.956
+   * - sequencer words: current, prefetched, the copies of entry 0, the next sequence end
+     - 203
+     - 5
+     - the condition under which each took a new value in 2.2
+     - 9.2e-4
+     - 0.264
+   * - configuration shadow registers of the core
+     - 40
+     - 1
+     - the core reset or the load of a configuration
+     - 1.0e-5
+     - 0.051
+
+These 1,537 flops draw 1.97 mW at 1.1 GHz, and their clock pins load the leaf nets of the tree, which draw most of the
+clock network's 2.1 mW of switching. Gating them was expected to save about 2.5 mW at 1.1 GHz, close to the 2.55 mW
+needed. Sizes and threshold flavours on paths with slack, and the leaf buffers of the tree, were the next levers, to be
+taken only if gating fell short.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is an instance of ``rcb_clock_gate`` in the RTL, as the memory gates are, with its enable and test enable
+written out (``rel_3_0/rtl.patch`` on the 2.2 RTL). The gated always_ff blocks keep the data selection of 2.2 but lose
+their hold path, so the enable multiplexers go. Synthesis keeps the gates and infers none. The test enable of every
+bank gate is scan_en, so shift clocks every flop; capture runs through the functional enables. ID reads 0x52430103.
+
+Each enable is launched from registers. The coefficient and shadow enables are a register or two registers through one
+gate, while the ring enables carry the queue's own push decision (the stamp counter against the head pointer) and
+take up to 14 stages, the same logic that selected the write in 2.2. Every enable is timed at its gate by ``make
+rel30-gate-enables`` in every mode at both grades. The worst setup slack is +191.8 ps (a ring gate in func_hs at
+1.1 GHz, SS, 14 stages from the stamp counter) and the worst hold slack +70.0 ps (FF, every mode).
+
+The gates sit beside their banks after placement. An ICGx1 behind a bank put its registers about 130 ps behind the
+rest of the tree at SS, so the clock tree stage (``flow/cts_banks.tcl``) sizes each bank gate to ICGx3 SLVT and builds
+the trees behind the gates before the core and pclk trees, which then balance against them. The register latency
+spread at SS after the tree stage fell from 133 ps to 22 ps, and is 27 ps in the released layout. The memory gates
+stay as they are.
+
+Two more steps of the tree stage follow from the first 3.0 layout. The hold repair there put buffers between the two
+stages of two synchronizers whose flops sat on different leaves, which took about 40 ps from their resolution time
+(MTBF 28 and 86 years at 1.1 GHz), so each second stage is now placed beside its first before the trees are built. And
+scan_en, which the tester drives anywhere in its window before a capture pulse, missed hold at one flop by 11.6 ps,
+because the mode files hold scan_en by case analysis and no repair saw those paths, so the stage repairs them with
+the tester's window applied.
+
+The function is unchanged. The sign-off testbench runs on the RTL and both netlists with coverage and mutants, and
+``make rel30-unit-equiv`` proves each gated unit sequentially equal to its 2.2 form, with the gates taken as enables
+and the scan inputs at 0 (branch, sign stage, sequencer, and the datapath and core around them). The proof fails on a
+branch whose gate opens on the inverse of load.
+
+Layout
+~~~~~~
+
+3.0 is a new layout through the stages of 2.0 (``rel_3_0/flow.mk``), with the pins of the 1.2 block as 2.0 and 2.2
+have them, and each sign-off configuration holds the outline, the pins and their order, the macro places and the M8
+and M9 mesh frozen against the 2.2 DEF. The cell area falls by 3% with the enable multiplexers, and the routed
+utilization is 56.0%. The outline is not shrunk. Scan is as in 2.2, with eight chains of 746 or 745 flops, the 44
+unscanned flops and one lockup latch.
+
+Result
+~~~~~~
+
+Gating alone meets both goals (run R31): 48.17 mW at 1.1 GHz and 45.71 mW at 1.0 GHz, 5.5% and 5.2% under 2.2. The
+clock network falls by 0.82 mW and the registers by 1.90 mW at 1.1 GHz, and 29.9% of the core register clock edges of
+the workload are gated away. The 1.0 GHz grade keeps 0.09 mW to its goal. The other levers were not used, since the
+breakdown after gating did not call for them.
