@@ -1232,6 +1232,11 @@ synchronizer reached 97.5 years at 1.1 GHz, under the bound. The longer DRAIN of
 reset synchronizer on clk_hs 172 years. Both margins are thin: a tau larger by 1.0% and 1.6% would bring them to 100
 years. The table is computed on the 2.2 layout (run R27).
 
+The 3.0 layout places each second stage beside its first, and its MTBF on clk_hs at 1.1 GHz (1.0 GHz) is 154 years
+(12,100) for the data synchronizers, 121 years (6,630) for the core reset and 147 years (8,010) for the mux enable
+(run R31, ``make rel30-sync-mtbf``). The rows on clk_ls and pclk stay above 10\ :sup:`8` years. A tau larger by 0.6%
+would bring the core reset to 100 years, and one larger by 1.2% the mux enable.
+
 The first stage of a reset synchronizer holds D high and goes metastable on the release of RESETN, whose window was not
 characterised, so its D window stands in for it. Over the fitted decade of offsets the slope still rises by a few
 percent, so tau may be somewhat larger than given, and each 10% on tau lowers the MTBF on clk_hs by a factor of about

@@ -1,9 +1,72 @@
 Cymbal-RCB releases
 ===================
 
-Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2, with a 1.0 GHz clk_hs up to 1.2 and in a 1.1 GHz and
-a 1.0 GHz grade from 2.0 on. This reference gives every release of the block, newest first, with its figures against
+Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.2.1 and 3.0, with a 1.0 GHz clk_hs up to 1.2 and in a
+1.1 GHz and a 1.0 GHz grade from 2.0 on. This reference gives every release of the block, newest first, with its figures against
 the targets, the runs that gave them, its status, how it is built and its known limits.
+
+Release 3.0
+-----------
+
+Release 3.0 is the function of 2.2 at both grades with the clock power of its idle registers recovered. The
+coefficient taps, the hop-queue entries, the sequencer's word registers and the configuration shadow registers of the
+core, 1,537 flops that change on fewer than 3 in 1,000 core edges of the workload, sit behind 84 clock gates written in
+the RTL (``rel_3_0/rtl.patch``), with scan_en as their test enable. The block is a new layout on the 2.2 floorplan,
+whose outline, pins, pin order, macro places and M8/M9 mesh the sign-off of each grade holds frozen against the 2.2
+DEF. The ID register reads 0x52430103. Release 3.0 is commit 9ba8930, built and signed off by ``make signoff`` from a
+clean checkout in run R31 (``runs/r31_release_3_0.rst``) and checked against the release bars by ``make release``,
+with ``signoff/cymbal_rcb_3_0.toml`` at 1.1 GHz and ``signoff/cymbal_rcb_3_0_1ghz.toml`` at 1.0 GHz. The sign-off
+command judged it at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV. The README gives
+its figures against the targets beside those of 2.2; the plan (Release 3.0) gives the breakdown, the banks, their
+enables and activity.
+
+.. list-table:: Power of 3.0 against 2.2 on the workload at TT, runs R30 and R31 (mW)
+   :header-rows: 1
+
+   * - grade
+     - goal
+     - 2.2
+     - 3.0
+     - clock network
+     - registers
+     - gated share of core register clock edges
+   * - 1.1 GHz
+     - 48.4
+     - 50.95
+     - 48.17
+     - 3.42 to 2.60
+     - 10.21 to 8.30
+     - 29.9%
+   * - 1.0 GHz
+     - 45.8
+     - 48.23
+     - 45.71
+     - 3.11 to 2.37
+     - 9.25 to 7.51
+     - 29.9%
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of 2.2 hold for 3.0 too, but where noted.
+
+- The 1.0 GHz grade meets its power goal by 0.09 mW and the 1.1 GHz grade by 0.23 mW. About 21 mW of each figure is
+  the memory allowance of the limits, the memory views are typical only, and the activity has no cell delays, so
+  glitch power at the gated clocks and elsewhere is left out. No lever after gating was used, so the recovery stage
+  and its guard (review K5) were not exercised.
+- The ring entries' enables carry the queue's push decision, up to 14 stages from the stamp counter, the same logic
+  that selected the write in 2.2. Their worst setup slack is +191.8 ps at 1.1 GHz; the other gates' enables come from
+  a register through a gate or two.
+- The core reset synchronizer has 121 years of MTBF at 1.1 GHz (172 in 2.2) and the clk_hs mux enable 147 (141 in
+  2.2), on the one-corner characterisation of 2.1.
+- Smaller quiet banks with a write enable (the command response data, the detector's limits, the memory address,
+  descriptor and index registers) are not gated; together they draw about 0.1 mW at 1.1 GHz.
+- The pointer-latency checks of 2.0 to 2.2 ran the datapath unit test on the 1.0 RTL (``make rel20-pointer-latency``
+  and ``eco22-pointer-latency`` reach the 1.0 recipe, whose file list names ``rtl/``), so the detector of 2.2 was
+  never measured by them. The 3.0 check runs the unit test on the 3.0 RTL with its model brought to the 2.2 interface
+  (``rel_3_0/datapath_tb.patch``) and measures 4 cycles; the released targets were left as they are. Like the earlier
+  checks it runs on RTL, not on the routed netlist.
+- Setup of func_hs at SS at the 1.1 GHz grade has 31.4 ps (8.9 ps in 2.2).
 
 Release 2.2.1
 -------------
@@ -16,8 +79,148 @@ both grades. ``flow/report.tcl`` names each failing path's start correctly and p
 hand-off views and the GDS (but for the write times in its headers) are those of 2.2 byte for byte, and the ID
 register still reads 0x52430102. Release 2.2.1 is commit 45c0218, built and signed off by ``make signoff`` from a clean
 checkout in run R30 (``runs/r30_release_2_2_1.rst``) and checked against the release bars by ``make release``, with the
-configurations of 2.2. Its figures are those of 2.2 below, with the rate switch with routed delays given in the README
-and in R30, and the known limits of 2.2 hold for it.
+configurations of 2.2. From release 3.0 on these targets are ``make signoff-2.2`` and ``make release-2.2``. Its figures are those of 2.2 below, and the known limits of 2.2 hold for it. The sign-off
+command judged them at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV, and the layout
+figures equal those of runs R28 and R29, whose DEF is the same. The cell count after synthesis is 33,298.
+
+.. list-table:: Release 2.2.1 against the targets, run R30
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.1 GHz grade
+     - 1.0 GHz grade
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - R30
+   * - release bars
+     - nothing open
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - R30
+   * - own checks of ``make signoff``
+     - every one passes
+     - every one passes; ``make signoff`` exits 0
+     - (one run for both grades)
+     - R30
+   * - clk_hs period
+     - 0.909 ns / 1.0 ns
+     - 0.909 ns (goal met)
+     - 1.0 ns
+     - R30
+   * - setup slack at SS, func_hs
+     - >= 0
+     - +8.9 ps
+     - +99.9 ps
+     - R30
+   * - setup slack at SS, func_ls (800 MHz)
+     - >= 0
+     - +313 ps
+     - +313 ps
+     - R30
+   * - setup slack at SS, scan_shift and scan_capture
+     - >= 0
+     - +614 ps
+     - +705 ps
+     - R30
+   * - hold slack at FF, every mode
+     - >= 0
+     - +9.3 ps
+     - +9.3 ps
+     - R30
+   * - bench, twelve runs, on RTL, synthesized and routed netlists
+     - every run passes
+     - 18 of 18, netlist runs 24 of 24
+     - 18 of 18, 24 of 24
+     - R30
+   * - planted fault (a WINDOW 3 boundary used with only its oldest beat valid)
+     - caught
+     - caught by test=detector
+     - caught
+     - R30
+   * - coverage, lines / branches
+     - 90%
+     - 99.7% / 99.3%
+     - 99.2% / 98.5%
+     - R30
+   * - mutants, all / control
+     - 85% / 70%
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - R30
+   * - bench over 50 seeds
+     - every run passes
+     - 600 of 600
+     - 600 of 600
+     - R30
+   * - start-cycle runs at 0.909, 0.910, 0.952 and 1.0 ns, 25 seeds
+     - every run passes
+     - 200 of 200
+     - (the same sweep)
+     - R30
+   * - rate switch, 20 each way under traffic, RTL and routed netlist
+     - no root phase under half of clk_hs
+     - 41 switches, 454.500 ps minimum
+     - 41 switches, 500.000 ps minimum
+     - R30
+   * - the same with routed delays, SS / FF: minimum phase referred to the clock pins
+     - the same
+     - 454.500 / 454.500 ps, pass
+     - 500.000 / 500.000 ps, pass
+     - R30
+   * - the same: minimum high / low phase at the root itself
+     - recorded
+     - SS 483.500 / 425.500 ps, FF 464.505 / 444.495 ps
+     - SS 529.000 / 471.000 ps, FF 510.005 / 489.995 ps
+     - R30
+   * - lost clock, scan shift, capture, scan entry and exit, four-state check, control test
+     - as the interface states
+     - pass on the routed netlist
+     - pass
+     - R30
+   * - synchronizer MTBF at the protocols' rates
+     - 100 years
+     - 141 years (mux enable on clk_hs)
+     - 7,700 years
+     - R30
+   * - scanned flops, chain balance
+     - 44 unscanned, within one register
+     - 5,963 of 6,007, 746 x 3 and 745 x 5
+     - the same
+     - R30
+   * - routed utilization
+     - 55.0 to 57.0%
+     - 56.66%
+     - the same
+     - R30
+   * - SLVT share
+     - 28% of cells
+     - 7.82%
+     - the same
+     - R30
+   * - core skew, insertion delay
+     - 80 ps, 350 ps
+     - 20.4 ps, 232.1 ps
+     - the same
+     - R30
+   * - static IR drop, worst rail
+     - 3%
+     - 2.40% (estimate)
+     - 2.27% (estimate)
+     - R30
+   * - power, func_hs workload at TT
+     - recorded
+     - 51.0 mW
+     - 48.2 mW
+     - R30
+   * - DRC, LVS, equivalence, crossings
+     - clean
+     - clean
+     - clean
+     - R30
 
 Release 2.2
 -----------
@@ -1847,9 +2050,13 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - build and sign off
      - release bars
      - configuration
-   * - 2.2.1, both grades
+   * - 3.0, both grades
      - ``make signoff``
      - ``make release``
+     - ``signoff/cymbal_rcb_3_0.toml`` (1.1 GHz), ``signoff/cymbal_rcb_3_0_1ghz.toml`` (1.0 GHz)
+   * - 2.2.1, both grades
+     - ``make signoff-2.2``; ``make signoff`` at commit 45c0218
+     - ``make release-2.2``; ``make release`` at 45c0218
      - ``signoff/cymbal_rcb_2_2.toml`` (1.1 GHz), ``signoff/cymbal_rcb_2_2_1ghz.toml`` (1.0 GHz)
    * - 2.2, both grades
      - the layout of 2.2.1; with its own rate-switch test, ``make signoff`` at commit 9f9891f (exits 2, run R29)
@@ -1876,7 +2083,10 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - ``make release-1.0``
      - ``signoff/cymbal_rcb.toml``
 
-``make signoff`` builds the newest release: every 1.0 stage to its routed database, the 1.1 functional ECO on it
+``make signoff`` builds the newest release, 3.0: every layout that 3.0 reads, then the 3.0 layout (the 2.2 RTL with
+``rel_3_0/rtl.patch``, synthesized at 909 ps and run through the 2.0 stages with ``flow/cts_banks.tcl`` for the clock
+trees), its GDS, the views of both grades and the SDF, the whole sign-off of each grade and the own checks of 3.0
+(``REL30_OWN_CHECKS``). ``make signoff-2.2`` builds 2.2.1: every 1.0 stage to its routed database, the 1.1 functional ECO on it
 (``eco/rtl.patch`` on a copy of the RTL, synthesized and taken into the routed database by ``flow/eco_patch.tcl``), the
 1.2 scan ECO on that (``flow/scan_eco.tcl``), whose DEF the 2.0 floorplan and [frozen] table read, then the 2.0 layout
 (the 1.1 RTL synthesized at 909 ps and run through the released stages by ``flow/grade.tcl``), its GDS, views and SDF,
@@ -1899,7 +2109,9 @@ rel20-own-check-cases`` and ``rel20-rtl-equiv-case``, and for 2.1 by ``make rel2
 ``rel21-delay-fault-case`` and ``rel21-window-sweep-case``. For 2.2 ``make rel22-own-check-cases`` runs the 2.2
 checks' cases (``rel22-aim-sweep-case``, ``rel22-unfixed-case``, ``rel22-window-fault-case``, ``rel22-status-case``,
 ``rel22-sync-mtbf-case``, ``rel22-sync-intervals-case``, ``eco22-unscanned-case``, ``eco22-chain-balance-case`` and,
-from 2.2.1, ``eco22-rate-switch-step-case``, which is ``rel20-rate-switch-step-case`` on the 2.2 netlist).
+from 2.2.1, ``eco22-rate-switch-step-case``, which is ``rel20-rate-switch-step-case`` on the 2.2 netlist). For 3.0
+``make rel30-own-check-cases`` runs every case of ``REL30_OWN_CASES``: those of 2.0 and 2.2 on the 3.0 files, and the
+gate enable, unit proof and power breakdown cases.
 
 The test command is ``make ci``. It runs the layout flow through global placement (which stops on unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies), equivalence of the placed netlist with the
@@ -1907,7 +2119,10 @@ RTL, the early sign-off on the placed design, the floorplan and scan check, the 
 RTL, the lock and design checks of every release's configuration, and the source-only checks of 2.2. These are the
 bench, coverage and mutants under the sign-off command at both grades, the proof of the 2.0 RTL against the 1.1 RTL,
 the start-cycle sweep at four periods with its four cases, and the synchronizer interval check with its case. The
-benches of 1.0 to 2.1 are left out, because they fail the 2.2 testbench's detector run (status of 2.2).
+benches of 1.0 to 2.1 are left out, because they fail the 2.2 testbench's detector run (status of 2.2). The same
+source-only checks then run on 3.0 (``make rel30-ci``): the bench, coverage and mutants of both 3.0 grades, the
+start-cycle sweep with its cases on the 3.0 RTL and testbench, the synchronizer interval check, and the proof of each
+gated unit against its 2.2 form with the inverted-enable case.
 
 The files of each release are kept in these folders:
 
@@ -1932,5 +2147,9 @@ The files of each release are kept in these folders:
    * - ``rel_2_2/``
      - release 2.2: the make targets of its sign-off, the start-cycle sweep and its cases, the synchronizer checks, and
        the table of synchronizer intervals
+   * - ``rel_3_0/``
+     - release 3.0: the RTL patch with the bank gates, the patches for the new ID and for the datapath unit test, the
+       design descriptions, the names map of the unit proofs and the make targets of the layout, the checks, the power
+       breakdown and the sign-off
    * - ``signoff/``
-     - sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0 and 2.2, and the specification's limits
+     - sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0, 2.2 and 3.0, and the specification's limits

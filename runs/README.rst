@@ -7,7 +7,8 @@ release 2.0, whose slack is given at 909 ps, and R22 rebuilt and signed off rele
 R23 to R25 belong to release 2.1, which signs off the 2.0 layout again with the testbench's update aim corrected, and
 R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Runs R26 to R29 belong to release 2.2, which fixes
 the detector by an ECO on the 2.0 layout, and R28 ran the testbench checks of releases 1.0 to 2.1 again with its
-testbench. Run R30 belongs to release 2.2.1, which keeps the 2.2 layout and corrects its rate-switch check. Slack is the
+testbench. Run R30 belongs to release 2.2.1, which keeps the 2.2 layout and corrects its rate-switch check. Run R31
+belongs to release 3.0, which clock gates the register banks of 2.2 on a new layout of the 2.2 floorplan. Slack is the
 worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the standard-cell area, taps
 included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13 (``cymbal_rcb_1_1``), R18
 (``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for the 0.909 ns bench) and R28
@@ -18,6 +19,11 @@ R20 and R21. ``r12_eco.png`` marks the cells that the 1.1 ECO added, and ``r16_s
 that the 1.2 ECO changed. ``r27_eco.png`` marks the cells that the 2.2 ECO's netlist stage added (make eco22-picture,
 from the DEF of R27 to R29). ``r30_placement.png``, the README's picture, is the placement of 2.2 without wires, drawn
 by ``flow/placement_picture.py`` (make rel22-placement-picture) from the DEF of the R30 build, which is that of R27.
+``r31_placement.png`` is the placement of 3.0 with its bank gates and gated registers marked (make
+rel30-placement-picture, from the DEF of R31). ``r31_power_2_2_*.rst`` and ``r31_power_3_0_*.rst`` are the power
+breakdowns of 2.2 (from the sign-off folders of R30) and 3.0 (from those of R31's clean build) at each grade, written by
+``scripts/power_breakdown.py`` (make rel30-power-breakdown); the 3.0 rows of ``signoff.csv`` come from R31's clean
+build.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +310,16 @@ by ``flow/placement_picture.py`` (make rel22-placement-picture) from the DEF of 
      - 0
      - 5,592
      - r30_release_2_2_1.rst
+   * - R31
+     - 3.0: power breakdown of 2.2, 84 bank clock gates, new layout on the 2.2 floorplan, SIGNOFF PASS at both grades
+       with 48.17 and 45.71 mW; make signoff from a clean checkout; release bars
+     - +31.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 5,439
+     - r31_release_3_0.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
