@@ -747,3 +747,6 @@ include rel_3_0/gates.mk
 include rel_3_0/equiv.mk
 include rel_3_0/signoff.mk
 include rel_3_0/release.mk
+
+# release 3.1
+include rel_3_1/flow.mk

@@ -43,3 +43,11 @@ module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
       open = ENA | SE;
   assign GCLK = CLK & open;
 endmodule
+
+module TIEHIx1_ASAP7_75t_R (output H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output L);
+  assign L = 1'b0;
+endmodule

@@ -54,7 +54,8 @@ $(REL20_NETLIST): $(REL20)/synth.sum
 
 rel20-synth: $(REL20_NETLIST)
 
-# a later layout on these rules may name another script for a stage as REL20_SCRIPT_<stage>
+# a later layout on these rules may name another script for a stage as REL20_SCRIPT_<stage>, and the files that its
+# placement script reads as REL20_PLACE_INPUTS
 
 # each stage is redone when the content of its inputs changes: $(1) stage, $(2) database it reads, $(3) scripts,
 # $(4) files that are only required, $(5) more settings
@@ -77,7 +78,8 @@ $(eval $(call rel20_stage_rule,floorplan,$(REL20_NETLIST),flow/floorplan.tcl flo
 	flow/frozen_pins.tcl flow/clock_roots.tcl flow/pdn.tcl flow/scan.tcl,$(REL20_PIN_DEF),\
 	GRADE_PIN_HOOK="source flow/frozen_pins.tcl; place_pins_from_def $(REL20_PIN_DEF)" \
 	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; fix_clock_roots"))
-$(eval $(call rel20_stage_rule,place,$(REL20_FLOW)/floorplan.odb,flow/place.tcl flow/scan.tcl flow/clock_roots.tcl,,\
+$(eval $(call rel20_stage_rule,place,$(REL20_FLOW)/floorplan.odb,flow/place.tcl flow/scan.tcl flow/clock_roots.tcl \
+	$(REL20_SCRIPT_place) $(REL20_PLACE_INPUTS),,\
 	GRADE_SAVE_HOOK="source flow/clock_roots.tcl; free_clock_roots"))
 $(eval $(call rel20_stage_rule,cts,$(REL20_FLOW)/place.odb,$(TIMING_LIBRARY) flow/cts.tcl $(REL20_SCRIPT_cts)))
 $(eval $(call rel20_stage_rule,route,$(REL20_FLOW)/cts.odb,$(TIMING_LIBRARY) flow/route.tcl))

@@ -19,11 +19,12 @@ REL30_GDS := $(REL30_FLOW)/final.gds
 
 # the 2.0 recipes on the 3.0 folders: the 2.0 folder variable points at build/rel_3_0, the 1.1 sources at the patched
 # 3.0 copy and the 2.0 test copies at a folder of their own. -o keeps the sub-make from rebuilding the netlist or the
-# sources with the 2.0 and 1.1 rules
+# sources with the 2.0 and 1.1 rules. A later release on these rules adds its RTL patches after rel_3_0/rtl.patch as
+# REL30_MORE_PATCHES and its layout settings as REL30_LAYOUT_SETTINGS
 rel30_as_rel20 = $(MAKE) --no-print-directory REL20=$(REL30) REL20_SRC=$(REL30)/tests_src \
 	REL20_TEST_PATCHES="$(REL20_TEST_PATCHES) $(ECO22_TEST_PATCHES) $(REL30_TEST_PATCHES)" \
 	REL20_SCRIPT_cts=flow/cts_banks.tcl REL20_RATE_SWITCH_CASE_PATCHES=tests/cases/rel30_rate_switch_short_window.patch \
-	ECO_SRC=$(REL30_SRC) -o $(REL30_SRC)/applied -o $(REL30_NETLIST)
+	ECO_SRC=$(REL30_SRC) $(REL30_LAYOUT_SETTINGS) -o $(REL30_SRC)/applied -o $(REL30_NETLIST)
 
 rel30_rtl_files = $(REL30_RTL)/$(notdir $(RTL_PACKAGE)) \
 	$$(LC_ALL=C ls $(REL30_RTL)/*.sv | LC_ALL=C sort | grep -vxF $(REL30_RTL)/$(notdir $(RTL_PACKAGE)))
@@ -45,14 +46,15 @@ ifneq ($(abspath $(ECO_SRC)),$(abspath $(REL30_SRC)))
 # taken as they stand
 $(REL30)/sources.sum: FORCE
 	@[ -f $(ECO22_SRC)/applied ] || $(MAKE) --no-print-directory eco22-sources
-	@$(call require,rel30-sources,$(REL30_PATCH) $(REL30_BENCH_PATCHES) $(REL30_SRC_PATCHES))
-	@$(call content_sum,$(REL30_PATCH) $(REL30_BENCH_PATCHES) $(REL30_SRC_PATCHES) \
+	@$(call require,rel30-sources,$(REL30_PATCH) $(REL30_MORE_PATCHES) $(REL30_BENCH_PATCHES) $(REL30_SRC_PATCHES))
+	@$(call content_sum,$(REL30_PATCH) $(REL30_MORE_PATCHES) $(REL30_BENCH_PATCHES) $(REL30_SRC_PATCHES) \
 		$$(find $(ECO22_SRC)/rtl $(ECO22_SRC)/tb $(ECO22_SRC)/tests $(ECO22_BENCH)/tb -type f | LC_ALL=C sort))
 
 $(REL30_SRC)/applied: $(REL30)/sources.sum
 	@rm -rf $(REL30_SRC) $(REL30_BENCH) $(REL30)/sources.log && mkdir -p $(REL30_SRC) $(REL30_BENCH)
 	@cp -r $(ECO22_SRC)/rtl $(ECO22_SRC)/tb $(ECO22_SRC)/tests $(REL30_SRC)/ && cp -r $(ECO22_BENCH)/tb $(REL30_BENCH)/
 	@$(call rel30_apply,$(REL30_PATCH),$(REL30_SRC))
+	@for file in $(REL30_MORE_PATCHES); do $(call rel30_apply,$$file,$(REL30_SRC)); done
 	@for file in $(REL30_SRC_PATCHES); do $(call rel30_apply,$$file,$(REL30_SRC)); done
 	@for file in $(REL30_BENCH_PATCHES); do $(call rel30_apply,$$file,$(REL30_BENCH)); done
 	@sed "s#^$(ECO22_SRC)/rtl/#$(REL30_RTL)/#" $(ECO22_SRC)/rtl.f > $(REL30_SRC)/rtl.f
