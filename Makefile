@@ -750,3 +750,5 @@ include rel_3_0/release.mk
 
 # release 3.1
 include rel_3_1/flow.mk
+include rel_3_1/equiv.mk
+include rel_3_1/signoff.mk

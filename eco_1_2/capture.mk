@@ -38,6 +38,7 @@ capture-test: $(ECO_SRC)/applied $(CAPTURE_CELL_MODELS)
 	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)/netlist $(CAPTURE_DIR)/rtl
 	@python3 tests/capture/register_map.py --netlist $(CAPTURE_NETLIST) --chains $(CAPTURE_CHAINS_DIR) \
 		--rtl-list $(CAPTURE_RTL_LIST) --unscanned $(CAPTURE_UNSCANNED) --out $(CAPTURE_DIR)/map \
+		$(if $(SPARE_NAMES),--spares '$(SPARE_NAMES)') \
 		|| { echo "CAPTURE FAIL the registers of $(CAPTURE_NETLIST) do not map to the RTL"; exit 1; }
 	@{ printf -- "+define+NETLIST\n+incdir+$(CAPTURE_DIR)/map\n-f $(CAPTURE_CELL_MODELS)\n"; \
 		printf -- "%s\n" $(MACRO_MODELS) $(CAPTURE_NETLIST) tests/capture/capture_netlist_tb.sv; } > $(CAPTURE_DIR)/netlist.f

@@ -66,12 +66,14 @@ rel20-scan-shift:
 	@$(call rel20_chain_check,$(REL20_CHAINS)/chains.txt)
 
 # the chains of $(1): their count and balance, the 1.1 registers that 1.2 scanned, and every flop of the routed
-# netlist in them but the unscanned ones. 2.0 lists no registers of its own, so the last is a count
+# netlist in them but the unscanned ones. 2.0 lists no registers of its own, so the last is a count. Flops whose
+# names match SPARE_NAMES, where a later layout sets it, are spares and not counted
 define rel20_chain_check
 status=0; \
 python3 scripts/chain_balance.py --chains $(1) --order $(REL20_CHAINS)/order.txt \
 	--registers eco_1_2/scanned_registers.txt --count $(scan_chain_count) || status=1; \
-flops=$$(grep -cE "^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) " $(REL20_FINAL_NETLIST)); \
+flops=$$(grep -E "^ *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) " $(REL20_FINAL_NETLIST) \
+	| awk -v spares='$(SPARE_NAMES)' 'spares == "" || $$2 !~ spares' | wc -l); \
 chained=$$(awk '{ total += $$2 } END { print total + 0 }' $(1)); \
 unscanned=$$((flops - chained)); \
 if [ $$flops -gt 0 ] && [ $$unscanned -eq $(REL20_UNSCANNED) ]; then \

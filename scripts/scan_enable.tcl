@@ -22,8 +22,11 @@ set arrival [at_mean_arrival scan_clk]
 set_input_delay {*}$arrival -max $window $enable
 set_input_delay {*}$arrival -min 0 $enable
 
+# spare flops have their scan enable tied
+set spare_names [expr {[info exists ::env(SPARE_NAMES)] ? $::env(SPARE_NAMES) : ""}]
 set pins {}
 foreach inst [[ord::get_db_block] getInsts] {
+    if {$spare_names ne "" && [regexp $spare_names [$inst getName]]} continue
     if {[string match SDF* [[$inst getMaster] getName]]} { lappend pins [timing_pin [$inst findITerm SE]] }
 }
 set delay [expr {$corner eq "slow" ? "max" : "min"}]

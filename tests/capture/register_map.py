@@ -351,7 +351,9 @@ def main():
     parser.add_argument("--rtl-list", required=True)
     parser.add_argument("--unscanned", type=int, required=True, help="expected count of unscanned flops")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spares", help="pattern of spare cell names, counted apart from the registers")
     args = parser.parse_args()
+    spare_names = re.compile(args.spares) if args.spares else None
 
     try:
         chains, order = read_chain_files(args.chains)
@@ -361,9 +363,14 @@ def main():
 
         registers = []
         memories = []
+        spares = 0
         for name in sorted(instances):
             master = instances[name][0]
-            if master in MEMORY_MODELS:
+            if spare_names and spare_names.match(name):
+                if name in placed:
+                    raise MapError(f"{name}: a spare cell in a chain")
+                spares += REGISTER_CELLS.match(master) is not None
+            elif master in MEMORY_MODELS:
                 memories.append({"netlist": name, "rtl": name.replace("/", "."), "model": master})
             elif LOCKUP_CELLS.match(master):
                 if name not in {element for chain in order.values() for kind, element in chain if kind == "lockup"}:
@@ -395,7 +402,8 @@ def main():
         return 1
 
     print(f"register map: {len(registers)} registers, {len(placed)} scanned in {len(chains)} chains, "
-          f"{len(unscanned)} unscanned, {len(memories)} memories")
+          f"{len(unscanned)} unscanned, {len(memories)} memories"
+          + (f", {spares} spare flops apart" if spare_names else ""))
     return 0
 
 

@@ -1,0 +1,1 @@
+s/REVISION = 8'h04;/REVISION = 8'h05;/
