@@ -164,7 +164,7 @@ HANDOFF_VIEWS := $(BLOCK_VIEWS) $(foreach corner,$(CORNERS),$(call corner_views,
 views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
 # release 1.0 from a clean checkout to GDS, then the sign-off command and the project's own checks; every check
-# runs, and the target fails if any of them does. make signoff builds the newest release (rel_3_0/release.mk)
+# runs, and the target fails if any of them does. make signoff builds the newest release (rel_3_1/release.mk)
 SIGNOFF_FLAGS ?=
 
 signoff-1.0:
@@ -218,6 +218,7 @@ ci:
 	signoff run $(REL20_1000_SIGNOFF) --only lock,design --out $(REL20)/signoff_ci_1000
 	$(MAKE) rel22-ci
 	$(MAKE) rel30-ci
+	$(MAKE) rel31-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own
@@ -752,3 +753,4 @@ include rel_3_0/release.mk
 include rel_3_1/flow.mk
 include rel_3_1/equiv.mk
 include rel_3_1/signoff.mk
+include rel_3_1/release.mk

@@ -1,10 +1,10 @@
-# release 3.0, the newest release, from a clean checkout. The 3.0 floorplan takes the pins of the 1.2 DEF and the
-# [frozen] table compares with the 2.2 DEF, so every earlier layout is built first, as make signoff-2.2 builds them;
-# then the 3.0 layout, its views at both grades, the whole sign-off of each grade, one after the other, and the own
-# checks. Every check runs, and the target fails if any does
-.PHONY: signoff release
+# release 3.0 from a clean checkout. The 3.0 floorplan takes the pins of the 1.2 DEF and the [frozen] table compares
+# with the 2.2 DEF, so every earlier layout is built first, as make signoff-2.2 builds them; then the 3.0 layout, its
+# views at both grades, the whole sign-off of each grade, one after the other, and the own checks. Every check runs,
+# and the target fails if any does
+.PHONY: signoff-3.0 release-3.0
 
-signoff:
+signoff-3.0:
 	$(MAKE) gds
 	$(MAKE) eco-sources eco-gds
 	$(MAKE) eco12-sources eco12-gds
@@ -17,9 +17,9 @@ signoff:
 	for check in $(REL30_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# the release bars of both grades on the layout that make signoff built; nothing may be open
-release:
-	@$(call require,release,$(REL30_GDS) $(REL30_FINAL_DEF) $(REL30_FINAL_NETLIST) $(ECO22_FLOW)/final.def)
+# the release bars of both grades on the layout that make signoff-3.0 built; nothing may be open
+release-3.0:
+	@$(call require,release-3.0,$(REL30_GDS) $(REL30_FINAL_DEF) $(REL30_FINAL_NETLIST) $(ECO22_FLOW)/final.def)
 	status=0; \
 	signoff run $(REL30_SIGNOFF) --release || status=1; \
 	signoff run $(REL30_1000_SIGNOFF) --release || status=1; \
