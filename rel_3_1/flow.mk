@@ -19,7 +19,8 @@ rel31_as_rel30 = $(MAKE) --no-print-directory REL30=$(REL31) REL30_MORE_PATCHES=
 	REL30_BENCH_PATCHES=rel_3_1/tb.patch REL30_TEST_PATCHES="rel_3_1/lost_clock_tb.patch rel_3_1/control_tb.patch" \
 	REL30_SRC_PATCHES=rel_3_1/xcheck_tb.patch REL30_SIGNOFF=$(REL31_SIGNOFF) REL30_1000_SIGNOFF=$(REL31_1000_SIGNOFF) \
 	REL30_DESIGN=rel_3_1/design.json POWER_SIGNOFF_DIRS="build/signoff/cymbal_rcb_3_1 build/signoff/cymbal_rcb_3_1_1ghz" \
-	REL30_POWER_DIR=$(REL31)/power REL30_EQUIV_CANDIDATE=$(REL31_SRC)/rtl REL30_EQUIV_DIR=$(REL31)/unit_equiv \
+	REL30_POWER_DIR=$(REL31)/power REL30_POWER_OPTIONS="--banks 20 --below 0.01 --spares '$(REL31_SPARE_NAMES)'" \
+	REL30_EQUIV_CANDIDATE=$(REL31_SRC)/rtl REL30_EQUIV_DIR=$(REL31)/unit_equiv \
 	REL30_LAYOUT_SETTINGS='REL20_SCRIPT_place=flow/place_spares.tcl REL20_PLACE_INPUTS="flow/spares.tcl $(SPARE_TABLE)"' \
 	SPARE_NAMES='$(REL31_SPARE_NAMES)'
 

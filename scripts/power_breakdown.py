@@ -426,6 +426,7 @@ def main():
     parser.add_argument("--banks", type=int, default=20, help="number of banks to list by power")
     parser.add_argument("--below", type=float, help="list the core banks whose value-change share is below this")
     parser.add_argument("--limits", default=LIMITS, help="limits file with [power.macro_mw]")
+    parser.add_argument("--spares", help="pattern of spare cell names, kept out of the units and register banks")
     options = parser.parse_args()
     if options.depth < 1 or options.banks < 0:
         parser.error("--depth must be at least 1 and --banks at least 0")
@@ -537,11 +538,20 @@ def main():
     output += [f"The sums must match report.json within {TOLERANCE_MW} mW.", "",
                table(["figure", "report.json", "breakdown", "difference"], rows), ""]
 
+    # spare cells, which have no clock and take no part in the function
+    spare_names = re.compile(options.spares) if options.spares else None
+    spares = {name for name in instances if spare_names and spare_names.match(name)}
+    if spares:
+        output += [f"The {len(spares)} spare cells draw {milliwatts(sum(instances[name]['total'] for name in spares))} "
+                   "mW, counted in their groups above.", ""]
+
     # units
     units = {}
     for name, row in instances.items():
         parts = name.split("/")[:-1][:options.depth]
         unit = "/".join(parts) if parts else "(top level)"
+        if name in spares:
+            unit = "(spare cells)"
         entry = units.setdefault(unit, {"cells": 0, "registers": 0, "clock": 0.0, "sequential": 0.0,
                                         "combinational": 0.0, "macro": 0.0})
         if kind_of(row["cell"]) != "physical":
@@ -565,7 +575,8 @@ def main():
                       for total, unit, entry in rows]), ""]
 
     # registers and their clocks
-    registers = sorted(name for name, row in instances.items() if kind_of(row["cell"]) == "register")
+    registers = sorted(name for name, row in instances.items()
+                       if kind_of(row["cell"]) == "register" and name not in spares)
     sources = clock_sources(registers, ports, cells, connections)
     clocks = {}
     for kind, source in sorted(set(sources.values())):
