@@ -26,5 +26,10 @@ rel31_as_rel30 = $(MAKE) --no-print-directory REL30=$(REL31) REL30_MORE_PATCHES=
 
 .PHONY: rel31-sources rel31-synth rel31-floorplan rel31-place rel31-cts rel31-route rel31-gds rel31-views rel31-sdf
 
-rel31-sources rel31-synth rel31-floorplan rel31-place rel31-cts rel31-route rel31-gds rel31-views rel31-sdf:
+rel31-sources rel31-synth rel31-floorplan rel31-place rel31-cts rel31-route rel31-views rel31-sdf:
 	@$(rel31_as_rel30) $(@:rel31-%=rel30-%)
+
+# the final database and GDS, then the spare map from the final DEF, checked against the spare table
+rel31-gds:
+	@$(rel31_as_rel30) rel30-gds
+	@$(MAKE) --no-print-directory rel31-spare-check
