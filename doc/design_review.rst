@@ -515,6 +515,42 @@ budgets.
        the clock slew are each no worse than before it.
      - not exercised: gating alone met both goals, so no recovery stage was run (R31)
 
+Release 3.1
+-----------
+
+Release 3.1 makes the 3.0 block ready for metal-only changes with spare cells and a revision field in tie cells, in a
+new layout of 3.0 on its floorplan. The plan for it was read against the requirements, the whole plan, the 3.0
+configurations, the register map, the flow's scan stage and the tests that probe the map, for faults in ordinary
+operation, at limits, errors and mode changes, and against the budgets. Rows L1 and L2 concern 3.1; the rows of that
+reading on the metal-only change itself belong to its own release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The scan stage sweeps every tie cell whose output has no load. One tie of each revision bit is unloaded, so
+       all eight would be gone from the 3.1 DEF, and flipping a bit later would need a new cell and new base layers.
+     - serious
+     - Every step that removes cells leaves spares and revision ties alone. The final DEF must hold every spare and
+       both ties of each revision bit, and a check of the flow compares them with the spare table.
+     - make rel31-revision-ties on the synthesized netlist and make rel31-spare-check on the final DEF, each with its
+       must-fail case (R32)
+   * - L2
+     - A spare flop that is a plain flop with clock and data tied is taken for a register by the capture test's
+       register map, which stops on its name, and counted as a 45th unscanned flop. A later change that uses it would
+       add an unscanned functional register that metal cannot make scannable.
+     - serious
+     - The spare flop is the kit's scan flop with clock, data, scan-in and scan-enable tied, so that a later change
+       can clock it and stitch it into a chain by wiring. The register map and the scan counts skip spares by one
+       listed name pattern.
+     - the 3.1 capture test and scan counts: 44 unscanned, 93 spare flops apart (R32)
+
 Not reached
 -----------
 
@@ -529,3 +565,9 @@ layout, how the crossings check treats held data whose enable now drives a gate,
 gates. Run R31 measured the first two (insertion and skew by make rel30-clock-check, every synchronizer's MTBF by
 make rel30-sync-mtbf), and the sign-off's crossings check passed at both grades. The activity still comes from a run
 without cell delays, so glitches at the gated clocks and their enables are not in the power figures.
+
+The review of 3.1 did not reach setup at 1.1 GHz after the spares went in, the power, MTBF and drop of the new layout,
+whether synthesis keeps the unloaded tie of a revision bit, or how the planted fault is rebuilt on the 3.1 sources.
+Run R32 measured each of them: setup at SS is +33.7 ps at 1.1 GHz, power 48.14 and 45.68 mW, the worst MTBF 145 years
+and the worst static drop 2.40%, ``make rel31-revision-ties`` finds both ties of every bit in the synthesized
+netlist, and the sign-off's faults check rebuilt the planted fault on the 3.1 sources and caught it at both grades.

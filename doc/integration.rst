@@ -843,3 +843,52 @@ not. pclk moves by under 1 ps. The port budgets of release 2.0 hold, counted fro
 The scan chains hold 746 or 745 flops (5,963 in all), the same 44 flops stay unscanned, and the lockup latch
 scan_lockup_6 sits where a chain passes from the core tree to the pclk tree. The stitching log is
 ``build/rel_3_0/flow/place.log``. The software and tester notes of 2.2 hold unchanged, but ID reads 0x52430103.
+
+Release 3.1
+-----------
+
+Release 3.1 is a new layout of the 3.0 function with spare cells and a revision field in tie cells, on the same
+floorplan, and drops into the place of a 2.2 or 3.0 block in the same way: the sign-off of each grade holds the
+outline, pins, pin order, macro places and M8/M9 mesh frozen against the 2.2 DEF. Placement, the clock trees and
+routing are new, so the chip times a 3.1 block from its own views (``build/rel_3_1/flow/views`` at 1.1 GHz,
+``build/rel_3_1/grade_1000/views`` at 1.0 GHz, ``make rel31-views``) and balances its external registers again.
+
+.. list-table:: Mean register arrival, 3.0 (run R31) and 3.1 (run R32), report figures clock_arrival_<clock>_<mode>_<corner>_ns
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS 3.0 (ps)
+     - SS 3.1 (ps)
+     - FF 3.0 (ps)
+     - FF 3.1 (ps)
+   * - clk_hs
+     - func_hs
+     - 205.3
+     - 211.7
+     - 127.3
+     - 131.3
+   * - clk_ls
+     - func_ls
+     - 203.5
+     - 209.9
+     - 126.2
+     - 130.3
+   * - pclk
+     - func_hs and func_ls
+     - 173.0
+     - 170.4
+     - 107.0
+     - 105.2
+   * - scan_clk
+     - scan_shift and scan_capture
+     - 211.2
+     - 216.3
+     - 130.7
+     - 133.8
+
+The core clocks arrive about 6 ps later at SS and 4 ps later at FF than in 3.0, and pclk about 2 ps earlier. The
+spares take no clock, so this is the spread of a new tree, not a load that they add. The port budgets of release 2.0
+hold, counted from these arrivals. The scan chains, the 44 unscanned flops and the lockup latch are as in 3.0; the
+stitching log is ``build/rel_3_1/flow/place.log``, and the 93 spare scan flops are in no chain. The software and
+tester notes of 3.0 hold unchanged, but ID reads 0x52430104.

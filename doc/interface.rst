@@ -6,7 +6,8 @@ This is what the block shows at its ports and registers in release 2.0, whose fu
 gives a figure for each. Where release 1.0 differs, the text says so. Release 3.0 has the function, registers,
 latency and port budgets of release 2.2 and draws less power, because register banks that hold their value have
 clock gates. Software can tell it from 2.2 only by ID (0x52430103). The gates are seen at the tester, in capture (Test
-modes).
+modes). Release 3.1 is release 3.0 made ready for changes of wiring alone. Its function is that of 3.0, and it differs
+only in the ID (0x52430104), whose revision field is set by tie cells (ID register).
 Everything that a testbench needs to check the block from outside is given here once. Cycle numbers count rising edges of the core clock (clk_hs or clk_ls, whichever the mux has selected).
 Times on the APB side count rising edges of pclk.
 
@@ -465,9 +466,10 @@ strobe is high. Accesses outside the map end with PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x52430103
-     - block identifier, release 3.0 at both grades (0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1,
-       0x52430102 in release 2.2)
+     - 0x52430104
+     - 31:8 block identifier 0x524301, 7:0 REVISION, 0x04 in release 3.1 at both grades (the whole ID reads
+       0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1, 0x52430102 in release 2.2 and 0x52430103 in
+       release 3.0)
    * - 0x004
      - CTRL
      - RW
@@ -1317,6 +1319,10 @@ Scanned registers
      - 5,955
      - 5,911
      - 44
+   * - 2.2, 3.0 and 3.1
+     - 6,007
+     - 5,963
+     - 44 (and in 3.1 the 93 spare scan flops, which hold no state of the block)
 
 The 44 unscanned flops are the two-stage data synchronizers (16 pairs on the two trees), the reset synchronizers (2
 pairs), the mux enable synchronizers (2 pairs, on the inverted converter clocks) and the four output registers with an
@@ -1327,8 +1333,8 @@ Chains
 ~~~~~~
 
 Eight chains run from scan_in[n] to scan_out[n]. From release 1.2 they hold 739 scan flops each in chains 0 to 6 and
-738 in chain 7, so their lengths differ by at most one. In releases 2.2 and 3.0 chains 0 to 2 hold 746 and chains 3 to
-7 hold 745. Where a chain passes from the core tree to the pclk tree it has
+738 in chain 7, so their lengths differ by at most one. In releases 2.2, 3.0 and 3.1 chains 0 to 2 hold 746 and
+chains 3 to 7 hold 745. The spare scan flops of release 3.1 are in no chain. Where a chain passes from the core tree to the pclk tree it has
 a lockup latch, transparent while the core clock is low. The scan flops have only an inverted output, so a chain
 with an odd count of them shows its data inverted at scan_out: in release 1.2 scan_out[0] to scan_out[6] are
 inverted and scan_out[7] shows the data as shifted in (in 1.0 and 1.1 scan_out[0] as shifted in, the rest inverted). The routed layout's stitching log names every chain's length and order.

@@ -793,3 +793,129 @@ Gating alone meets both goals (run R31): 48.17 mW at 1.1 GHz and 45.71 mW at 1.0
 clock network falls by 0.82 mW and the registers by 1.90 mW at 1.1 GHz, and 29.9% of the core register clock edges of
 the workload are gated away. The 1.0 GHz grade keeps 0.09 mW to its goal. The other levers were not used, since the
 breakdown after gating did not call for them.
+
+Release 3.1: a base ready for metal-only changes
+-------------------------------------------------
+
+Release 3.1 is the 3.0 block made ready for changes of wiring alone. Release 3.0 had no spare cells, and synthesis
+folded every bit of the ID into the read logic, so any change after tape-out, even of the revision number, would have
+needed new base layers. 3.1 keeps the function, floorplan and targets of 3.0 at both grades. It adds spare cell
+groups over the standard-cell area and sets the revision field of the ID by tie cells, in a new layout of the 3.0 RTL
+whose one RTL change is that field. ID reads 0x52430104.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID[7:0] is the revision field. Each bit is an instance of ``rcb_revision_bit`` (in ``rcb_apb_read.sv``), which holds
+one TIEHIx1 and one TIELOx1 side by side and puts the bit's net on the one that its parameter names. Both cells carry
+the ``keep`` attribute, so synthesis keeps the unloaded one and reads the loaded one as a net rather than folding the
+constant into the read multiplexer. The model and the testbench know only the value, and equivalence takes the ties as
+constants. A bit is flipped by moving its net to the other tie of its pair, which changes wiring and vias on the lowest
+layers and no cell.
+
+The layout keeps both ties of every bit to the final DEF. They are dont_touch from the first placement on, the sweep of
+unloaded tie cells after scan stitching passes over them, and the unloaded tie of each bit is placed beside its twin
+before legalization, next to the ID read logic. ``make rel31-revision-ties`` finds both ties of the eight bits in the
+synthesized netlist, with one of each driving the read logic, and ``make rel31-spare-check`` finds them in the final
+DEF.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds the mix below, every cell RVT at a small drive of the cells that synthesis may use. Every input is
+tied to the group's TIELO and every output is open, so a group draws leakage only. The gates and ties are dont_touch.
+The scan flop is not, because the tree builder stops on a dont_touch flop. Its clock, data, scan-in and scan-enable
+are tied, so that a later change can clock it and stitch it into a chain by wiring alone. Spares are in no chain, and
+the scan counts and the capture test's register map set them apart by the one name pattern ``^spare_[0-9]+_``, so the
+44 unscanned functional flops stay 44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - per group
+     - area per group (um2)
+   * - INV
+     - INVx1_ASAP7_75t_R
+     - 2
+     - 0.087
+   * - BUF
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - 0.073
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - 0.175
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - 0.175
+   * - AND2
+     - AND2x2_ASAP7_75t_R
+     - 1
+     - 0.087
+   * - OR2
+     - OR2x2_ASAP7_75t_R
+     - 1
+     - 0.087
+   * - XOR2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+     - 0.175
+   * - AOI22
+     - AOI22x1_ASAP7_75t_R
+     - 1
+     - 0.146
+   * - OAI22
+     - OAI22x1_ASAP7_75t_R
+     - 1
+     - 0.146
+   * - SDFH (scan flop)
+     - SDFHx1_ASAP7_75t_R
+     - 1
+     - 0.365
+   * - TIELO, TIEHI
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - 0.087
+   * - group
+     -
+     - 15 cells
+     - 1.604
+
+The groups sit on a grid of 14 um in both directions, starting half a pitch inside the core's lower left corner, so
+that no point of an open row is more than about 10 um from a group. A grid point whose 4 um group would touch a macro
+or its 2 um halo moves sideways by up to 0.6 of the pitch to the nearest clear place, which keeps a group in the
+channels between the coefficient memories and in the strips along the core's edge. On the 3.0 floorplan this gives 93
+groups, 23 of them moved, and 1,395 spare cells. The table of the grid and the mix is ``flow/spares.tsv``, and it
+states the group count, which the stage must reproduce. In the 3.1 layout 99.9% of the logic cells lie within 10 um of
+a group's centre and the farthest lies 11.5 um from one (run R32).
+
+The spare area is budgeted against the routed utilization, which must stay within 55.0 to 57.0%. The project's figure
+counts the cells and the macros over the whole core of 23,340 um2, so each 10 um2 of spares adds 0.043 point (about
+0.1 point only if the cells are taken over the rows outside the macros). The 93 groups take 149.2 um2, or 0.64 point.
+If the layout's own cells grow, the grid is widened, not the limit.
+
+The spares are created after the incremental global placement, by the placement stage ``flow/place_spares.tcl``
+(the stage of ``flow/place.tcl`` with the spare steps of ``flow/spares.tcl`` added), and are legalized by detailed
+placement with the design. The names follow the group and type, ``spare_G_TYPE_N`` (``spare_40_NAND2_1`` is the
+second NAND2 of group 40), and the tie nets are ``spare_G_low`` and ``spare_G_high``. ``make rel31-spare-check``
+compares the final DEF with the table, fails on any spare or revision tie that is missing or of another cell, and
+writes the spare map ``build/rel_3_1/flow/spare_map.tsv`` with each spare's name, type, cell, group, place and use.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change starts from the routed database of the release and its spare map. The patch is written as a
+small gate-level netlist in the spare types. Each patch cell takes the nearest spare of its type whose use is ``free``,
+by the distance from the centre of the pins that it will drive and read. Its inputs are moved off the group's TIELO
+onto the patch nets, its output is connected to the loads that move to it, and the logic that it replaces stays in
+place with its inputs driven. A revision bit is flipped by moving its net to the other tie of its pair, and the
+group's TIEHI serves as a constant 1. Only the nets whose pins changed are routed, with every other net held as it
+was, the used spares are marked in the map, and the base layers must compare equal with those of the release.
+
+Everything else of 3.1 is as in 3.0: the outline, pins, pin order, macro places and M8/M9 mesh are frozen against the
+2.2 DEF, scan has eight chains balanced within one register and the same 44 unscanned flops, and the 84 bank gates
+keep their enables timed at SS and FF in every mode.
