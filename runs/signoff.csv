@@ -143,3 +143,35 @@ cymbal_rcb_3_0_1ghz,setup_slack_ns,0.122443
 cymbal_rcb_3_0_1ghz,synth_cells,31328
 cymbal_rcb_3_0_1ghz,timed_endpoints,52307
 cymbal_rcb_3_0_1ghz,wire_length_um,247449
+cymbal_rcb_3_1,bench_cycles,71176
+cymbal_rcb_3_1,bench_latency_cycles,13
+cymbal_rcb_3_1,bench_samples_per_cycle,2
+cymbal_rcb_3_1,cell_area_um2,5592.06
+cymbal_rcb_3_1,core_area_um2,23340.1
+cymbal_rcb_3_1,die_area_um2,24706
+cymbal_rcb_3_1,excepted_endpoints,5722
+cymbal_rcb_3_1,exceptions,23
+cymbal_rcb_3_1,hold_slack_ns,0.01194
+cymbal_rcb_3_1,max_delays_ns,12.159
+cymbal_rcb_3_1,period_ns,0.909
+cymbal_rcb_3_1,power_mw,48.1406
+cymbal_rcb_3_1,setup_slack_ns,0.033739
+cymbal_rcb_3_1,synth_cells,31010
+cymbal_rcb_3_1,timed_endpoints,52310
+cymbal_rcb_3_1,wire_length_um,250731
+cymbal_rcb_3_1_1ghz,bench_cycles,69599
+cymbal_rcb_3_1_1ghz,bench_latency_cycles,13
+cymbal_rcb_3_1_1ghz,bench_samples_per_cycle,2
+cymbal_rcb_3_1_1ghz,cell_area_um2,5592.06
+cymbal_rcb_3_1_1ghz,core_area_um2,23340.1
+cymbal_rcb_3_1_1ghz,die_area_um2,24706
+cymbal_rcb_3_1_1ghz,excepted_endpoints,5722
+cymbal_rcb_3_1_1ghz,exceptions,23
+cymbal_rcb_3_1_1ghz,hold_slack_ns,0.01194
+cymbal_rcb_3_1_1ghz,max_delays_ns,12.25
+cymbal_rcb_3_1_1ghz,period_ns,1
+cymbal_rcb_3_1_1ghz,power_mw,45.68
+cymbal_rcb_3_1_1ghz,setup_slack_ns,0.124738
+cymbal_rcb_3_1_1ghz,synth_cells,31010
+cymbal_rcb_3_1_1ghz,timed_endpoints,52310
+cymbal_rcb_3_1_1ghz,wire_length_um,250731
