@@ -901,9 +901,10 @@ If the layout's own cells grow, the grid is widened, not the limit.
 The spares are created after the incremental global placement, by the placement stage ``flow/place_spares.tcl``
 (the stage of ``flow/place.tcl`` with the spare steps of ``flow/spares.tcl`` added), and are legalized by detailed
 placement with the design. The names follow the group and type, ``spare_G_TYPE_N`` (``spare_40_NAND2_1`` is the
-second NAND2 of group 40), and the tie nets are ``spare_G_low`` and ``spare_G_high``. ``make rel31-spare-check``
-compares the final DEF with the table, fails on any spare or revision tie that is missing or of another cell, and
-writes the spare map ``build/rel_3_1/flow/spare_map.tsv`` with each spare's name, type, cell, group, place and use.
+second NAND2 of group 40), and the tie nets are ``spare_G_low`` and ``spare_G_high``. After the final DEF is
+written, ``make rel31-gds`` runs ``make rel31-spare-check``, which compares the DEF with the table, fails on any spare
+or revision tie that is missing or of another cell, and writes the spare map ``build/rel_3_1/flow/spare_map.tsv`` with
+each spare's name, type, cell, group, place and use.
 
 Using the spares
 ~~~~~~~~~~~~~~~~

@@ -1,9 +1,56 @@
 Cymbal-RCB releases
 ===================
 
-Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.2.1 and 3.0, with a 1.0 GHz clk_hs up to 1.2 and in a
+Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.2.1, 3.0 and 3.1, with a 1.0 GHz clk_hs up to 1.2 and in a
 1.1 GHz and a 1.0 GHz grade from 2.0 on. This reference gives every release of the block, newest first, with its figures against
 the targets, the runs that gave them, its status, how it is built and its known limits.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 made ready for changes of wiring alone, at both grades. The revision field of the ID
+register (bits 7:0) comes from eight pairs of tie cells, one TIEHI and one TIELO a bit with the bit's net on one of
+them (``rel_3_1/rtl.patch``), and the ID reads 0x52430104. 93 groups of spare cells, 1,395 cells in all, stand on a
+14 um grid over the standard-cell area (``flow/spares.tsv``). The RTL is otherwise that of 3.0, which
+``make rel31-rtl-equiv`` proves. The block is a new layout on the 3.0 flow and the 2.2 floorplan, whose outline,
+pins, pin order, macro places and M8/M9 mesh the sign-off of each grade holds frozen against the 2.2 DEF. Release 3.1
+is commit 4c4d55c, built and signed off by ``make signoff`` from a clean checkout in run R32
+(``runs/r32_release_3_1.rst``) and checked against the release bars by ``make release``, with
+``signoff/cymbal_rcb_3_1.toml`` at 1.1 GHz and ``signoff/cymbal_rcb_3_1_1ghz.toml`` at 1.0 GHz. The README gives its
+figures against the targets beside those of 3.0; the plan (Release 3.1) gives the spare mix, the grid, the revision
+field and how a later change uses them.
+
+.. list-table:: Spare cells of 3.1 (run R32, ``make rel31-spare-check``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups, on the grid / moved off a macro
+     - 93 (70 / 23)
+   * - cells, each type a group
+     - 1,395: INV 2, BUF 1, NAND2 2, NOR2 2, AND2 1, OR2 1, XOR2 1, AOI22 1, OAI22 1, SDFH 1, TIELO 1, TIEHI 1
+   * - area, and its share of the core
+     - 149.2 um2, 0.64 point of utilization
+   * - routed utilization with / without spares
+     - 56.65% / 56.01%
+   * - logic cells within 10 um of a group's centre, farthest
+     - 99.9%, 11.5 um
+   * - revision ties in the final DEF
+     - 16 of 16
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of 3.0 hold for 3.1 too, but where noted.
+
+- The spare mix covers small patches of simple gates and one flop a group. A patch needs a spare of each type that it
+  uses within reach of its loads, and no spare has a drive above x2.
+- The spare flop of a group has no reset and no clock until a change wires it. A register that needs an asynchronous
+  reset cannot be built from it, because the kit's scan flop has none.
+- The 1.0 GHz grade meets its power goal by 0.12 mW and the 1.1 GHz grade by 0.26 mW.
+- ``make rel31-sync-mtbf-case`` fails, a listed miss: of its four bad inputs the 5-cycle RESTART of releases 1.1 to
+  2.1 no longer fails the MTBF check on this layout (101 years for the clk_hs mux enable and 105 for the core reset at
+  1.1 GHz), while the other three fail as they must. Every other case of 3.1 fails on its bad input (run R32).
 
 Release 3.0
 -----------
@@ -16,9 +63,9 @@ whose outline, pins, pin order, macro places and M8/M9 mesh the sign-off of each
 DEF. The ID register reads 0x52430103. Release 3.0 is commit 9ba8930, built and signed off by ``make signoff`` from a
 clean checkout in run R31 (``runs/r31_release_3_0.rst``) and checked against the release bars by ``make release``,
 with ``signoff/cymbal_rcb_3_0.toml`` at 1.1 GHz and ``signoff/cymbal_rcb_3_0_1ghz.toml`` at 1.0 GHz. The sign-off
-command judged it at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV. The README gives
-its figures against the targets beside those of 2.2; the plan (Release 3.0) gives the breakdown, the banks, their
-enables and activity.
+command judged it at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV. Its figures
+against the targets, beside those of 2.2, are in the table below, which the README held while 3.0 was the newest
+release; the plan (Release 3.0) gives the breakdown, the banks, their enables and activity.
 
 .. list-table:: Power of 3.0 against 2.2 on the workload at TT, runs R30 and R31 (mW)
    :header-rows: 1
@@ -44,6 +91,198 @@ enables and activity.
      - 3.11 to 2.37
      - 9.25 to 7.51
      - 29.9%
+
+.. list-table:: Release 3.0 against its targets, runs R31 (3.0) and R30 (2.2)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.1 GHz grade
+     - 1.0 GHz grade
+     - 2.2, 1.1 / 1.0 GHz (R30)
+     - run
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - PASS / PASS
+     - R31
+   * - release bars
+     - nothing open
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+     - PASS / PASS
+     - R31
+   * - own checks of ``make signoff``
+     - every one passes
+     - every one passes; ``make signoff`` exits 0
+     - (one run for both grades)
+     - pass
+     - R31
+   * - power, func_hs workload at TT
+     - 48.4 mW / 45.8 mW
+     - 48.17 mW (5.5% under 2.2)
+     - 45.71 mW (5.2% under 2.2)
+     - 50.95 / 48.23 mW
+     - R31
+   * - clk_hs period
+     - 0.909 ns / 1.0 ns
+     - 0.909 ns (goal met)
+     - 1.0 ns
+     - the same
+     - R31
+   * - setup slack at SS, func_hs
+     - >= 0
+     - +31.4 ps
+     - +122.4 ps
+     - +8.9 / +99.9 ps
+     - R31
+   * - setup slack at SS, func_ls (800 MHz)
+     - >= 0
+     - +287.8 ps
+     - +287.8 ps
+     - +313 / +313 ps
+     - R31
+   * - setup slack at SS, scan_shift and scan_capture
+     - >= 0
+     - +567.4 ps
+     - +658.4 ps
+     - +614 / +705 ps
+     - R31
+   * - hold slack at FF, every mode
+     - >= 0
+     - +11.1 ps
+     - +11.1 ps
+     - +9.3 / +9.3 ps
+     - R31
+   * - clock gate enables, setup at SS / hold at FF, every mode
+     - >= 0
+     - +191.8 / +70.0 ps, 94 gates
+     - +282.8 / +70.0 ps
+     - (memory gates only)
+     - R31
+   * - core register clock edges gated away in the workload
+     - recorded
+     - 29.9% (84 bank gates, 1,537 registers)
+     - 29.9%
+     - 0
+     - R31
+   * - each gated unit against its 2.2 form
+     - proved equal
+     - 5 of 5 units equal; an inverted enable is found
+     - (the same RTL)
+     -
+     - R31
+   * - bench, twelve runs, on RTL, synthesized and routed netlists
+     - every run passes
+     - 18 of 18, netlist runs 24 of 24
+     - 18 of 18, 24 of 24
+     - the same
+     - R31
+   * - planted fault (a WINDOW 3 boundary used with only its oldest beat valid)
+     - caught
+     - caught by test=detector
+     - caught
+     - caught
+     - R31
+   * - coverage, lines / branches
+     - 90%
+     - 99.7% / 99.3%
+     - 99.2% / 98.5%
+     - the same
+     - R31
+   * - mutants, all / control
+     - 85% / 70%
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - the same
+     - R31
+   * - bench over 50 seeds
+     - every run passes
+     - 600 of 600
+     - 600 of 600
+     - the same
+     - R31
+   * - start-cycle runs at 0.909, 0.910, 0.952 and 1.0 ns, 25 seeds
+     - every run passes
+     - 200 of 200
+     - (the same sweep)
+     - the same
+     - R31
+   * - rate switch, 20 each way under traffic, RTL and routed netlist
+     - no root phase under half of clk_hs
+     - 41 switches, 454.500 ps minimum
+     - 41 switches, 500.000 ps minimum
+     - the same
+     - R31
+   * - the same with routed delays, SS / FF: minimum phase referred to the clock pins
+     - the same
+     - 454.500 / 454.500 ps
+     - 500.000 / 500.000 ps
+     - the same
+     - R31
+   * - the same: minimum high / low phase at the root itself
+     - recorded
+     - SS 483.500 / 425.500 ps, FF 464.508 / 444.492 ps
+     - SS 529.000 / 471.000 ps, FF 510.008 / 489.992 ps
+     - FF 464.505 / 444.495 and 510.005 / 489.995 ps
+     - R31
+   * - lost clock, scan shift, capture, scan entry and exit, four-state check, pointer latency, control test
+     - as the interface states
+     - pass (pointer latency 4 cycles)
+     - pass
+     - pass
+     - R31
+   * - synchronizer MTBF at the protocols' rates
+     - 100 years
+     - 121 years (core reset on clk_hs), mux enable 147
+     - 6,630 years
+     - 141 / 7,700 years
+     - R31
+   * - scanned flops, chain balance
+     - 44 unscanned, within one register
+     - 5,963 of 6,007, 746 x 3 and 745 x 5
+     - the same
+     - the same
+     - R31
+   * - routed utilization
+     - 55.0 to 57.0%
+     - 56.00%
+     - the same
+     - 56.66%
+     - R31
+   * - SLVT share
+     - 28% of cells
+     - 9.35%
+     - the same
+     - 7.82%
+     - R31
+   * - core skew, insertion delay
+     - 80 ps, 350 ps
+     - 27.7 ps, 239.8 ps
+     - the same
+     - 20.4 ps, 232.1 ps
+     - R31
+   * - static IR drop, worst rail
+     - 3%
+     - 2.39% (estimate)
+     - 2.25% (estimate)
+     - 2.40 / 2.27%
+     - R31
+   * - outline, pins and order, macro places, M8/M9 mesh against 2.2
+     - unchanged
+     - frozen check passes
+     - passes
+     -
+     - R31
+   * - DRC, LVS, equivalence, crossings
+     - clean
+     - clean
+     - clean
+     - clean
+     - R31
+
+The cell count after synthesis is 31,328 (33,298 in 2.2).
 
 Known limits
 ~~~~~~~~~~~~
@@ -1941,6 +2180,11 @@ only, for 1.0 only, or differs in 1.0.
 Hand-off views
 --------------
 
+``make rel31-gds rel31-views rel31-sdf`` writes every view of 3.1 in the places that 2.0 uses, under
+``build/rel_3_1/flow`` (1.1 GHz) and ``build/rel_3_1/grade_1000`` (1.0 GHz), with the stitching log
+``build/rel_3_1/flow/place.log``; ``make rel31-spare-check`` writes the spare map ``build/rel_3_1/flow/spare_map.tsv``
+beside them. ``make rel30-gds rel30-views rel30-sdf`` does the same for 3.0 under ``build/rel_3_0``.
+
 ``make eco22-gds eco22-views eco22-sdf`` writes every view of 2.2 in the same places under ``build/eco_2_2/flow``
 (1.1 GHz) and ``build/eco_2_2/grade_1000`` (1.0 GHz), with the stitching log ``build/eco_2_2/flow/stitch.log``, and
 ``make eco22-picture`` marks the cells that the ECO added (``runs/r27_eco.png``).
@@ -2050,9 +2294,13 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - build and sign off
      - release bars
      - configuration
-   * - 3.0, both grades
+   * - 3.1, both grades
      - ``make signoff``
      - ``make release``
+     - ``signoff/cymbal_rcb_3_1.toml`` (1.1 GHz), ``signoff/cymbal_rcb_3_1_1ghz.toml`` (1.0 GHz)
+   * - 3.0, both grades
+     - ``make signoff-3.0``; ``make signoff`` at commit 9ba8930
+     - ``make release-3.0``; ``make release`` at 9ba8930
      - ``signoff/cymbal_rcb_3_0.toml`` (1.1 GHz), ``signoff/cymbal_rcb_3_0_1ghz.toml`` (1.0 GHz)
    * - 2.2.1, both grades
      - ``make signoff-2.2``; ``make signoff`` at commit 45c0218
@@ -2083,10 +2331,13 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - ``make release-1.0``
      - ``signoff/cymbal_rcb.toml``
 
-``make signoff`` builds the newest release, 3.0: every layout that 3.0 reads, then the 3.0 layout (the 2.2 RTL with
-``rel_3_0/rtl.patch``, synthesized at 909 ps and run through the 2.0 stages with ``flow/cts_banks.tcl`` for the clock
-trees), its GDS, the views of both grades and the SDF, the whole sign-off of each grade and the own checks of 3.0
-(``REL30_OWN_CHECKS``). ``make signoff-2.2`` builds 2.2.1: every 1.0 stage to its routed database, the 1.1 functional ECO on it
+``make signoff`` builds the newest release, 3.1: every layout that 3.1 reads, then the 3.1 layout (the 3.0 RTL with
+``rel_3_1/rtl.patch``, synthesized and laid out by the 3.0 recipes with ``flow/place_spares.tcl`` for the placement
+stage), its GDS, the views of both grades and the SDF, the whole sign-off of each grade and the own checks of 3.1
+(``REL31_OWN_CHECKS``: every 3.0 check on the 3.1 folders, the spare and revision tie checks and the proof against
+3.0). ``make signoff-3.0`` builds 3.0 in the same way: the 3.0 layout (the 2.2 RTL with ``rel_3_0/rtl.patch``,
+synthesized at 909 ps and run through the 2.0 stages with ``flow/cts_banks.tcl`` for the clock trees), its GDS, views
+and SDF, the sign-off of each grade and the own checks of 3.0 (``REL30_OWN_CHECKS``). ``make signoff-2.2`` builds 2.2.1: every 1.0 stage to its routed database, the 1.1 functional ECO on it
 (``eco/rtl.patch`` on a copy of the RTL, synthesized and taken into the routed database by ``flow/eco_patch.tcl``), the
 1.2 scan ECO on that (``flow/scan_eco.tcl``), whose DEF the 2.0 floorplan and [frozen] table read, then the 2.0 layout
 (the 1.1 RTL synthesized at 909 ps and run through the released stages by ``flow/grade.tcl``), its GDS, views and SDF,
