@@ -243,7 +243,8 @@ The 3.1 DEF is that of the development tree, where the checks and cases above ra
 documents, records and the 3.1 rows of ``signoff.csv`` from this build. CI (``.ci/run`` on a clean clone of commit
 7b21af5 with an empty HOME) passed, ``make ci`` taking 2,609 s beside the clean build; it runs the bench, coverage and
 mutants of both 3.1 grades, the sweeps and unit proofs on the 3.1 sources, the revision ties and the proof against
-3.0, each with its case.
+3.0, each with its case. It passed again on commit 63059a2, whose README and release reference give 3.1, with
+``make ci`` taking 2,757 s.
 
 Not run and weaknesses
 ----------------------
