@@ -194,7 +194,8 @@ The fixed latency is therefore 13 cycles: a sample taken at edge m first affects
 band. The block reports this as FIGURE latency_cycles in the workload. The legal integer delays are 0 to 248 for each band
 and each rate.
 
-Coefficient lanes TAPS to 7 of a table word are reserved and do not affect the output.
+Each lane of a coefficient entry is a 16-bit two's complement coefficient, lane 2j in bits 15:0 and lane 2j+1 in bits
+31:16 of word j, and lane i is tap i. Lanes TAPS to 7 are reserved and do not affect the output.
 
 m_axis_tvalid
 ~~~~~~~~~~~~~
@@ -234,10 +235,11 @@ descriptors, the first in bits 15:0. The sequencer plays words 0 to SEQ_LAST of 
 word, and then wraps.
 
 While SEQ_EN is 1 the sequencer starts a dwell with descriptor 0 of word 0 at every start cycle S, so a configuration
-update restarts the sequence. A reset or RESTART also makes buffer A the running buffer and clears a pending swap. At each dwell start
-lo_hop is high for exactly one cycle, and lo_phase changes to the new phase in the same cycle. The next dwell starts
-exactly dwell-length cycles later. lo_phase holds between hops. While SEQ_EN is 0, during DRAIN and STOP, and in reset,
-lo_hop is low and lo_phase holds (0 after rst_n). lo_hop clears asynchronously with rst_n and when a clock is declared lost.
+update restarts the sequence. A reset or RESTART also makes buffer A the running buffer and clears a pending swap. An
+UPDATE leaves a pending swap pending. At each dwell start lo_hop is high for exactly one cycle, and lo_phase changes to
+the new phase in the same cycle. The next dwell starts exactly dwell-length cycles later. lo_phase holds between hops.
+While SEQ_EN is 0, during DRAIN and STOP, and in reset, lo_hop is low and lo_phase holds (0 after rst_n and after
+RESTART). lo_hop clears asynchronously with rst_n and when a clock is declared lost.
 
 At the wrap, a pending swap makes the other buffer the running one, clears SWAP_PENDING and sets IRQ_STATUS.SWAP_DONE.
 A wrap with no swap pending repeats the running buffer and sets IRQ_STATUS.WRAP_NO_SWAP.
@@ -251,7 +253,8 @@ block expects that dwell to start at high-band sample
 
     B = e\ :sub:`h` + LOOP + corr
 
-where corr is the tracked correction. Each hop enters a queue (48 entries) with its timestamp and phase. At every start cycle S the queue is emptied, the
+where corr is the tracked correction. A boundary beat cannot come before the hop that gives it, so LOOP + D\ :sub:`hi`
+must be at least CORR_MAX in CFG_HS and in CFG_LS. Each hop enters a queue (48 entries) with its timestamp and phase. At every start cycle S the queue is emptied, the
 hop of cycle S (when SEQ_EN is 1) becomes its only entry, and s takes the phase of the last hop before S (+1 after a
 reset or restart). The sign stage
 takes high-band samples in order, at most one boundary each: sample m starts a new dwell when m has reached or passed B
@@ -308,7 +311,8 @@ it is used for every sample m >= m\ :sub:`b` + W + 11, and also for the hop now 
 Cycles around a start cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each start cycle S ends the beats of one configuration and starts those of the next. The valid beats of a configuration
+Each start cycle S ends the beats of one configuration and starts those of the next. S of an UPDATE comes before the
+UPDATE completes. After a reset or a RESTART, S comes before RATE.CORE_READY reads 1. The valid beats of a configuration
 run from its n\ :sub:`first` to its last beat n\ :sub:`last` before the next flushed window. n\ :sub:`last` is S' - 13
 (the beat taken at edge S') when an UPDATE at S' ends the configuration, and the beat before the first beat of DRAIN
 when a rate switch ends it. A reset ends it within one cycle of rst_n and clears the detector with the rest of the core.
@@ -443,11 +447,14 @@ The core takes a CORE_STATUS read at the take edge t of its request (see Access 
 accumulator sign and the hop queue level that its registers hold in the cycle before edge t. All three fields come from
 that one cycle. A step, clear or clamp made at edge t is not seen by that read and is seen by a read taken at edge t + 1
 or later, so a read never returns a stepped correction with an accumulator that has not been cleared. Bit 8 is 1 when
-the accumulator is below 0. A read taken at edge w + 3 of a step up returns the old correction with bit 8 at 0, one
-taken at edge w + 3 of a step down returns the old correction with bit 8 at 1, and one taken at edge w + 4 returns the
-new correction with bit 8 at 0. Around an UPDATE, a read taken at edge S + 1 returns the correction before the step in
-flight and one taken from edge S + 2 on returns corr\ :sub:`S`. After a reset or a RESTART, CORE_STATUS is refused
-until RATE.CORE_READY is 1, and then reads correction 0 until the first step of the new configuration.
+the accumulator is below 0. The hop queue level counts a hop from edge e\ :sub:`h`, at which it enters the queue, until
+edge n\ :sub:`b` + 4 of its boundary beat n\ :sub:`b`, at which it leaves, nine edges before the capture block takes
+that beat. At edge S the level becomes 1 for the hop of cycle S, or 0 while SEQ_EN is 0. A read taken at edge w + 3 of a
+step up returns the old correction with bit 8 at 0, one taken at edge w + 3 of a step down returns the old correction
+with bit 8 at 1, and one taken at edge w + 4 returns the new correction with bit 8 at 0. Around an UPDATE, a read taken
+at edge S + 1 returns the correction before the step in flight and one taken from edge S + 2 on returns corr\ :sub:`S`.
+After a reset or a RESTART, CORE_STATUS is refused until RATE.CORE_READY is 1, and then reads correction 0 until the
+first step of the new configuration.
 
 Register map
 ------------
@@ -520,7 +527,7 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - IRQ_ENABLE
      - RW
      - 0
-     - the same bits; irq = OR of IRQ_STATUS and IRQ_ENABLE
+     - the same bits
    * - 0x02C
      - CORE_STATUS
      - RO
@@ -543,16 +550,19 @@ strobe is high. Accesses outside the map end with PSLVERR.
      - 
      - table t (0 lo even, 1 lo odd, 2 hi even, 3 hi odd) at 0x4000 + 0x1000 t, entry e at + 16e, lanes 2j and 2j+1 in word j
 
-CFG_HS or CFG_LS written with a DELAY_LO or DELAY_HI above 248 ends with PSLVERR and the register keeps its value.
-IRQ_STATUS bits are set by events and cleared by writing 1. The core's events (SWAP_DONE, MISSED_BOUNDARY, WRAP_NO_SWAP,
+A write to ID or CORE_STATUS completes with OKAY and changes nothing. A read of UPDATE returns 0 and loads nothing.
+CFG_HS or CFG_LS written with a DELAY_LO or DELAY_HI above 248 ends with PSLVERR and the register keeps its value. The
+DELAY check is made on the value that the write would leave in the register, so a byte whose strobe is low takes no part
+in it. IRQ_STATUS bits are set by events and cleared by writing 1. irq is registered and follows the OR of the bits of
+IRQ_STATUS AND IRQ_ENABLE one pclk edge later. The core's events (SWAP_DONE, MISSED_BOUNDARY, WRAP_NO_SWAP,
 QUEUE_OVERFLOW and SEQ_WRITE_DROPPED) reach pclk through one four-phase handshake. An event raised while no other is in
 flight sets its bit, and raises irq if enabled, within 5 pclk cycles of the core cycle that raised it (for WRAP_NO_SWAP,
 of the lo_hop of the wrap). Events that follow each other closer than one handshake are merged into the next transfer
-and may take longer. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART.
-RATE.ACTIVE is the clock that the mux has enabled, synchronized to pclk. RATE.CORE_READY is 1 while the core runs with its
-configuration loaded (not in reset, DRAIN, STOP, SWITCH or RESTART) and no timed-out request is held (see Access
-timing). RATE.LOST_HS and RATE.LOST_LS are set when the rate switch declares that clock lost, together with
-IRQ_STATUS.CLOCK_LOST, and clear when a RESTART on that clock reaches RUN, or on presetn.
+and may take longer. RATE.STATE reads 0 RUN, 1 DRAIN, 2 STOP, 3 SWITCH, 4 RESTART. RATE.ACTIVE is the clock that the mux
+has enabled, synchronized to pclk. RATE.CORE_READY is 1 while the core runs with its configuration loaded (not in reset,
+DRAIN, STOP, SWITCH or RESTART) and no timed-out request is held (see Access timing). RATE.LOST_HS and RATE.LOST_LS are
+set when the rate switch declares that clock lost (see Lost clocks), and clear when a RESTART on that clock reaches RUN,
+or on presetn.
 
 Access timing
 -------------
@@ -569,12 +579,13 @@ core enters reset ends with PSLVERR when the reset status reaches pclk. A refuse
 
 No access holds PREADY low for more than 128 cycles of its access phase, in any state of the block, after any reset and
 with either converter clock stopped. An access to a core resource that the core has not answered by then ends with
-PREADY and PSLVERR in its 129th access cycle (a read returns 0). Its request to the core, if it was sent, stays held with
-its data, so that the crossing can never pair the late answer with a later access. From the timeout until every request
-to the core has been answered, or the core has been reset, RATE.CORE_READY reads 0 and every core resource is refused
-at once. A late answer changes no APB register. A timed-out write (a commit, UPDATE or SWAP) can therefore still take
-effect in the core if the core clock returns before the core is reset, and SEQ_CTRL.SEQ_LAST then keeps its old value
-after a late SWAP. A timed-out posted sequence write was never queued and writes nothing.
+PREADY and PSLVERR in its 129th access cycle (a read returns 0). An answer that arrives in the 129th access cycle ends
+the access normally. Its request to the core, if it was sent, stays held with its data, so that the crossing can never
+pair the late answer with a later access. From the timeout until every request to the core has been answered, or the
+core has been reset, RATE.CORE_READY reads 0 and every core resource is refused at once. A late answer changes no APB
+register. A timed-out write (a commit, UPDATE or SWAP) can therefore still take effect in the core if the core clock
+returns before the core is reset, and SEQ_CTRL.SEQ_LAST then keeps its old value after a late SWAP. A timed-out posted
+sequence write was never queued and writes nothing.
 
 presetn alone restarts the APB side but not a request in flight: a request that was held, or sent by an access that
 presetn ended, stays held in the same way until the core answers it or is reset. A sequence write accepted before
@@ -596,16 +607,19 @@ Memory windows
 An entry is written as its words in any order, ending with the last word (word 1 of a sequence entry, word 3 of a
 coefficient entry), which commits it. The block stages the earlier words with the entry's address. A commit ends with
 PSLVERR, and writes nothing, when a staged word of that entry was not written since the last commit of any entry, or was
-written for another entry. Writes to the memory windows need all four strobes, else PSLVERR. A read returns the word from
-the macro and changes no staged word.
+written for another entry. A commit that ends with PSLVERR leaves the staged words as they are. Both windows stage into
+the same three words, so a word j written to either window replaces the staged word j of the other (a coefficient word 0
+written between the two words of a sequence entry makes that sequence commit end with PSLVERR). Writes to the memory
+windows need all four strobes, else PSLVERR. A read returns the word from the macro and changes no staged word.
 
 A coefficient commit holds PREADY low until the core has written the macro. The new words act on the output at the next
 configuration update.
 
 A sequence commit is posted into a two-entry queue and completes at once when the queue has room, else PREADY stays low
 until it has. A commit to the running buffer while SEQ_EN is 1, or to a buffer whose swap is pending, ends with PSLVERR.
-The core checks again when it writes the entry, and drops a write that has become illegal, setting
-IRQ_STATUS.SEQ_WRITE_DROPPED.
+SEQ_EN here is the value that the core runs with, loaded by the last UPDATE, reset or RESTART, not CTRL.SEQ_EN. An
+UPDATE's SEQ_EN applies from the end of that UPDATE. The core checks again when it writes the entry, and drops a write
+that has become illegal, setting IRQ_STATUS.SEQ_WRITE_DROPPED.
 
 SEQ_LAST reaches the core with every configuration load and with each SWAP, so a value written together with SWAP takes
 effect at the swap. SEQ_CTRL.SWAP requests a swap after every earlier posted write has reached the core. From that moment writes to the
@@ -626,7 +640,7 @@ Where requests meet
    * - APB access to a coefficient table and a coefficient reload at an update
      - the reload reads first, the access waits; the reload sees the table as it was before the access
    * - APB sequence write and the sequencer's read of the same buffer
-     - cannot meet: the running buffer is refused while SEQ_EN is 1
+     - cannot meet: the running buffer is refused while the core runs with SEQ_EN 1
    * - SWAP and posted sequence writes
      - every write accepted before the SWAP is in the buffer before the swap can take place
    * - SWAP and the wrap in the same core cycle
@@ -671,9 +685,10 @@ presetn resets the APB side: the registers, staging, the posted queue and the ra
 domain alone leaves the other running. The core clock keeps running through rst_n alone and through presetn alone, and
 stops only while both are low.
 
-After rst_n is released the core waits until it has loaded CTRL, CFG of the active rate, DET_CFG and the coefficients from
-the APB side (without software action), and then starts a flushed window. After presetn alone, RATE.RATE_SEL reloads from
-RATE.ACTIVE, so an APB reset never switches the core clock.
+After rst_n is released the core waits until it has loaded CTRL, CFG of the active rate, DET_CFG and the coefficients
+from the APB side (without software action), and then starts a flushed window. After presetn alone, RATE.RATE_SEL
+reloads from RATE.ACTIVE, so an APB reset never switches the core clock. SEQ_CTRL.RUNNING and SWAP_PENDING then show the
+core's state, and a pending swap still takes place.
 
 .. list-table::
    :header-rows: 1
@@ -702,6 +717,10 @@ completes at once. The state machine on pclk steps through DRAIN (m_axis_tvalid 
 old clock is disabled at the mux), SWITCH (the new clock is enabled) and RESTART (the core is reset, with its release
 synchronized to the new clock, and the new rate's configuration and coefficients are loaded), and returns to RUN. It sets
 IRQ_STATUS.SWITCH_DONE.
+
+DRAIN begins at the pclk edge that takes the RATE write, and the core sees it through a two-stage synchronizer. From
+the fifth edge of the old core clock after that pclk edge, or the sixth when the synchronizer resolves one edge late,
+the capture side sees m_axis_tvalid and lo_hop low. The beat taken at that edge is the first beat of DRAIN.
 
 A RATE write in any other state changes nothing and ends without error. SWITCH_DONE is set only for switches that
 software requested.
@@ -748,7 +767,9 @@ When a clock is declared lost, in the same pclk cycle
 * the core is put into reset (RESTART asserted), which clears m_axis_tvalid, m_axis_tuser and lo_hop asynchronously,
   so that the first edge of any clock can take no beat or hop that was frozen when the lost clock stopped,
 * the request for the lost clock is withdrawn, and
-* IRQ_STATUS.CLOCK_LOST and RATE.LOST_HS or RATE.LOST_LS are set.
+* RATE.LOST_HS or RATE.LOST_LS is set.
+
+IRQ_STATUS.CLOCK_LOST is set at the next pclk edge.
 
 The core stays in reset until RESTART ends on the other clock, so every waiting access ends with PSLVERR and the posted
 queue is emptied. After a settle wait the lost clock's enable is cleared through the mux's asynchronous clear, the clear

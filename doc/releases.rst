@@ -734,8 +734,8 @@ The limits of 2.1 and 2.0 below hold for 2.2 too, but where noted.
   last steps that it then aims at with the plant error turned before each update are not required, and are printed.
 - MISSED_BOUNDARY on flushed beats, the third fault of 2.1, was found by reading the RTL against the specification; the
   new runs fail the 2.1 block first on the start cycle and never reach it.
-- The interface gives no rule for a LOOP + corr_S + D_hi below about -1, where the hop of S would be marked late inside
-  the window.
+- A LOOP + corr_S + D_hi below about -1 marks the hop of S late inside the window. The interface rules such
+  configurations out, since LOOP + D_hi must be at least CORR_MAX (Hop tracking).
 - Releases 1.0 to 2.1 fail the 2.2 testbench's detector run (above). CI therefore runs only their lock and design
   checks, and ``make rel22-unfixed-case`` shows the 2.1 detector failing each new run. Their own checks that read the
   testbench (the 2.1 aim sweep and its cases, the 2.0 bench sweep) fail the same way, and the 2.0 aim patch
