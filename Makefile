@@ -164,7 +164,7 @@ HANDOFF_VIEWS := $(BLOCK_VIEWS) $(foreach corner,$(CORNERS),$(call corner_views,
 views: $(HANDOFF_VIEWS) $(FINAL_GDS)
 
 # release 1.0 from a clean checkout to GDS, then the sign-off command and the project's own checks; every check
-# runs, and the target fails if any of them does. make signoff builds the newest release (rel_3_1/release.mk)
+# runs, and the target fails if any of them does. make signoff builds the newest release (rel_3_2/release.mk)
 SIGNOFF_FLAGS ?=
 
 signoff-1.0:
@@ -219,6 +219,7 @@ ci:
 	$(MAKE) rel22-ci
 	$(MAKE) rel30-ci
 	$(MAKE) rel31-ci
+	$(MAKE) rel32-ci
 
 # own checks on the routed block as it stands; none of them runs a flow stage
 OWN := build/own
@@ -754,3 +755,8 @@ include rel_3_1/flow.mk
 include rel_3_1/equiv.mk
 include rel_3_1/signoff.mk
 include rel_3_1/release.mk
+
+# release 3.2
+include rel_3_2/flow.mk
+include rel_3_2/signoff.mk
+include rel_3_2/release.mk
