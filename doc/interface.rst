@@ -473,10 +473,10 @@ strobe is high. Accesses outside the map end with PSLVERR.
    * - 0x000
      - ID
      - RO
-     - 0x52430104
-     - 31:8 block identifier 0x524301, 7:0 REVISION, 0x04 in release 3.1 at both grades (the whole ID reads
-       0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1, 0x52430102 in release 2.2 and 0x52430103 in
-       release 3.0)
+     - 0x52430105
+     - 31:8 block identifier 0x524301, 7:0 REVISION, 0x05 in release 3.2 at both grades (the whole ID reads
+       0x52430100 in release 1.0, 0x52430101 in releases 1.1 to 2.1, 0x52430102 in release 2.2, 0x52430103 in
+       release 3.0 and 0x52430104 in release 3.1)
    * - 0x004
      - CTRL
      - RW
@@ -570,8 +570,8 @@ Access timing
 Register accesses complete with PREADY high in the access phase (no wait states). PSLVERR is high only in the cycle in
 which PREADY ends an access. Accesses to core resources wait on the
 core: UPDATE, CORE_STATUS, the coefficient tables and sequence-buffer reads hold PREADY low until the core answers. A
-sequence-buffer write is posted (see below). A SEQ_CTRL write with SWAP set waits until every posted write has reached the
-core.
+sequence-buffer write is posted (see below). An UPDATE, and a SEQ_CTRL write with SWAP set, wait until every posted
+write has reached the core.
 
 A core resource, including a staged word of a memory window, is refused at once with PSLVERR while RATE.CORE_READY is
 0. An access that is already waiting when the
@@ -643,6 +643,8 @@ Where requests meet
      - cannot meet: the running buffer is refused while the core runs with SEQ_EN 1
    * - SWAP and posted sequence writes
      - every write accepted before the SWAP is in the buffer before the swap can take place
+   * - UPDATE and posted sequence writes
+     - every write accepted before the UPDATE is in the buffer before the configuration load takes effect
    * - SWAP and the wrap in the same core cycle
      - the swap request that reaches the core in or before the cycle of the wrap is taken at that wrap
    * - sequence write and a swap that became pending before the core wrote it

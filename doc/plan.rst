@@ -920,3 +920,30 @@ was, the used spares are marked in the map, and the base layers must compare equ
 Everything else of 3.1 is as in 3.0: the outline, pins, pin order, macro places and M8/M9 mesh are frozen against the
 2.2 DEF, scan has eight chains balanced within one register and the same 44 unscanned flops, and the 84 bank gates
 keep their enables timed at SS and FF in every mode.
+
+Release 3.2: UPDATE after posted sequence writes
+-------------------------------------------------
+
+An UPDATE must take effect after every sequence write that completed before it, as a SWAP does. In releases 1.0 to
+3.1 the APB side started the configuration crossing for an UPDATE as soon as that crossing was free, while posted
+sequence writes could still stand in the queue or in the command crossing. The core then loaded SEQ_EN = 1 with the
+written buffer running, found the late writes illegal and dropped them with SEQ_WRITE_DROPPED. Release 3.2 starts the
+configuration transfer of an UPDATE only once the posted queue is empty and the command crossing is idle. An UPDATE
+then waits behind at most three transfers, the case that Access timing already bounds, so the 128-cycle limit and its
+40 MHz floor hold.
+
+The other loads of the configuration cannot meet a posted write. The load after a reset or RESTART runs only while
+the core has not been loaded, and until the core reports ready every core resource is refused, so nothing can be
+posted, and the core reset empties the queue. A rate switch leaves DRAIN only when the queue, the command crossing
+and the configuration crossing are all idle, so posted writes reach the core before RESTART.
+
+The change is one term in ``rcb_regs.sv`` (``rel_3_2/update_order.patch``), and the revision becomes 0x05
+(``rel_3_2/rtl.patch``), so the ID reads 0x52430105. The sequence run of the sign-off testbench first runs the
+failing case, the posted writes of three entries, CTRL and UPDATE back to back from the power-up state, and checks
+the entries, SEQ_WRITE_DROPPED and the first dwells after the start cycle (``rel_3_2/update_order_tb.patch``). The
+case stands inside the sequence run because the sign-off command takes at most twelve runs. The 3.2 sources without
+the mend are a planted fault of both sign-off configurations, which that run must fail.
+
+3.2 is a new layout of the 3.1 flow on the 2.2 floorplan, with the spares and revision ties of 3.1, and is held to
+every target of 3.1 at both grades. A metal-only change on the 3.1 spares would also carry the mend, but the
+project has no metal-only stage yet, and the new layout runs the signed-off flow unchanged.
