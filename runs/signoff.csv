@@ -175,3 +175,35 @@ cymbal_rcb_3_1_1ghz,setup_slack_ns,0.124738
 cymbal_rcb_3_1_1ghz,synth_cells,31010
 cymbal_rcb_3_1_1ghz,timed_endpoints,52310
 cymbal_rcb_3_1_1ghz,wire_length_um,250731
+cymbal_rcb_3_2,bench_cycles,71176
+cymbal_rcb_3_2,bench_latency_cycles,13
+cymbal_rcb_3_2,bench_samples_per_cycle,2
+cymbal_rcb_3_2,cell_area_um2,5573.15
+cymbal_rcb_3_2,core_area_um2,23340.1
+cymbal_rcb_3_2,die_area_um2,24706
+cymbal_rcb_3_2,excepted_endpoints,5722
+cymbal_rcb_3_2,exceptions,23
+cymbal_rcb_3_2,hold_slack_ns,0.0096
+cymbal_rcb_3_2,max_delays_ns,12.159
+cymbal_rcb_3_2,period_ns,0.909
+cymbal_rcb_3_2,power_mw,48.1436
+cymbal_rcb_3_2,setup_slack_ns,0.034196
+cymbal_rcb_3_2,synth_cells,31015
+cymbal_rcb_3_2,timed_endpoints,52310
+cymbal_rcb_3_2,wire_length_um,246084
+cymbal_rcb_3_2_1ghz,bench_cycles,69599
+cymbal_rcb_3_2_1ghz,bench_latency_cycles,13
+cymbal_rcb_3_2_1ghz,bench_samples_per_cycle,2
+cymbal_rcb_3_2_1ghz,cell_area_um2,5573.15
+cymbal_rcb_3_2_1ghz,core_area_um2,23340.1
+cymbal_rcb_3_2_1ghz,die_area_um2,24706
+cymbal_rcb_3_2_1ghz,excepted_endpoints,5722
+cymbal_rcb_3_2_1ghz,exceptions,23
+cymbal_rcb_3_2_1ghz,hold_slack_ns,0.0096
+cymbal_rcb_3_2_1ghz,max_delays_ns,12.25
+cymbal_rcb_3_2_1ghz,period_ns,1
+cymbal_rcb_3_2_1ghz,power_mw,45.685
+cymbal_rcb_3_2_1ghz,setup_slack_ns,0.125196
+cymbal_rcb_3_2_1ghz,synth_cells,31015
+cymbal_rcb_3_2_1ghz,timed_endpoints,52310
+cymbal_rcb_3_2_1ghz,wire_length_um,246084
