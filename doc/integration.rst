@@ -892,3 +892,55 @@ spares take no clock, so this is the spread of a new tree, not a load that they 
 hold, counted from these arrivals. The scan chains, the 44 unscanned flops and the lockup latch are as in 3.0; the
 stitching log is ``build/rel_3_1/flow/place.log``, and the 93 spare scan flops are in no chain. The software and
 tester notes of 3.0 hold unchanged, but ID reads 0x52430104.
+
+Release 3.2
+-----------
+
+Release 3.2 is a new layout of the 3.1 block with one change of function: an UPDATE waits until every sequence write
+posted before it has reached the core (interface, Where requests meet). It keeps the floorplan, spares and revision
+ties of 3.1, and drops into the place of a 2.2, 3.0 or 3.1 block in the same way, with the outline, pins, pin order,
+macro places and M8/M9 mesh frozen against the 2.2 DEF. The chip times a 3.2 block from its own views
+(``build/rel_3_2/flow/views`` at 1.1 GHz, ``build/rel_3_2/grade_1000/views`` at 1.0 GHz, ``make rel32-views``).
+
+.. list-table:: Mean register arrival, 3.1 (run R32) and 3.2 (run R33), report figures clock_arrival_<clock>_<mode>_<corner>_ns
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - SS 3.1 (ps)
+     - SS 3.2 (ps)
+     - FF 3.1 (ps)
+     - FF 3.2 (ps)
+   * - clk_hs
+     - func_hs
+     - 211.7
+     - 209.3
+     - 131.3
+     - 128.5
+   * - clk_ls
+     - func_ls
+     - 209.9
+     - 207.6
+     - 130.3
+     - 127.4
+   * - pclk
+     - func_hs and func_ls
+     - 170.4
+     - 165.7
+     - 105.2
+     - 101.9
+   * - scan_clk
+     - scan_shift and scan_capture
+     - 216.3
+     - 213.9
+     - 133.8
+     - 131.1
+
+The clocks arrive 2 to 5 ps earlier than in 3.1, the spread of a new tree. The port budgets of release 2.0 hold,
+counted from these arrivals, and the scan chains, the 44 unscanned flops, the lockup latch and the 93 spare flops
+outside the chains are as in 3.1, with the stitching log in ``build/rel_3_2/flow/place.log``. ID reads 0x52430105.
+
+An UPDATE that follows sequence writes closely now holds PREADY low until those writes have reached the core, at most
+three transfers longer than before and within the 128-cycle bound. Software needs no wait of its own. On releases 1.0
+to 3.1 an UPDATE issued while posted writes are still queued can make the core drop them with SEQ_WRITE_DROPPED. There,
+a read of any sequence word between the last commit and the UPDATE waits behind the queue and so keeps the order.
