@@ -1,9 +1,42 @@
 Cymbal-RCB releases
 ===================
 
-Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.2.1, 3.0 and 3.1, with a 1.0 GHz clk_hs up to 1.2 and in a
-1.1 GHz and a 1.0 GHz grade from 2.0 on. This reference gives every release of the block, newest first, with its figures against
+Cymbal-RCB has been released as 1.0, 1.1, 1.2, 2.0, 2.1, 2.2, 2.2.1, 3.0, 3.1 and 3.2, with a 1.0 GHz clk_hs up to 1.2 and
+in a 1.1 GHz and a 1.0 GHz grade from 2.0 on. This reference gives every release of the block, newest first, with its figures against
 the targets, the runs that gave them, its status, how it is built and its known limits.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one fault mended: an UPDATE no longer starts the configuration load while sequence
+writes that ended with OKAY are still in the posted queue or the command crossing, so the core no longer drops them
+as illegal (``rel_3_2/update_order.patch``). Every release from 1.0 to 3.1 has the fault. The revision is 0x05, so
+the ID reads 0x52430105 (``rel_3_2/rtl.patch``). The sequence run of the sign-off testbench starts with the failing
+case and a variant that fills the posted queue (``rel_3_2/update_order_tb.patch``), and the 3.2 sources without the
+mend are a planted fault of both configurations. The block is a new layout of the 3.1 flow, with its spares and
+revision ties, on the 2.2 floorplan, held frozen against the 2.2 DEF. Release 3.2 is commit d621300, built and signed
+off by ``make signoff`` from a clean checkout in run R33 (``runs/r33_release_3_2.rst``) and checked against the release
+bars by ``make release``, with ``signoff/cymbal_rcb_3_2.toml`` at 1.1 GHz and ``signoff/cymbal_rcb_3_2_1ghz.toml`` at
+1.0 GHz. Both grades give SIGNOFF PASS under the release bars. One own check is open: the rate switch with routed
+delays (``make rel32-rate-switch-annotated``) had not finished when R33 ended, so ``make signoff`` had not exited;
+every other own check passed. The README gives its figures against the targets beside those of 3.1, and the plan (Release 3.2) the cause
+and the mend.
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of 3.1 hold for 3.2 too, but where noted.
+
+- The update-order part of the sequence run is tuned to the bench's clock rates. It fails as bench setup if no
+  commit of its burst waits for room, but every seed gives the same waits (8 of 12 commits at seed 7), so the timing
+  around the UPDATE varies little.
+- The second term of the mend, an idle command crossing, cannot be told apart from its absence by any run at these
+  clock rates: with the queue empty, the last write reaches the core 8 to 11 core cycles before the configuration.
+  It keeps the order without resting on that margin.
+- On a faulty block the testbench's limit of 12 errors ends the sequence run inside the update-order part, so the
+  checks of the rest of that run are not reached there.
+- ``make rel32-own-check-cases`` was not run in R33. The 3.2 cases are those of 3.1 on the 3.2 folders, which R32 ran
+  (29 of 30 failing as they must), and the new case of 3.2, the planted fault, fails in every sign-off.
 
 Release 3.1
 -----------
@@ -51,6 +84,9 @@ The limits of 3.0 hold for 3.1 too, but where noted.
 - ``make rel31-sync-mtbf-case`` fails, a listed miss: of its four bad inputs the 5-cycle RESTART of releases 1.1 to
   2.1 no longer fails the MTBF check on this layout (101 years for the clk_hs mux enable and 105 for the core reset at
   1.1 GHz), while the other three fail as they must. Every other case of 3.1 fails on its bad input (run R32).
+- An UPDATE issued while posted sequence writes are still queued can start the configuration load before they reach
+  the core, which then drops them with SEQ_WRITE_DROPPED. Releases 1.0 to 3.0 start the UPDATE on the same condition
+  and have the same fault, which 3.2 mends. The 3.2 sequence run fails on the 3.1 RTL (run R33); it was not run on earlier releases.
 
 Release 3.0
 -----------
@@ -2294,9 +2330,13 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - build and sign off
      - release bars
      - configuration
-   * - 3.1, both grades
+   * - 3.2, both grades
      - ``make signoff``
      - ``make release``
+     - ``signoff/cymbal_rcb_3_2.toml`` (1.1 GHz), ``signoff/cymbal_rcb_3_2_1ghz.toml`` (1.0 GHz)
+   * - 3.1, both grades
+     - ``make signoff-3.1``; ``make signoff`` at commit 4c4d55c
+     - ``make release-3.1``; ``make release`` at 4c4d55c
      - ``signoff/cymbal_rcb_3_1.toml`` (1.1 GHz), ``signoff/cymbal_rcb_3_1_1ghz.toml`` (1.0 GHz)
    * - 3.0, both grades
      - ``make signoff-3.0``; ``make signoff`` at commit 9ba8930
@@ -2331,11 +2371,14 @@ versions and the step each one runs are listed in ``tools/README.rst``, and ever
      - ``make release-1.0``
      - ``signoff/cymbal_rcb.toml``
 
-``make signoff`` builds the newest release, 3.1: every layout that 3.1 reads, then the 3.1 layout (the 3.0 RTL with
-``rel_3_1/rtl.patch``, synthesized and laid out by the 3.0 recipes with ``flow/place_spares.tcl`` for the placement
-stage), its GDS, the views of both grades and the SDF, the whole sign-off of each grade and the own checks of 3.1
-(``REL31_OWN_CHECKS``: every 3.0 check on the 3.1 folders, the spare and revision tie checks and the proof against
-3.0). ``make signoff-3.0`` builds 3.0 in the same way: the 3.0 layout (the 2.2 RTL with ``rel_3_0/rtl.patch``,
+``make signoff`` builds the newest release, 3.2: every layout that 3.2 reads, then the 3.2 layout (the 3.0 RTL with
+``rel_3_1/rtl.patch``, ``rel_3_2/rtl.patch`` and ``rel_3_2/update_order.patch``, synthesized and laid out as 3.1),
+its GDS, the views of both grades and the SDF, the whole sign-off of each grade and the own checks of 3.2
+(``REL32_OWN_CHECKS``: every 3.0 check on the 3.2 folders and the spare and revision tie checks). ``make signoff-3.1``
+builds 3.1 in the same way: the 3.1 layout (the 3.0 RTL with ``rel_3_1/rtl.patch``, synthesized and laid out by the
+3.0 recipes with ``flow/place_spares.tcl`` for the placement stage), its GDS, views and SDF, the sign-off of each
+grade and the own checks of 3.1 (``REL31_OWN_CHECKS``: every 3.0 check on the 3.1 folders, the spare and revision tie
+checks and the proof against 3.0). ``make signoff-3.0`` builds 3.0 in the same way: the 3.0 layout (the 2.2 RTL with ``rel_3_0/rtl.patch``,
 synthesized at 909 ps and run through the 2.0 stages with ``flow/cts_banks.tcl`` for the clock trees), its GDS, views
 and SDF, the sign-off of each grade and the own checks of 3.0 (``REL30_OWN_CHECKS``). ``make signoff-2.2`` builds 2.2.1: every 1.0 stage to its routed database, the 1.1 functional ECO on it
 (``eco/rtl.patch`` on a copy of the RTL, synthesized and taken into the routed database by ``flow/eco_patch.tcl``), the
@@ -2373,7 +2416,9 @@ the start-cycle sweep at four periods with its four cases, and the synchronizer 
 benches of 1.0 to 2.1 are left out, because they fail the 2.2 testbench's detector run (status of 2.2). The same
 source-only checks then run on 3.0 (``make rel30-ci``): the bench, coverage and mutants of both 3.0 grades, the
 start-cycle sweep with its cases on the 3.0 RTL and testbench, the synchronizer interval check, and the proof of each
-gated unit against its 2.2 form with the inverted-enable case.
+gated unit against its 2.2 form with the inverted-enable case. ``make rel31-ci`` and ``make rel32-ci`` run the same
+on the 3.1 and 3.2 sources, with the revision ties in the synthesized netlist, and for 3.1 the proof against 3.0 with
+its case.
 
 The files of each release are kept in these folders:
 
@@ -2402,5 +2447,13 @@ The files of each release are kept in these folders:
      - release 3.0: the RTL patch with the bank gates, the patches for the new ID and for the datapath unit test, the
        design descriptions, the names map of the unit proofs and the make targets of the layout, the checks, the power
        breakdown and the sign-off
+   * - ``rel_3_1/``
+     - release 3.1: the RTL patch with the revision ties, the patches for the new ID, the design descriptions, the ID
+       edit of the proof against 3.0 and the make targets of the layout with spares, the checks and the sign-off
+   * - ``rel_3_2/``
+     - release 3.2: the RTL patches of the mend and the new revision, the testbench patch with the update-order case,
+       the patches for the new ID, the design descriptions and the make targets of the layout, the checks and the
+       sign-off
    * - ``signoff/``
-     - sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0, 2.2 and 3.0, and the specification's limits
+     - sign-off configurations of 1.0, 1.1, 1.2 and both grades of 2.0, 2.2, 3.0, 3.1 and 3.2, and the specification's
+       limits
