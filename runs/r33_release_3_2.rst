@@ -259,7 +259,10 @@ sign-off command (``SIGNOFF PARTIAL cymbal_rcb_3_2: 5 passed`` and the same at 1
 source checks on the 3.2 files (unit proofs, aim sweep, their cases) and the revision ties, which had passed in the
 development tree. It had run 193 minutes to that point on a machine shared with the clean build, the release bars and
 the development checks. Run alone for 3.1, the whole of CI took 48 minutes, and ``make rel32-ci`` adds the same steps
-for 3.2 that ``make rel31-ci`` runs for 3.1, but the proof against 3.0.
+for 3.2 that ``make rel31-ci`` runs for 3.1, but the proof against 3.0. The steps that CI had not reached were run in
+the development tree and passed: the unit proofs and aim sweep on the 3.2 files, the revision ties, and the cases of
+the unit proofs (``both proofs found the inverted enable``), the aim sweep, the window fault, the CORE_STATUS check
+of 2.1 and the synchronizer intervals, each failing on its bad input.
 
 Not run and weaknesses
 ----------------------
