@@ -253,16 +253,12 @@ cymbal_rcb_3_2_1ghz: 31 passed``, record included, exiting 0 after 4,901 s. Ever
 The development tree rebuilt 3.1 to ``976da5f9...`` as well, and its 3.2 DEF equals the clean build's. The commits
 after d621300 hold documents, this record and the 3.2 rows of ``signoff.csv`` from this build.
 
-CI (``.ci/run`` on a clean clone of commit d621300 with an empty HOME) ran beside the clean build. When R33 ended it
-had passed every step through the 3.1 source checks and the bench, coverage and mutants of both 3.2 grades under the
-sign-off command (``SIGNOFF PARTIAL cymbal_rcb_3_2: 5 passed`` and the same at 1.0 GHz), and was running the 3.0
-source checks on the 3.2 files (unit proofs, aim sweep, their cases) and the revision ties, which had passed in the
-development tree. It had run 193 minutes to that point on a machine shared with the clean build, the release bars and
-the development checks. Run alone for 3.1, the whole of CI took 48 minutes, and ``make rel32-ci`` adds the same steps
-for 3.2 that ``make rel31-ci`` runs for 3.1, but the proof against 3.0. The steps that CI had not reached were run in
-the development tree and passed: the unit proofs and aim sweep on the 3.2 files, the revision ties, and the cases of
-the unit proofs (``both proofs found the inverted enable``), the aim sweep, the window fault, the CORE_STATUS check
-of 2.1 and the synchronizer intervals, each failing on its bad input.
+CI (``.ci/run`` on a clean clone of commit d621300 with an empty HOME) ran beside the clean build and passed: ``make
+ci`` exited 0 after 11,746 s on a machine shared with the clean build, the release bars and the development checks.
+Run alone for 3.1, the whole of CI took 48 minutes, and ``make rel32-ci`` adds the same steps for 3.2 that ``make
+rel31-ci`` runs for 3.1, but the proof against 3.0. The CI cases of 3.2 were also run in the development tree (the
+unit proofs' inverted enable, the aim sweep, the window fault, the CORE_STATUS check of 2.1 and the synchronizer
+intervals), each failing on its bad input.
 
 Not run and weaknesses
 ----------------------
