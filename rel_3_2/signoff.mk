@@ -10,6 +10,11 @@ REL32_OWN_CASES := $(REL30_OWN_CASES:rel30-%=rel32-%)
 rel32-%:
 	@$(rel32_as_rel30) $(@:rel32-%=rel30-%)
 
+# the simulations with routed delays have a time-out of 3 hours a simulation here, in place of the 90 minutes of the
+# earlier releases: on the machine of runs R33 and R34 each of the four took 85 to 90 minutes, side by side, so 90
+# minutes left no margin. A simulation that hangs still fails, at the time-out
+rel32-rate-switch-annotated rel32-rate-switch-annotated-case rel32-rate-switch-step-case: ANNOTATED_LIMIT = 10800
+
 rel32-spare-check rel32-placement-picture:
 	@$(MAKE) --no-print-directory REL31=$(REL32) $(@:rel32-%=rel31-%)
 
