@@ -11,8 +11,8 @@ rel32-%:
 	@$(rel32_as_rel30) $(@:rel32-%=rel30-%)
 
 # the simulations with routed delays have a time-out of 3 hours a simulation here, in place of the 90 minutes of the
-# earlier releases: on the machine of runs R33 and R34 each of the four took 85 to 90 minutes, side by side, so 90
-# minutes left no margin. A simulation that hangs still fails, at the time-out
+# earlier releases: on the machine of run R34 each of the four took 69 minutes to over 90, side by side, so 90 minutes
+# left no margin. A simulation that hangs still fails, at the time-out
 rel32-rate-switch-annotated rel32-rate-switch-annotated-case rel32-rate-switch-step-case: ANNOTATED_LIMIT = 10800
 
 rel32-spare-check rel32-placement-picture:
