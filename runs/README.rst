@@ -9,8 +9,8 @@ R24 signed off releases 1.0, 1.1 and 1.2 again with that testbench. Runs R26 to 
 the detector by an ECO on the 2.0 layout, and R28 ran the testbench checks of releases 1.0 to 2.1 again with its
 testbench. Run R30 belongs to release 2.2.1, which keeps the 2.2 layout and corrects its rate-switch check. Run R31
 belongs to release 3.0, which clock gates the register banks of 2.2 on a new layout of the 2.2 floorplan. Run R32
-belongs to release 3.1, which adds spare cells and a revision field in tie cells in a new layout of 3.0. Run R33
-belongs to release 3.2, which holds an UPDATE behind the posted sequence writes in a new layout of 3.1. Slack is the
+belongs to release 3.1, which adds spare cells and a revision field in tie cells in a new layout of 3.0. Runs R33
+and R34 belong to release 3.2, which holds an UPDATE behind the posted sequence writes in a new layout of 3.1. Slack is the
 worst of the three modes at the slow corner (setup) and the fast corner (hold). Area is the standard-cell area, taps
 included, fill and decap excluded. The sign-off figures of R09 (``cymbal_rcb``), R13 (``cymbal_rcb_1_1``), R18
 (``cymbal_rcb_1_2``), R21 (``cymbal_rcb_2_0_1ghz``) and R24 (``cymbal_rcb_2_0``, renewed for the 0.909 ns bench) and R28
@@ -349,6 +349,17 @@ breakdowns of 3.2 from the sign-off folders of R33's clean build (make rel32-pow
      - 0
      - 5,573
      - r33_release_3_2.rst
+   * - R34
+     - 3.2: make signoff from a clean checkout exits 0 with every own check (the same DEF and figures as R33), the
+       26 own-check cases fail on their bad inputs, a time-out of 3 hours for the simulations with routed delays;
+       release bars
+     - +34.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,573
+     - r34_release_3_2.rst
 
 In R01 the cell area is the synthesized area less the macros; WNS was not judged before placement. R02 had ideal clocks
 and placement wire estimates. The layout of R09, R10 and R11 is that of R05, rebuilt from a clean checkout with the same
