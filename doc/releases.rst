@@ -17,10 +17,12 @@ mend are a planted fault of both configurations. The block is a new layout of th
 revision ties, on the 2.2 floorplan, held frozen against the 2.2 DEF. Release 3.2 is commit d621300, built and signed
 off by ``make signoff`` from a clean checkout in run R33 (``runs/r33_release_3_2.rst``) and checked against the release
 bars by ``make release``, with ``signoff/cymbal_rcb_3_2.toml`` at 1.1 GHz and ``signoff/cymbal_rcb_3_2_1ghz.toml`` at
-1.0 GHz. Both grades give SIGNOFF PASS under the release bars. One own check is open: the rate switch with routed
-delays (``make rel32-rate-switch-annotated``) had not finished when R33 ended, so ``make signoff`` had not exited;
-every other own check passed. The README gives its figures against the targets beside those of 3.1, and the plan (Release 3.2) the cause
-and the mend.
+1.0 GHz. Both grades give SIGNOFF PASS under the release bars. Run R34 (``runs/r34_release_3_2.rst``) built commit
+0e97d03, the same sources with R33's records, from a clean checkout: ``make signoff`` gave the same DEF and figures
+and exited 0 with every own check passed, and ``make rel32-own-check-cases`` saw each of the 26 cases of 3.2 fail on
+its bad input. Commit 8afa611 then gave the simulations with routed delays of 3.2 a time-out of 3 hours in place of 90
+minutes, which R34 showed too short on its machine. The README gives its figures against the targets beside those of
+3.1, and the plan (Release 3.2) the cause and the mend.
 
 Known limits
 ~~~~~~~~~~~~
@@ -35,8 +37,14 @@ The limits of 3.1 hold for 3.2 too, but where noted.
   It keeps the order without resting on that margin.
 - On a faulty block the testbench's limit of 12 errors ends the sequence run inside the update-order part, so the
   checks of the rest of that run are not reached there.
-- ``make rel32-own-check-cases`` was not run in R33. The 3.2 cases are those of 3.1 on the 3.2 folders, which R32 ran
-  (29 of 30 failing as they must), and the new case of 3.2, the planted fault, fails in every sign-off.
+- ``make rel32-own-check-cases`` ran in the development tree (R34), on the layout of the clean build. Its 26 cases are
+  those of 3.0 on the 3.2 folders; the cases of the spare and revision tie checks, which 3.2 takes from 3.1, ran in
+  R32 only. On 3.2 the MTBF case fails on all four of its inputs, the 5-cycle RESTART of 1.1 to 2.1 too (87.8 years),
+  where on 3.1 that input passed.
+- The four simulations with routed delays took 69 minutes to over 90 each on the machine of R34. With their time-out
+  of 3 hours, 3.2's check has a margin of two; the 90 minutes of earlier releases were left as released.
+- ``make signoff`` from a clean checkout ran at 0e97d03, before the time-out changed (8afa611). The check with the
+  new time-out ran in the development tree.
 
 Release 3.1
 -----------

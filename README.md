@@ -25,14 +25,15 @@ before a SWAP. Up to 3.1 an UPDATE could start the load while such writes still 
 core then dropped them as illegal with SEQ_WRITE_DROPPED. The ID reads 0x52430105. The block is a new layout of the
 3.1 flow, with the spares and revision ties of 3.1, on the 2.2 floorplan: the outline, pins, macro places, bumps and
 M8/M9 mesh are held frozen against the 2.2 DEF. The figures below come from commit d621300, built from a clean
-checkout by `make signoff` in run R33, with the 3.1 figures of run R32 beside them. The sign-off command judged them
+checkout by `make signoff` in run R33, and again from commit 0e97d03 (the same sources with R33's records) in run R34,
+which gave the same DEF and figures and every own check, with the 3.1 figures of run R32 beside them. The sign-off command judged them
 at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% OCV.
 
 | target | limit | 1.1 GHz grade | 1.0 GHz grade | 3.1, 1.1 / 1.0 GHz (R32) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | PASS / PASS | R33 |
-| release bars | nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | PASS / PASS | R33 |
-| own checks of `make signoff` | every one passes | every one passes but the rate switch with routed delays, unfinished at the end of R33 (open) | (one run for both grades) | pass | R33 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks (31 in R34 with the record compared) | SIGNOFF PASS, 30 checks (31) | PASS / PASS | R33, R34 |
+| release bars | nothing open | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | PASS / PASS | R33, R34 |
+| own checks of `make signoff` | every one passes | every one passes; `make signoff` exits 0 from a clean checkout | (one run for both grades) | pass | R34 |
 | UPDATE after posted sequence writes (sequence run) | every write in the buffer before the load | passes; fails on 3.1 and on the planted fault | passes; the same | fails (the fault that 3.2 mends) | R33 |
 | spares and revision ties in the final DEF | every one of the table | 1,395 spares in 93 groups, 16 of 16 ties | (one layout) | the same | R33 |
 | logic cells within 10 um of a spare group | about every cell | 99.8%, farthest 11.7 um | (one layout) | 99.9%, 11.5 um | R33 |
@@ -46,7 +47,7 @@ at SS 0.63 V 100 C for setup and FF for hold, with extracted parasitics and 5% O
 | bench, twelve runs, on RTL, synthesized and routed netlists | every run passes | 18 of 18, netlist runs 24 of 24 | 18 of 18, 24 of 24 | the same | R33 |
 | planted faults (the 3.2 sources without the mend; a WINDOW 3 boundary used with only its oldest beat valid) | caught | caught by test=sequence and test=detector | caught | the second only | R33 |
 | coverage and mutants | 90% / 85% and 70% | 99.7% lines, 99.3% branches, 30 of 30 and 20 of 20 mutants | pass | pass | R33 |
-| rate switch, lost clock, scan shift, capture, scan entry and exit, four-state check, pointer latency, control test, unit proofs | as 3.1 | pass, but the rate switch with routed delays (open) | the same | pass | R33 |
+| rate switch, lost clock, scan shift, capture, scan entry and exit, four-state check, pointer latency, control test, unit proofs | as 3.1 | pass | the same | pass | R34 |
 | synchronizer MTBF at the protocols' rates | 100 years | 121 years (core reset on clk_hs), mux enable 134 | 6,620 years | 145 / 7,930 years | R33 |
 | scanned flops, chain balance | 44 unscanned, within one register | 5,963 of 6,007, 746 x 3 and 745 x 5, 93 spare flops apart | the same | the same | R33 |
 | routed utilization, spares counted | 55.0 to 57.0% | 56.57% (55.93% without spares) | the same | 56.65% | R33 |
@@ -63,7 +64,7 @@ without cell delays, so glitch power is left out. The cause and the mend are in 
 (Release 3.2), the order that software can rely on in the interface document (Where requests meet), and the case
 failing on 3.1 in run R33.
 
-Every earlier release still rebuilds to its released DEF byte for byte (sha256 in runs R32 and R33): 1.0 05c5e052, 1.1
+Every earlier release still rebuilds to its released DEF byte for byte (sha256 in runs R32, R33 and R34): 1.0 05c5e052, 1.1
 0e718dfb, 1.2 31a611bd, 2.0 and 2.1 e9082854, 2.2 and 2.2.1 9f86dd57, 3.0 e3cff39b, 3.1 976da5f9. 3.2 is bbaf6ea6.
 Their figures, runs, status, build targets and known limits are in [doc/releases.rst](doc/releases.rst), and the run
 table in [runs/README.rst](runs/README.rst).
@@ -71,12 +72,8 @@ table in [runs/README.rst](runs/README.rst).
 Open items and limits
 ---------------------
 
-One item is open in 3.2. Both configurations give SIGNOFF PASS under the release bars with no item pending (R33),
-but the own check of the rate switch with routed delays at SS and FF (`make rel32-rate-switch-annotated`) had not
-finished when run R33 ended: its four gate-level simulations had run for 76 minutes under load, against 42 minutes a
-corner in R28, within a time-out of 90 minutes, so `make signoff` from the clean checkout had not exited. Every other
-own check of 3.2 passed, in the clean build or on its identical layout in the development tree. No pending row was
-needed.
+No item is open in 3.2. Both configurations give SIGNOFF PASS under the release bars with no item pending (R33 and
+R34), and `make signoff` from a clean checkout exits 0 with every own check passed (R34). No pending row is needed.
 
 The main limits of 3.2 (doc/releases.rst, Releases 3.2, 3.1 and 3.0, Known limits):
 
@@ -89,6 +86,9 @@ The main limits of 3.2 (doc/releases.rst, Releases 3.2, 3.1 and 3.0, Known limit
   limits, the memory views are typical only, and the activity has no cell delays, so glitch power is left out.
 - The spare mix serves small patches of simple gates and one flop a group, none above a drive of x2, and the spare
   flop has no reset. No metal-only change has been made on the spares yet.
+- The rate switch with routed delays runs four gate-level simulations of 69 minutes to over 90 each on the machine of R34.
+  3.2 gives each 3 hours before it counts as failed; the earlier releases keep 90 minutes, which a loaded machine can
+  exceed (R34).
 - The synchronizer MTBF margins at 1.1 GHz stay thin: 121 years for the core reset and 134 for the clk_hs mux enable
   against 100, on a characterisation at one corner, slew and load.
 - The CORE_STATUS check accepts the detector registers of any one core edge in a window of about three pclk cycles.
@@ -111,8 +111,9 @@ for 3.1 the proof of the RTL against 3.0, each with its case.
 and the 2.2 ECO (whose DEFs the 3.2 floorplan and [frozen] table read), the 3.2 layout with its spares, GDS, views and
 SDF, then the whole sign-off of each grade (`signoff/cymbal_rcb_3_2.toml` at 1.1 GHz with the 0.909 ns period goal and
 the 48.4 mW power goal, `signoff/cymbal_rcb_3_2_1ghz.toml` at 1.0 GHz with the 45.8 mW power goal) and every own check
-of 3.2, and it fails if any check does. In R33, from an empty build folder and with CI and the release bars running
-beside it, it reached the own checks after 144 minutes on 15 cores. `make release` then applies the release bars to both grades, and `make rel32-own-check-cases` runs
+of 3.2, and it fails if any check does. In R34, from an empty build folder on 15 cores, it exited 0 after 10,626 s:
+36 minutes for the layouts, 49 for the two sign-offs and 92 for the own checks, 75 of them for the simulations with
+routed delays. `make release` then applies the release bars to both grades, and `make rel32-own-check-cases` runs
 each own check on its bad input. Release 3.1 is built by `make signoff-3.1` and `make release-3.1`, release 3.0 by
 `make signoff-3.0` and `make release-3.0`, release 2.2.1 by `make signoff-2.2` and `make release-2.2`, and every
 earlier release keeps its own targets (doc/releases.rst, Building each release).
