@@ -179,6 +179,12 @@ check. On 3.2, whose core reset synchronizer resolves as in 3.0, all four of its
 The 3.1 cases of the spare check, the revision ties and the proof against 3.0 are not in the 3.2 list; the spare and
 revision tie checks of 3.2 are the 3.1 scripts, whose cases failed as they must in R32.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit d4b9777 with an empty HOME, alone on the machine, passed: ``make ci took 5154
+s``, exit 0. The commits after it hold this record only.
+
 Not run and weaknesses
 ----------------------
 
