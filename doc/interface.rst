@@ -607,10 +607,11 @@ Memory windows
 An entry is written as its words in any order, ending with the last word (word 1 of a sequence entry, word 3 of a
 coefficient entry), which commits it. The block stages the earlier words with the entry's address. A commit ends with
 PSLVERR, and writes nothing, when a staged word of that entry was not written since the last commit of any entry, or was
-written for another entry. A commit that ends with PSLVERR leaves the staged words as they are. Both windows stage into
-the same three words, so a word j written to either window replaces the staged word j of the other (a coefficient word 0
-written between the two words of a sequence entry makes that sequence commit end with PSLVERR). Writes to the memory
-windows need all four strobes, else PSLVERR. A read returns the word from the macro and changes no staged word.
+written for another entry. A commit refused at once with PSLVERR leaves the staged words as they are. Any other commit
+clears them, even one that a reset or a timeout then ends with PSLVERR. Both windows stage into the same three words, so
+a word j written to either window replaces the staged word j of the other (a coefficient word 0 written between the two
+words of a sequence entry makes that sequence commit end with PSLVERR). Writes to the memory windows need all four
+strobes, else PSLVERR. A read returns the word from the macro and changes no staged word.
 
 A coefficient commit holds PREADY low until the core has written the macro. The new words act on the output at the next
 configuration update.
